@@ -21,6 +21,19 @@ package dlx_pkg;
   localparam int PARITY_BITS = 110;
   localparam int INFO_BITS   = FRAME_BITS - PARITY_BITS;
 
+  // Slice frame buffer
+  // A word of up to 64 bits takes one row, alternating between the two
+  // macros, so a slot needs half a frame's words in each. Wider words take
+  // the same row in both macros.
+  localparam int BUFFER_ROWS      = 64;
+  localparam int SLOT_ROWS        = (DECODE_WIDTH > 64) ? WORDS : (WORDS + 1) / 2;
+  localparam int FRAME_SLOTS      = (BUFFER_ROWS / SLOT_ROWS > 8) ? 8 : BUFFER_ROWS / SLOT_ROWS;
+  localparam int FRAME_SLOT_INDEX = $clog2(FRAME_SLOTS);
+
+  // Locator sizes
+  localparam int DEGREE_BITS      = $clog2(2 * BCH_T);
+  localparam int ERROR_COUNT_BITS = $clog2(BCH_T + 1);
+
   // Header fields
   localparam int SEQ_BITS      = 8;
   localparam int TAG_BITS      = SEQ_BITS + 1;
