@@ -1,0 +1,730 @@
+======================
+Walleyen-DLX Interface
+======================
+
+``dlx_top`` has five interfaces: the PCS input on the west edge, the memory
+line and command streams on the east edge, the link-control outputs and the
+register port on the north edge, and clocks, resets and scan on the south
+edge. Every ``core_clk`` port is sampled or driven on the rising edge of
+``core_clk``, and every ``reg_*`` port on the rising edge of ``reg_clk``. A
+signal is asserted when it is 1, except the two active-low resets. The frame
+fields, the BCH and RS codes, the sequence check and the poison marker are
+defined in the Walleyen-DLX Specification, section 2, and the rules that
+decide what the block releases and requests are in section 5 of it. Port
+timing budgets are in section 8 of it.
+
+
+1 Top-level ports
+=================
+
+The ports of ``dlx_top`` are listed below. W is the decode width, 64 as
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 10 9 47
+
+   * - Port
+     - Dir.
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 1.475 GHz in ``func``, 200 MHz in ``shift``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - Register-port clock, 100 MHz in ``func``, 200 MHz in ``shift``,
+       asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - Register-port reset, active low
+   * - ``pcs_valid``
+     - in
+     - 1
+     - core
+     - west
+     - A beat is present
+   * - ``pcs_sof``
+     - in
+     - 1
+     - core
+     - west
+     - The beat is beat 0 of a frame
+   * - ``pcs_data``
+     - in
+     - 256
+     - core
+     - west
+     - Beat data
+   * - ``mem_line_valid``
+     - out
+     - 1
+     - core
+     - east
+     - A line beat is offered
+   * - ``mem_line_last``
+     - out
+     - 1
+     - core
+     - east
+     - The beat is beat 3 of a line
+   * - ``mem_line_data``
+     - out
+     - 160
+     - core
+     - east
+     - Two RS(10,8) codewords
+   * - ``mem_line_ready``
+     - in
+     - 1
+     - core
+     - east
+     - The memory side takes the line beat
+   * - ``mem_cmd_valid``
+     - out
+     - 1
+     - core
+     - east
+     - A command is offered
+   * - ``mem_cmd_data``
+     - out
+     - 128
+     - core
+     - east
+     - One command
+   * - ``mem_cmd_ready``
+     - in
+     - 1
+     - core
+     - east
+     - The memory side takes the command
+   * - ``lnk_up``
+     - out
+     - 1
+     - core
+     - north
+     - The receiver accepts frames
+   * - ``lnk_nak_valid``
+     - out
+     - 1
+     - core
+     - north
+     - A NAK is sent in this cycle (no ready)
+   * - ``lnk_nak_seq``
+     - out
+     - 8
+     - core
+     - north
+     - Sequence number of the NAK
+   * - ``lnk_ack_seq``
+     - out
+     - 8
+     - core
+     - north
+     - Last sequence number released
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - north
+     - Four-phase request
+   * - ``reg_we``
+     - in
+     - 1
+     - reg
+     - north
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - reg
+     - north
+     - Byte address, bits 1 to 0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - north
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - north
+     - Four-phase acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - north
+     - Read data, valid while ``reg_ack`` is 1
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - Scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 40
+     -
+     - south
+     - Scan chain inputs (section 8)
+   * - ``scan_out``
+     - out
+     - 40
+     -
+     - south
+     - Scan chain outputs, 0 in the RTL (section 8)
+
+Every output is driven directly from a flop. Every input lands in a flop next
+to its pin, except ``mem_line_ready`` and ``mem_cmd_ready``, which also enable
+their stream's output register in the same cycle.
+
+
+2 PCS input
+===========
+
+The PCS has no ready and the block never stalls it. A beat is present in each
+cycle in which ``pcs_valid`` is 1. A frame is four beats, and beat b carries
+frame bits 256b to 256b+255 (``pcs_data[j]`` is frame bit 256b+j). Beat 0 has
+``pcs_sof`` set and beats 1 to 3 have it clear. The beats of a frame may be
+separated by cycles without a beat. Frames may follow each other at one beat
+per cycle.
+
+The block handles beats as follows:
+
+* A beat presented in a cycle in which ``lnk_up`` is 0 is dropped. Each such
+  beat with ``pcs_sof`` set is counted in CNT_DOWN.
+* A beat presented in a cycle in which ``lnk_up`` is 1 is accepted, from the
+  first such cycle on.
+* A beat with ``pcs_sof`` set that arrives before the current frame is
+  complete abandons that frame, which is counted in CNT_DROP. The new beat
+  starts a new frame.
+* A beat without ``pcs_sof`` that arrives outside a frame is ignored and not
+  counted.
+* A frame whose beat 0 finds no free slice is dropped and counted in
+  CNT_DROP. This never happens at W = 64 and above. At W = 32 it happens when
+  frames arrive faster than one every eight cycles, and at W = 48 faster than
+  one every 5.5 cycles on average.
+
+A frame is counted in CNT_FRAMES once its fourth beat is accepted. Frames are
+never dropped for the content of their header.
+
+
+3 Memory streams
+================
+
+3.1 Transfer rules
+------------------
+
+Both memory streams follow the same valid/ready rules:
+
+* A beat transfers on a rising edge of ``core_clk`` at which valid and ready
+  are both 1.
+* Once valid is 1, valid and the data (and ``mem_line_last``) hold their
+  values until the beat transfers. Only a core reset ends an offered beat
+  without a transfer.
+* Valid never waits for ready. Ready may change in any cycle and may depend
+  on valid.
+* Valid may be 0 between the beats of a line and between commands.
+* Ready may stay 0 for any number of cycles, and no beat is lost or repeated.
+
+At full rate the line stream is busy every cycle, so a cycle with ready at 0
+costs throughput.
+
+3.2 Line beats
+--------------
+
+A line is 64 bytes sent as eight RS(10,8) codewords of 80 bits, two per beat,
+in four beats. The beats are laid out as shown below.
+
+===========  ========================  =========================  =================
+Beat         ``mem_line_data[79:0]``   ``mem_line_data[159:80]``  ``mem_line_last``
+===========  ========================  =========================  =================
+0            Codeword 0                Codeword 1                 0
+1            Codeword 2                Codeword 3                 0
+2            Codeword 4                Codeword 5                 0
+3            Codeword 6                Codeword 7                 1
+===========  ========================  =========================  =================
+
+Within a codeword, bits 8s+7 to 8s hold symbol s. The symbols of codeword k
+are given below, where bit 0 of each symbol is its least significant bit.
+
+============  ==================================================================
+Symbol        Content
+============  ==================================================================
+0 to 7        Line bytes 8k to 8k+7 (symbol i is line byte 8k+i)
+8             Check symbol P_1
+9             Check symbol P_0
+============  ==================================================================
+
+In a poisoned line every data symbol is 0 and both check symbols of every
+codeword are 0xA5.
+
+3.3 Commands
+------------
+
+Each beat of the command stream is one command. ``mem_cmd_data[m]`` is command
+bit m, and command slot k of a frame is frame bits 18+128k to 145+128k, sent
+unchanged. The poison marker has ``mem_cmd_data[7:0]`` = 0xFF,
+``mem_cmd_data[15:8]`` = the poisoned sequence number and all other bits 0.
+
+3.4 Order
+---------
+
+Frames are sent in the order they are released, which is sequence order. For
+each released frame the streams carry the following:
+
+* A corrected frame sends its line on the line stream if its line valid bit is
+  1, and its valid command slots on the command stream in slot order 0, 1, 2.
+* A poisoned frame always sends one line with the poison mark and exactly one
+  poison marker command.
+* A corrected frame with no line and no valid slot sends nothing but is still
+  released and acknowledged.
+
+Each stream keeps this order on its own. The two streams are not aligned with
+each other, and a frame's commands may leave before, during or after its line.
+
+
+4 Link control
+==============
+
+4.1 Outputs
+-----------
+
+The link-control outputs go to the far transmitter. They behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Behaviour
+   * - ``lnk_up``
+     - 0 during a core reset and afterwards until CTRL.LINK_EN is set. It
+       rises between QUIET and QUIET + 4 ``core_clk`` cycles after the write
+       that sets LINK_EN takes effect, and stays 1 until the next core reset.
+   * - ``lnk_nak_valid``
+     - 1 in each cycle in which a NAK is sent, at most one per cycle, with no
+       ready. No NAK is sent while ``lnk_up`` is 0.
+   * - ``lnk_nak_seq``
+     - The sequence number of the NAK while ``lnk_nak_valid`` is 1. It is 0
+       after a core reset and has no meaning while ``lnk_nak_valid`` is 0.
+   * - ``lnk_ack_seq``
+     - The last sequence number released, 255 after a core reset. It takes
+       each released number in turn, so it follows ``head`` - 1 modulo 256 and
+       moves backwards only at a core reset.
+
+A NAK asks for one number. Pending NAKs are sent one per cycle, nearest
+``head`` first, and each pending number is sent once however often it was
+queued. A NAK may be sent for a number whose good copy was turned away by a
+failed frame, so a replay of a number that is then already present is normal
+and is discarded. ``lnk_ack_seq`` may show a number before the memory side has
+accepted that frame's line and commands.
+
+4.2 Far transmitter
+-------------------
+
+The block relies on the far transmitter to keep the rules below, and a
+testbench that models the transmitter must keep them too:
+
+* At most 64 frames are sent and not yet acknowledged.
+* A frame is replayed on a NAK of its number or on the transmitter's time-out,
+  until ``lnk_ack_seq`` passes it.
+* When ``lnk_up`` rises, the transmitter restarts at sequence number 0 and
+  treats ``lnk_ack_seq`` = 255 as nothing acknowledged. A frame may be sent in
+  the first cycle in which ``lnk_up`` is 1.
+* The transmitter's time-out, the stall timer (STALL_TIMEOUT) and the quiet
+  time (QUIET) are all longer than the link round trip.
+* Opcode 0xFF is never sent in a valid command slot.
+
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+The register port uses a four-phase request and acknowledge on ``reg_clk``.
+One access takes the following steps:
+
+1. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. These inputs stay stable until the host sees ``reg_ack`` at
+   1.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` holds the data for as long as ``reg_ack`` is 1.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host may start the next access once it
+   sees ``reg_ack`` at 0.
+
+A write takes effect in the ``core_clk`` domain before ``reg_ack`` rises. A
+read returns the register as it stood in one ``core_clk`` cycle between the
+request and the rise of ``reg_ack``, and all 32 bits are taken in that cycle.
+The value of ``reg_rdata`` during a write's acknowledge and while ``reg_ack``
+is 0 is not specified, except that it is 0 after a register reset.
+
+5.2 Timing
+----------
+
+Inputs are sampled on the rising edge of ``reg_clk`` and outputs change after
+it, within the 4 ns budgets of the specification. A request that is sampled at
+1 crosses into the ``core_clk`` domain, is performed there, and its
+acknowledge crosses back. When neither domain is in reset and no handshake
+cut short by a register reset is pending, ``reg_ack`` rises within 8
+``reg_clk`` cycles of the first edge that samples ``reg_req`` at 1. It falls
+within 8 ``reg_clk`` cycles of the first edge that samples ``reg_req`` at 0. A
+testbench uses 8 cycles as its bound in both phases.
+
+
+6 Register map
+==============
+
+6.1 Map
+-------
+
+All registers are 32 bits wide, live in the ``core_clk`` domain and are reset
+by the core reset. They are listed below with their byte addresses. The access
+types are RO (read only, writes ignored), RW (read and write), RW1S (read, a
+write of 1 sets the bit and a write of 0 has no effect) and RWC (read, and any
+write clears the whole register to 0 whatever the data).
+
+=========  ================  ======  ===============  ==========================================
+Address    Name              Access  Reset value      Content
+=========  ================  ======  ===============  ==========================================
+0x000      ID                RO      0x444C_5800      Block identity and revision
+0x004      CTRL              RW      0x0000_0002      Link enable and correction enable
+0x008      QUIET             RW      0x0000_0200      Quiet cycles before ``lnk_up`` (512)
+0x00C      STALL_TIMEOUT     RW      0x0000_0400      Head stall timer cycles (1024)
+0x010      STATUS            RO      0x00FF_0000      Link state, ``head`` and ``lnk_ack_seq``
+0x020      CNT_FRAMES        RWC     0                Frames accepted by the dispatcher
+0x024      CNT_CORRECTED     RWC     0                Frames passed with at least one corrected
+                                                      bit
+0x028      CNT_BITS          RWC     0                Corrected bits
+0x02C      CNT_FAILED        RWC     0                Frames failed in a slice
+0x030      CNT_UNIDENT       RWC     0                Failed frames whose tag check failed
+0x034      CNT_DISCARD       RWC     0                Frames that could not claim a slot
+0x038      CNT_DROP          RWC     0                Frames dropped at the dispatcher
+0x03C      CNT_DOWN          RWC     0                Frames that arrived while ``lnk_up`` was 0
+0x040      CNT_NAK           RWC     0                NAKs sent
+0x044      CNT_POISON        RWC     0                Poisoned lines sent
+0x048      CNT_RELEASED      RWC     0                Frames released
+=========  ================  ======  ===============  ==========================================
+
+Every other address is unmapped. It reads 0, ignores writes and is
+acknowledged like a mapped address. Reserved bits read 0 and ignore writes.
+
+6.2 Fields
+----------
+
+The fields of the registers other than the counters are given below.
+
+==============  =====  =============  ======  ========  ============================================
+Register        Bits   Field          Access  Reset     Meaning
+==============  =====  =============  ======  ========  ============================================
+ID              31:8   DEVICE         RO      0x444C58  Block identity ("DLX" in ASCII)
+ID              7:0    REVISION       RO      0x00      Revision, 0x00 for A0
+CTRL            0      LINK_EN        RW1S    0         Starts the quiet count that raises
+                                                        ``lnk_up``. Cleared only by a core reset
+CTRL            1      CORRECT_EN     RW      1         1 corrects frames. 0 detects only, and any
+                                                        nonzero syndrome fails the frame
+CTRL            31:2   reserved       RO      0
+QUIET           15:0   QUIET          RW      512       Cycles from LINK_EN to ``lnk_up``
+QUIET           31:16  reserved       RO      0
+STALL_TIMEOUT   15:0   STALL_TIMEOUT  RW      1024      Cycles before the head stall timer expires
+STALL_TIMEOUT   31:16  reserved       RO      0
+STATUS          0      LNK_UP         RO      0         Value of ``lnk_up``
+STATUS          1      reserved       RO      0         Kept for the sticky poisoned-line flag of
+                                                        a later revision
+STATUS          7:2    reserved       RO      0
+STATUS          15:8   HEAD           RO      0         Next sequence number to release
+STATUS          23:16  ACK_SEQ        RO      255       Value of ``lnk_ack_seq``
+STATUS          31:24  reserved       RO      0
+==============  =====  =============  ======  ========  ============================================
+
+A slice samples CORRECT_EN with each frame's first word and decodes the whole
+frame with that value. A change of QUIET or STALL_TIMEOUT applies to a count
+already running. The values are used as written, and firmware sets both longer
+than the link round trip.
+
+6.3 Counters
+------------
+
+Each counter is 32 bits, saturates at 2^32 - 1 and is cleared by any write. A
+counter includes an event within 8 ``core_clk`` cycles of it, so a testbench
+reads the counters once the traffic has drained. The events are listed below.
+The slice counters count every frame that leaves a slice, including frames
+that do not claim a slot.
+
+================  ============================================================
+Counter           Increments by
+================  ============================================================
+CNT_FRAMES        1 when the fourth beat of a frame is accepted
+CNT_CORRECTED     1 for each frame that passes with at least one corrected bit
+CNT_BITS          The corrected-bit count (1 to 10) of each frame that passes
+CNT_FAILED        1 for each frame that fails
+CNT_UNIDENT       1 for each failed frame whose tag check failed
+CNT_DISCARD       1 for each frame that finds its number outside the window or
+                  its slot not FREE
+CNT_DROP          1 for each frame dropped for want of a free slice or
+                  abandoned by an early ``pcs_sof``
+CNT_DOWN          1 for each beat with ``pcs_sof`` dropped while ``lnk_up`` is 0
+CNT_NAK           1 for each cycle with ``lnk_nak_valid`` at 1
+CNT_POISON        1 for each poisoned line released
+CNT_RELEASED      1 for each frame released, poisoned frames included
+================  ============================================================
+
+Up to four slice events can fall in one cycle, so a counter may advance by up
+to 4 (CNT_BITS by up to 40) in one cycle.
+
+
+7 Slice ports
+=============
+
+7.1 Ports
+---------
+
+The ports of ``dlx_slice`` are listed below. All are on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 66
+
+   * - Port
+     - Dir.
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the top's synchronized reset
+   * - ``scan_en``
+     - in
+     - 1
+     - Test enable of every clock gate and scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs, unused in the RTL
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs, 0 in the RTL
+   * - ``in_wake``
+     - in
+     - 1
+     - Opens the root clock gate
+   * - ``in_valid``
+     - in
+     - 1
+     - A word is present
+   * - ``in_first``
+     - in
+     - 1
+     - The word is word 0 of a frame
+   * - ``in_data``
+     - in
+     - W
+     - Frame word (word bit j is extended frame bit wW+j)
+   * - ``in_tag``
+     - in
+     - 9
+     - ``{check_ok, seq[7:0]}``, valid with ``in_first``
+   * - ``cfg_correct_en``
+     - in
+     - 1
+     - CTRL.CORRECT_EN
+   * - ``out_valid``
+     - out
+     - 1
+     - A corrected word is present
+   * - ``out_first``
+     - out
+     - 1
+     - The word is word 0 of a frame
+   * - ``out_last``
+     - out
+     - 1
+     - The word is the last word of a frame
+   * - ``out_data``
+     - out
+     - W
+     - Corrected word, with the pad bits of the last word at 0
+   * - ``out_tag``
+     - out
+     - 9
+     - The frame's ``in_tag``, valid on every word
+   * - ``out_fail``
+     - out
+     - 1
+     - The frame failed, valid with ``out_last``
+   * - ``out_err_count``
+     - out
+     - 4
+     - Corrected bits (0 to 10) of a passing frame, 0 for a failed frame,
+       valid with ``out_last``
+
+7.2 Input rules
+---------------
+
+A frame is WORDS words in order, with ``in_first`` on word 0 and ``in_tag``
+valid with it. Words of a frame may be separated by cycles with ``in_valid``
+at 0. The first word of the next frame may follow the last word of the
+previous one in the next cycle. The slice never refuses a word, and the
+dispatcher never sends a partial frame. ``in_wake`` rises at least two cycles
+before ``in_first`` and stays 1 while the slice has a frame assigned. The
+slice samples ``cfg_correct_en`` with ``in_first``.
+
+7.3 Output rules
+----------------
+
+Each frame leaves as WORDS words in consecutive cycles, with ``out_first`` on
+the first and ``out_last`` on the last, and frames leave in the order they
+entered. There is no back-pressure. The last word leaves at most WORDS + 28
+cycles after the last input word (44 at W = 64, 60 at W = 32), for every
+frame. The words of a failed frame are sent in full, but their content is not
+specified.
+
+
+8 Scan ports
+============
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. Top chain k
+runs from ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 7. Chain k of
+``u_slice<s>`` runs from ``scan_in[8s+8+k]`` to ``scan_out[8s+8+k]``. In the
+RTL ``scan_out`` is 0, and the chains exist only in the netlist after layout.
+A chain may invert its data. In ``func`` mode ``scan_en`` is 0.
+
+
+9 Resets at the ports
+=====================
+
+9.1 During a reset
+------------------
+
+Each reset is asserted asynchronously and must stay low for at least 16
+``core_clk`` cycles (``core_rst_n``) or 8 ``reg_clk`` cycles (``reg_rst_n``),
+with both clocks running. The outputs reach the values below within 6 cycles
+of their clock after the reset pin falls. No port accepts a transfer while the
+logic behind it is in reset.
+
+===========================  ==================================  ===================================
+Port                         During a core reset                 During a register reset
+===========================  ==================================  ===================================
+``pcs_*``                    Beats dropped, not counted          Unaffected
+``mem_*_valid``              0                                   Unaffected
+``mem_*_ready``              Ignored                             Unaffected
+``lnk_up``                   0                                   Unaffected
+``lnk_nak_valid``            0                                   Unaffected
+``lnk_nak_seq``              0                                   Unaffected
+``lnk_ack_seq``              255                                 Unaffected
+``reg_req``                  Held, not acknowledged              Must be held at 0 by the host
+``reg_ack``                  Stays 0 for a waiting access        0
+``reg_rdata``                Unchanged                           0
+===========================  ==================================  ===================================
+
+A core reset clears all core state, including the configuration, the counters
+and LINK_EN, as the Walleyen-DLX Specification, section 7.3, describes. A
+register reset clears only the handshake state of the ``reg_clk`` side.
+
+9.2 After a reset
+-----------------
+
+The logic leaves reset 3 to 6 cycles of its clock after the reset pin rises.
+The first access after each reset behaves as follows:
+
+* After a core reset, ``lnk_up`` stays 0 until LINK_EN is set, so no beat is
+  accepted until then. A register access may start in the first ``reg_clk``
+  cycle after ``core_rst_n`` rises. It is acknowledged once the core is out of
+  reset, and reads the reset values.
+* An access that was waiting during the core reset completes after it. A write
+  is applied to the registers as they are after the reset, and a read returns
+  values from after the reset.
+* An access whose ``reg_ack`` had already risen when the core reset began is
+  complete. It is not performed again, and ``reg_ack`` falls after the host
+  lowers ``reg_req`` as usual.
+* After a register reset, ``reg_req`` may be raised in the first ``reg_clk``
+  cycle after ``reg_rst_n`` rises. The access waits until the core side has
+  finished any handshake that the reset cut short and then completes normally.
+  An access cut short by the reset may or may not have taken effect.
+
+
+10 Meeting requests
+===================
+
+Where two requests meet on one address or resource, the outcome is as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A register write and a counter increment in the same cycle
+     - The write wins and the counter reads 0 afterwards. The increment is
+       lost.
+   * - A register read and a counter increment in the same cycle
+     - The order is free. The read returns the value before or after the
+       increment.
+   * - A release and a claim of the same slot
+     - They cannot meet. A claim needs a FREE slot inside the window, and the
+       number that reuses a released slot enters the window only in the next
+       cycle.
+   * - Two or more slices finishing in the same cycle
+     - All take effect, applied in slice order 0 to 3. Of two claims of one
+       number, the lower-numbered slice claims and the other frame is
+       discarded and turns the slot away. Two failures charged to one number
+       both count. Counters advance by the sum.
+   * - A full NAK queue
+     - It cannot occur, because each slot has one pending bit. A NAK of a
+       number that is already pending is merged and sent once.
+   * - A replay arriving while its number is released
+     - The slot is PRESENT, or the number has left the window, so the replay
+       writes nothing and is counted in CNT_DISCARD. If it failed, it is
+       counted in CNT_FAILED and charged to no number.
+   * - The head stall timer expiring in the same cycle as a claim, resolve
+       or charged failure of ``head``
+     - The slice event wins. The expiry is ignored and the timer restarts.
+   * - A register access during a core reset
+     - ``reg_ack`` stays 0 until the core is out of reset. The access then
+       completes against the reset state. An access already acknowledged when
+       the reset began is not performed again.
+   * - A register access during a register reset
+     - Not allowed. The host holds ``reg_req`` at 0. An access cut short by
+       the reset may or may not take effect.
+   * - The first access after a core reset
+     - Completes normally and sees the reset values.
+   * - The first access after a register reset
+     - Waits for any handshake the reset cut short, then completes normally.
+   * - A PCS beat in the first cycle in which ``lnk_up`` is 1
+     - Accepted.
+   * - A write of CTRL with LINK_EN already set, or with bit 0 at 0
+     - LINK_EN is unchanged and the quiet count is not restarted.
+   * - A write of QUIET or STALL_TIMEOUT while its count runs
+     - The new value applies to the count in progress.
+   * - A write of CORRECT_EN while frames are in a slice
+     - Each frame keeps the value sampled with its first word.
+   * - A counter increment at 2^32 - 1
+     - The counter stays at 2^32 - 1.
