@@ -85,6 +85,45 @@ module dlx_replay
     end
   end
 
+  // ===========================================================================
+  // Later arrivals
+  // ===========================================================================
+
+  // A fourth failure poisons a number only once a later number of the window
+  // is present or poisoned, which proves that the number was sent. Otherwise
+  // its count stays at three and it is refused again. The flag is one cycle
+  // old, which can only delay a poison, because a later number leaves the
+  // window after this one.
+  logic [WINDOW-1:0] below_head;
+  logic [WINDOW-1:0] done_below;
+  logic [WINDOW-1:0] later_any;
+  logic [WINDOW-1:0] later_below;
+  logic [WINDOW-1:0] later_done;
+
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      below_head[i] = SLOT_BITS'(i) < head[SLOT_BITS-1:0];
+    end
+    done_below = done & below_head;
+
+    later_any[WINDOW-1]   = 1'b0;
+    later_below[WINDOW-1] = 1'b0;
+    for (int i = WINDOW - 2; i >= 0; i--) begin
+      later_any[i]   = later_any[i+1] || done[i+1];
+      later_below[i] = later_below[i+1] || done_below[i+1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      later_done <= '0;
+    end else begin
+      for (int i = 0; i < WINDOW; i++) begin
+        later_done[i] <= below_head[i] ? later_below[i] : later_any[i] || |done_below;
+      end
+    end
+  end
+
   // Descriptors were built against the head of the cycle before, so pick the
   // window bit that matches a head moved on by a release in that cycle.
   assign claim_in_window = head_moved ? claim_window_next : claim_window;
@@ -138,10 +177,12 @@ module dlx_replay
         charge = resolve_valid[k] && !resolve_pass[k] && resolve_tag_ok[k]
                  && tag_in_window[k] && resolve_tag_slot[k] == SLOT_BITS'(i);
         if (charge && state == SLOT_FREE) begin
-          if (attempts == 2'd3) begin
+          if (attempts != 2'd3) begin
+            attempts = attempts + 2'd1;
+            nak      = 1'b1;
+          end else if (later_done[i]) begin
             state    = SLOT_POISONED;
           end else begin
-            attempts = attempts + 2'd1;
             nak      = 1'b1;
           end
         end
@@ -149,10 +190,12 @@ module dlx_replay
 
       // Stall refusal of head
       if (refuse && !head_moved && head_select[i] && state == SLOT_FREE) begin
-        if (attempts == 2'd3) begin
+        if (attempts != 2'd3) begin
+          attempts = attempts + 2'd1;
+          nak      = 1'b1;
+        end else if (later_done[i]) begin
           state    = SLOT_POISONED;
         end else begin
-          attempts = attempts + 2'd1;
           nak      = 1'b1;
         end
       end
