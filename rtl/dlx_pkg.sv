@@ -7,7 +7,7 @@ package dlx_pkg;
   // Decode width
   // Legal values are 32, 48, 64 and 80. Never override this at an instance,
   // because the hardened slice is built from the same RTL.
-  localparam int DECODE_WIDTH = 64;
+  localparam int DECODE_WIDTH = 80;
 
   // Frame and code sizes
   localparam int FRAME_BITS  = 1024;
