@@ -29,5 +29,10 @@ PNR_RUN      := nice $(PNR) -threads $(TOOL_THREADS) -no_splash -exit
 SIM          := poppy
 SIM_RUN      := $(SIM) sim
 
+# eqcheck takes its threads from the job file when it runs one.
 EQUIV        := eqcheck
-EQUIV_RUN    := $(EQUIV) --threads $(TOOL_THREADS)
+EQUIV_RUN    := nice $(EQUIV)
+
+# Four-state run of the bench; the kit's clock-gate cell comes from its model
+SIM_CELL_MODEL  = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_XCHECK      = $(SIM) sim --top dlx_tb --seed 1 $(SIM_CELL_MODEL) +period_ns=0.6779 -f
