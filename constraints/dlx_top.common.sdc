@@ -37,9 +37,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Hold has no meaning between unrelated clocks and is removed.
 set crossing_bound 677.9
 
+# Request level, address and write data into the core
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold                                -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
+# Acknowledge level and read data back to the register port
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold                                -from [get_clocks core_clk] -to [get_clocks reg_clk]
 

@@ -14,13 +14,10 @@ source $platform_dir/setRC.tcl
 # Outline
 # =============================================================================
 
-# The slice is one of four bands stacked in the top, so its core height is
-# fixed at 45 um (166 rows) and its width follows from 57% starting
-# utilization of the synthesized cells and the two frame-buffer macros.
-set block      [ord::get_db_block]
-set dbu        [$block getDefUnits]
-set row_pitch  0.270
-set site_pitch 0.054
+# The slice's area comes from 57% starting utilization of the synthesized
+# cells and the two frame-buffer macros, and its height from the top's aspect.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -28,11 +25,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 
-set utilization 0.57
-set rows        166
-set core_height [expr {$rows * $row_pitch}]
-set sites       [expr {int(ceil($cell_area / $utilization / $core_height / $site_pitch))}]
-set core_space  1.08
+source flow/outline.tcl
+lassign [slice_core_size [expr {$cell_area / $slice_utilization}]] rows sites
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $platform_dir/openRoad/make_tracks.tcl
@@ -71,6 +65,9 @@ set middle [expr {($core_left + $core_right) / 2.0}]
 set macro_width  [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set macro_bottom [expr {$core_top - $macro_height}]
+if {$macro_bottom < $core_bottom} {
+    error [format "frame-buffer macros (%.2f um) are taller than the slice core" $macro_height]
+}
 
 place_macro -macro_name [[lindex $macros 0] getName] -location [list [expr {$middle - $macro_width}] $macro_bottom] -orientation R0
 place_macro -macro_name [[lindex $macros 1] getName] -location [list $middle $macro_bottom] -orientation MY

@@ -21,20 +21,18 @@ set dbu   [$block getDefUnits]
 # The data flow runs west to east: PCS pins and the dispatcher in the west
 # strip, the four slice bands, then the reorder buffer, replay, drain and
 # registers in the east strip by the memory pins. Bands are stacked north to
-# south with equal channels, which hold the top's repeaters and taps.
+# south with equal channels, which hold the top's repeaters and taps. The
+# slice was sized for the top's aspect, so the die follows from its abstract.
+source flow/outline.tcl
+
 set slice_master [$db findMaster dlx_slice]
 set slice_width  [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
-set west_strip 20.0
-set east_strip 48.0
-set channel    10.0
-set core_space 1.08
-
 set core_width  [expr {$west_strip + $channel + $slice_width + $channel + $east_strip}]
 set core_height [expr {4 * $slice_height + 5 * $channel}]
-set rows  [expr {int(ceil($core_height / 0.270))}]
-set sites [expr {int(ceil($core_width / 0.054))}]
+set rows  [expr {int(ceil($core_height / $row_pitch - 1e-6))}]
+set sites [expr {int(ceil($core_width / $site_pitch - 1e-6))}]
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $platform_dir/openRoad/make_tracks.tcl

@@ -13,6 +13,11 @@ RTL_FILES    := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv
 SLICE_VIEWS  := $(BUILD)/dlx_slice/views
 VIEW_CORNERS := SS FF TT
 
+PYTHON            ?= $(or $(PYTHON_EXE),python3)
+KIT_LEFS          := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOORPLAN_TARGETS := checks/floorplan_targets.toml
+
 # =============================================================================
 # Per-level inputs
 # =============================================================================
@@ -58,7 +63,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.md5
 
 $(BUILD)/$(1)/floorplan.md5: content_stamps $(BUILD)/$(1)/synth/$(1).v
 	$$(call content_stamp,$(BUILD)/$(1)/synth/$(1).v $$($(1)_SDC_FILES) $$($(1)_MACRO_LEFS) \
-	    flow/libraries.tcl flow/$(1).floorplan.tcl flow/pdn.tcl)
+	    flow/libraries.tcl flow/outline.tcl flow/$(1).floorplan.tcl flow/pdn.tcl)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
 	$$(call run_layout,$(1),floorplan,flow/$(1).floorplan.tcl)
@@ -69,10 +74,25 @@ $(BUILD)/$(1)/place.md5: content_stamps $(BUILD)/$(1)/floorplan.odb
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.md5
 	$$(call run_layout,$(1),place,flow/place.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/place.odb flow/picture.py
+	$(PYTHON) flow/picture.py $(BUILD)/$(1)/place.def $$@ $$(addprefix --lef ,$(KIT_LEFS) $$($(1)_MACRO_LEFS))
+
+$(BUILD)/$(1)/place.check: $(BUILD)/$(1)/place.odb $(FLOORPLAN_TARGETS) checks/check_floorplan.py
+	python3 checks/check_floorplan.py $(FLOORPLAN_TARGETS) $(1) $(BUILD)/$(1)/place.def --stage place \
+	    $$(addprefix --lef ,$$(filter %dlx_slice.lef,$$($(1)_MACRO_LEFS))) > $$@.new || (cat $$@.new; exit 1)
+	mv $$@.new $$@
+
+$(BUILD)/signoff/$(1).early/report.json: $(BUILD)/$(1)/place.odb signoff/$(1).toml $$($(1)_SDC_FILES)
+	signoff run signoff/$(1).toml -D build=$(BUILD) --early $(BUILD)/$(1)/place.def --out $$(@D) \
+	    > $(BUILD)/$(1)/early.log 2>&1 || (tail -20 $(BUILD)/$(1)/early.log; exit 1)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-check $(1)-early
 $(1)-synth:     $(BUILD)/$(1)/synth/$(1).v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place:     $(BUILD)/$(1)/place.odb
+$(1)-picture:   $(BUILD)/$(1)/$(1).png
+$(1)-check:     $(BUILD)/$(1)/place.check
+$(1)-early:     $(BUILD)/signoff/$(1).early/report.json
 
 endef
 
@@ -108,3 +128,28 @@ $(addprefix $(SLICE_VIEWS)/dlx_slice_,$(addsuffix .lib,$(VIEW_CORNERS))): $(SLIC
 
 .PHONY: dlx_slice-views
 dlx_slice-views: $(SLICE_VIEWS)/dlx_slice.lef
+
+# =============================================================================
+# Equivalence, pictures and CI
+# =============================================================================
+
+include tools/equiv.mk
+
+.PHONY: pictures
+pictures: dlx_slice-picture dlx_top-picture
+
+# The floorplan check must also be seen to fail: a copy of the slice DEF has
+# in_valid moved onto the east edge, and the check has to report that pin.
+$(BUILD)/dlx_slice/place.bad.check: $(BUILD)/dlx_slice/place.check
+	perl -0pe '($$width) = /^DIEAREA \( 0 0 \) \( (\d+)/m; s/(- in_valid \+ NET in_valid.*?\+ PLACED \( )\d+/$${1}$$width/s' \
+	    $(BUILD)/dlx_slice/place.def > $(BUILD)/dlx_slice/place.bad.def
+	! python3 checks/check_floorplan.py $(FLOORPLAN_TARGETS) dlx_slice $(BUILD)/dlx_slice/place.bad.def --stage place > $@.new
+	grep -q "^FAIL  dlx_slice  pins west .*in_valid" $@.new
+	mv $@.new $@
+
+.NOTPARALLEL: ci-flow
+.PHONY: ci-flow
+ci-flow: dlx_slice-place dlx_top-place \
+         dlx_slice-check dlx_top-check $(BUILD)/dlx_slice/place.bad.check \
+         dlx_slice-early dlx_top-early \
+         equiv

@@ -49,7 +49,12 @@ puts "scan flops: $swapped"
 # Global placement
 # =============================================================================
 
-global_placement -timing_driven -density 0.68
+# The top's logic fills only its two strips and the channels, about 30% of
+# the core, so its target density is raised to keep the replay and reorder
+# logic inside the east strip. At the slice's 0.68 the placer spread it
+# along the channels and placed timing lost 150 ps.
+set density [dict get {dlx_slice 0.68 dlx_top 0.80} $level]
+global_placement -timing_driven -density $density
 
 # =============================================================================
 # Spare groups
@@ -214,5 +219,6 @@ report_worst_slack -max                                                       > 
 report_tns                                                                   >> $build_dir/place.slack.rpt
 report_design_area                                                           >> $build_dir/place.slack.rpt
 
-write_db  $build_dir/place.odb
-write_def $build_dir/place.def
+write_db      $build_dir/place.odb
+write_def     $build_dir/place.def
+write_verilog $build_dir/place.v

@@ -4,10 +4,13 @@
 include = "signoff/dlx_slice.limits.toml"
 design  = "designs/dlx_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/dlx_slice/synth/dlx_slice.v"
-def   = "build/dlx_slice/final.def"
-gds   = "build/dlx_slice/final.gds"
+synth = "$build/dlx_slice/synth/dlx_slice.v"
+def   = "$build/dlx_slice/final.def"
+gds   = "$build/dlx_slice/final.gds"
 
 # Modes
 [[mode]]
@@ -17,6 +20,23 @@ sdc  = ["constraints/dlx_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dlx_slice.shift.sdc"]
+
+# Port budgets from the top, as the specification derives them
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
 
 # Frame-buffer macros
 [[macro]]

@@ -4,10 +4,13 @@
 include = "signoff/dlx_top.limits.toml"
 design  = "designs/dlx_top.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/dlx_top/synth/dlx_top.v"
-def   = "build/dlx_top/final.def"
-gds   = "build/dlx_top/final.gds"
+synth = "$build/dlx_top/synth/dlx_top.v"
+def   = "$build/dlx_top/final.def"
+gds   = "$build/dlx_top/final.gds"
 
 # Modes
 [[mode]]
@@ -21,9 +24,9 @@ sdc  = ["constraints/dlx_top.shift.sdc"]
 # Hardened slice and memories
 [[macro]]
 name  = "dlx_slice"
-lef   = "build/dlx_slice/views/dlx_slice.lef"
-gds   = "build/dlx_slice/final.gds"
-lib   = { slow = "build/dlx_slice/views/dlx_slice_SS.lib", typical = "build/dlx_slice/views/dlx_slice_TT.lib", fast = "build/dlx_slice/views/dlx_slice_FF.lib" }
+lef   = "$build/dlx_slice/views/dlx_slice.lef"
+gds   = "$build/dlx_slice/final.gds"
+lib   = { slow = "$build/dlx_slice/views/dlx_slice_SS.lib", typical = "$build/dlx_slice/views/dlx_slice_TT.lib", fast = "$build/dlx_slice/views/dlx_slice_FF.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"

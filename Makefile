@@ -1,0 +1,53 @@
+# =============================================================================
+# Makefile: build, check and sign-off targets of Walleyen-DLX
+# =============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/flow.mk
+include model/model.mk
+
+LEVELS  := dlx_slice dlx_top
+SIGNOFF := signoff
+PYTHON3 ?= python3
+
+.PHONY: all test ci bench mutants xcheck model-test help
+
+all: dlx_top-place
+
+# =============================================================================
+# Function
+# =============================================================================
+
+# Lock, design description and the testbench at both levels
+bench:
+	$(SIGNOFF) run signoff/dlx_slice.toml --only lock,design,bench -j $(TOOL_THREADS) --out $(BUILD)/signoff/dlx_slice.bench
+	$(SIGNOFF) run signoff/dlx_top.toml --only lock,design,bench -j $(TOOL_THREADS) --out $(BUILD)/signoff/dlx_top.bench
+
+# The slice is tested where it stands, so its mutants come from the top's bench
+mutants:
+	$(SIGNOFF) run signoff/dlx_top.toml --only mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/dlx_top.mutants
+
+# Four-state start: no control output unknown after reset
+xcheck:
+	$(SIM_XCHECK) tb/dlx_tb.f +test=xcheck
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+CI_STEPS := model-test bench xcheck mutants ci-flow
+
+# Every step runs even after a failure, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test: ci
