@@ -150,19 +150,22 @@ module dlx_regs
             hold_data     <= data_pin;
           end
         end
+        // The request level falls as soon as the core has answered, not when
+        // the host lets go of reg_req, so that a core reset while reg_ack is
+        // high cannot make the core perform the access a second time.
         PORT_WAIT: begin
           if (ack_seen && core_running_seen) begin
-            port_state <= PORT_DONE;
-            reg_ack    <= 1'b1;
-            reg_rdata  <= read_hold;
+            port_state    <= PORT_DONE;
+            request_level <= 1'b0;
+            reg_ack       <= 1'b1;
+            reg_rdata     <= read_hold;
           end
         end
         PORT_DONE: begin
           if (!request_pin) begin
-            port_state    <= PORT_IDLE;
-            request_level <= 1'b0;
-            reg_ack       <= 1'b0;
-            reg_rdata     <= '0;
+            port_state <= PORT_IDLE;
+            reg_ack    <= 1'b0;
+            reg_rdata  <= '0;
           end
         end
         default: begin
