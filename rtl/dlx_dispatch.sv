@@ -174,11 +174,24 @@ module dlx_dispatch
     end
   end
 
+  // Link state seen by the sender
+  // A beat leaves the pin flops one cycle after it was sent, so it is judged
+  // by lnk_up one cycle old, the value the transmitter saw when sending it.
+  logic link_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      link_seen <= 1'b0;
+    end else begin
+      link_seen <= lnk_up;
+    end
+  end
+
   // Beat decode
   assign sof_beat    = beat_valid && beat_sof;
-  assign body_beat   = beat_valid && !beat_sof && capturing && lnk_up;
+  assign body_beat   = beat_valid && !beat_sof && capturing && link_seen;
   assign abandon     = sof_beat && capturing;
-  assign start_frame = sof_beat && lnk_up && any_free;
+  assign start_frame = sof_beat && link_seen && any_free;
   assign last_beat   = body_beat && capture_beat == 2'(BEATS - 1);
 
   always_comb begin
@@ -201,7 +214,7 @@ module dlx_dispatch
     end else if (body_beat) begin
       capturing     <= !last_beat;
       capture_beat  <= capture_beat + 2'd1;
-    end else if (!lnk_up) begin
+    end else if (!link_seen) begin
       capturing     <= 1'b0;
     end
   end
@@ -214,8 +227,8 @@ module dlx_dispatch
       event_down  <= 1'b0;
     end else begin
       event_frame <= last_beat;
-      event_drop  <= abandon || (sof_beat && lnk_up && !any_free);
-      event_down  <= sof_beat && !lnk_up;
+      event_drop  <= abandon || (sof_beat && link_seen && !any_free);
+      event_down  <= sof_beat && !link_seen;
     end
   end
 
