@@ -5,8 +5,10 @@ Walleyen-DLX Design Review
 The plan was reviewed against the requirements before design work began, and
 a second review of the same plan followed. Each fault that a review could show
 with a concrete case was fixed in the plan or kept with a reason. Later changes
-to the architecture are reviewed the same way and add rows to this table.
-Section numbers refer to the Walleyen-DLX Specification.
+to the architecture are reviewed the same way and add rows to this table, as
+do faults that the protocol models find. Section numbers refer to the
+Walleyen-DLX Specification. Testbench runs are named as the testbench names
+them.
 
 
 1 Findings
@@ -14,7 +16,8 @@ Section numbers refer to the Walleyen-DLX Specification.
 
 The findings are listed below with the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Rows 1 to 8 come from
-the first review and rows 9 to 14 from the second.
+the first review, rows 9 to 14 from the second, and row 15 from the message
+model.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +37,10 @@ the first review and rows 9 to 14 from the second.
      - High
      - A context may start in either phase, because its first discrepancy
        (S1) comes from the syndrome stage. The pipeline after the pass is
-       held to 4 cycles, which gives 43 (section 3.2).
-     - ``workload`` run, which asserts at most 44 cycles on every frame in
-       both contexts. A width-32 build checks 60.
+       held to 4 cycles. The built slice gives WORDS + 25 or WORDS + 26
+       cycles against the limit of WORDS + 28 (section 3.2).
+     - ``workload`` run, which bounds every frame's time from its last beat
+       to its line's last beat. Slice simulation at each width (section 3.2).
    * - 2
      - With ready captured only in a pin flop, the drain either loses the
        beat offered in the cycle when ready falls, or waits a cycle for ready
@@ -47,8 +51,8 @@ the first review and rows 9 to 14 from the second.
        cycle (about 300 ps for a fanout of about 160), with a skid register
        behind the output stage (section 4.5).
      - ``backpressure`` run, with ready toggling every cycle and at random.
-       ``workload`` run for 4.0 cycles per frame. Placed timing of the
-       ready-to-enable paths.
+       ``workload`` run for 4.0 cycles per frame. Timing of the
+       ready-to-enable paths at each layout stage.
    * - 3
      - Two bit errors in the header make the sequence check report a double
        error, so a frame that BCH corrects is dropped on every attempt with no
@@ -59,9 +63,9 @@ the first review and rows 9 to 14 from the second.
        by the BCH-decoded number, the header check only names a failed frame
        for its NAK, and a head stall timer refuses a ``head`` that never
        arrives (sections 2.3 and 5.2 to 5.4).
-     - ``errors`` run, with two and three header bit errors in correctable
-       frames, a miscorrected tag on a failed frame, and an unidentified
-       failure repeated four times. Both protocol models.
+     - ``errors`` run, with header bit errors in correctable frames,
+       miscorrected tags on failed frames, and unidentified failures of
+       ``head`` repeated until it is poisoned. Both protocol models.
    * - 4
      - ``head`` is 100 with frames 100 to 163 unacknowledged when a core reset
        alone returns ``head`` to 0. The transmitter's replays of 100 to 163
@@ -71,9 +75,9 @@ the first review and rows 9 to 14 from the second.
      - A core reset is a link restart. ``lnk_up`` is low through the reset and
        a quiet time longer than the round trip, beats are dropped while it is
        low, and the transmitter restarts at 0 when it rises (section 5.9).
-     - ``core_reset`` run, with the core reset alone in mid-traffic, the
-       transmitter restarting on ``lnk_up`` and a frame in the first allowed
-       cycle. The message model includes the restart.
+     - ``core_reset`` run, with the core reset alone in mid-traffic, twice,
+       the transmitter restarting on ``lnk_up`` and a frame in the first
+       allowed cycle. The message model includes the restart.
    * - 5
      - During reset ``in_wake`` is 0 and the slice's busy state is unknown, so
        the root gate passes no edge and no slice flop is reset. ``out_valid``
@@ -83,8 +87,8 @@ the first review and rows 9 to 14 from the second.
      - Every clock gate's enable includes its domain's registered reset, and
        the core reset is held long enough to pass the synchronizer, the reset
        registers and the gates (sections 7.2 and 7.4).
-     - Four-state reset simulation, in which no control output may be unknown
-       after reset. Gate-level simulation from random and all-ones starts.
+     - ``xcheck`` run, a four-state simulation in which no control output may
+       be unknown once reset has acted.
    * - 6
      - A frame with more than ten errors on every attempt arrives with its
        slot-valid and line-valid bits flipped. Released as received, it sends
@@ -94,29 +98,32 @@ the first review and rows 9 to 14 from the second.
      - A poisoned slot always sends its line, poisoned in every codeword, and
        exactly one poison marker command in place of its slots (sections 2.5
        and 5.5).
-     - ``errors`` run, which fails one number four times, checks the poisoned
-       line and the single marker, and checks that the streams stay paired
+     - ``errors`` run, which fails one number four times and checks the
+       poisoned line, the single marker and the pairing of the streams
        afterwards.
    * - 7
      - The locked cell limit of 116,000 per slice lets a 150,000-cell
        synthesis pass the size check, although a single level cannot be
        signed off above about 110,000 cells.
      - Medium
-     - No change. The locked value is a ceiling against the swing that
-       synthesis settings alone cause. The planned sizes stay 58,000 per slice
-       and 35,000 at the top, the decode width is set at the first synthesis
-       to come nearest them, and each level stays under about 110,000 cells.
-     - First synthesis, with the cell count of each level and the chosen
-       width recorded in the run records.
+     - No change to the locked value, which is a ceiling against the swing
+       that synthesis settings alone cause. The decode width is set at the
+       first synthesis to come nearest the planned slice size. The slice came
+       to 30,066 cells at 64 bits and 34,042 at 80, so W is 80 and the
+       planned size is corrected to about 34,000 (section 3.1). Each level
+       stays well under 110,000 cells.
+     - First synthesis at 64 and at 80 bits, with the cell count of each
+       level recorded in the run records.
    * - 8
      - About 4,000 staging flops and the port flops come to about 1,960 um2 of
        cells, 72% of a 12 x 226 um west strip before repeaters and hold
        buffers.
      - Low
-     - The west strip is 20 um wide and the die 370 x 230 um, which puts the
-       strip at 44% (section 9.3).
-     - First placement, with the utilization and congestion of the dispatcher
-       region recorded in the run records.
+     - The west strip is 20 um wide, and the die follows from the slice size
+       and the 1.6:1 aspect. That puts the strip at about 46% in the W = 80
+       trial (section 9.1).
+     - The floorplan check of the dispatcher region at the first placement,
+       recorded in the run records.
    * - 9
      - With all frames up to 9 released and the link idle, slot 10 is never
        filled. The stall timer refuses 10 four times, a poisoned line and
@@ -124,12 +131,11 @@ the first review and rows 9 to 14 from the second.
        again. The real frame 10 sent later falls outside the window and its
        write is lost.
      - High
-     - The timer runs only while a later number in the window is present or
-       poisoned, which proves that ``head`` was sent, and restarts at each NAK
-       of ``head`` (section 5.4).
-     - ``window`` run, with an idle gap longer than four stall time-outs
-       followed by more frames. Nothing is released or NAKed in the gap, and
-       no frame is lost.
+     - Fixed by the specification's rule. The timer runs only while a later
+       number in the window is present or poisoned, which proves that
+       ``head`` was sent, and restarts at each NAK of ``head`` (section 5.4).
+     - ``idle`` run, with an idle link across several stall time-outs.
+       Nothing is released or NAKed in the gap, and no frame is lost.
    * - 10
      - ``head`` has failed three times when its good third replay claims the
        slot. The timer expires before the replay's last word, refuses
@@ -137,42 +143,43 @@ the first review and rows 9 to 14 from the second.
        replay then marks the slot present, where it now stands for ``head`` +
        64, and the old data is later sent under that number.
      - High
-     - A failure or refusal is charged only to a FREE slot inside the window,
-       after the failed frame's claim is released, and a frame claims
-       only a FREE slot (sections 5.2 to 5.4).
-     - ``errors`` run, with the stall timer expiring while a good replay of
-       ``head`` holds its claim.
+     - Fixed by the specification's rule. A failure or refusal is charged only
+       to a FREE slot inside the window, after the failed frame's claim is
+       released, and a frame claims only a FREE slot (sections 5.2 to 5.4).
+     - ``poison_race`` run, with the stall timer expiring while a good third
+       replay holds the slot, and a good copy reaching a poisoned slot.
    * - 11
      - QUIET resets to 512 cycles, the round trip is 800 and firmware has set
        1,000. A short core reset restores 512, ``lnk_up`` rises too early,
        and an old frame 5 still in flight fills slot 5, so the new frame 5 is
        discarded as a duplicate.
      - High
-     - After a core reset ``lnk_up`` stays low until firmware sets LINK_EN,
-       which it does after writing QUIET. The quiet count starts then
-       (section 5.9).
-     - ``core_reset`` run, with a round trip longer than the reset value of
-       QUIET and the link enabled by firmware.
+     - Fixed by the specification's rule. After a core reset ``lnk_up`` stays
+       low until firmware sets LINK_EN, which it does after writing QUIET.
+       The quiet count starts then (section 5.9).
+     - ``quiet_restart`` run, with old frames arriving for longer than the
+       reset value of QUIET and the link enabled by firmware.
    * - 12
      - With ``lnk_ack_seq`` reset to 0, the transmitter takes frame 0 as
        acknowledged and drops its copy. If frame 0 fails, its NAK cannot be
        served and 0 is eventually poisoned.
      - Medium
-     - ``lnk_ack_seq`` resets to 255, which the transmitter reads as nothing
-       acknowledged (sections 5.6 and 5.9).
-     - ``core_reset`` run, with the first frame after the restart failing and
-       recovered by a replay.
+     - Fixed by the specification's rule. ``lnk_ack_seq`` resets to 255,
+       which the transmitter reads as nothing acknowledged (sections 5.6 and
+       5.9).
+     - ``quiet_restart`` run, with the first frame after the restart failing
+       and recovered by a replay.
    * - 13
      - Frame 4 has more than ten errors, one in the lowest sequence bit, and
        claims slot 5. Good frame 5 finds the slot claimed and is discarded.
        Frame 4 then fails and only 4 is NAKed, so release stalls at 5 until
        the stall timer, which charges 5 with a failure it never had.
      - Medium
-     - A claim that turns a frame away marks its slot, and if the claiming
-       frame fails, the claimed number is NAKed as well, without raising its
-       attempt count (section 5.3).
-     - ``errors`` run, with a failed frame whose number decodes to its good
-       neighbour's.
+     - Fixed by the specification's rule. A claim that turns a frame away
+       marks its slot, and if the claiming frame fails, the claimed number is
+       NAKed as well, without raising its attempt count (section 5.3).
+     - ``neighbour`` run, with a failed frame whose number decodes to its
+       good neighbour's.
    * - 14
      - The ``lnk_*`` outputs leave 677.9 - 370 - 20 = 288 ps from the clock
        port for insertion, clock-to-output and the output buffer. Balancing
@@ -180,9 +187,22 @@ the first review and rows 9 to 14 from the second.
        ps of insertion at the top, and the outputs miss by 32 ps. This shows
        only after the slices are hardened.
      - High
-     - A clock budget rule. The top's port registers get an early, direct
-       branch at 150 to 180 ps, with SLVT link flops and buffers, and slice
-       leaves stay within 180 ps of the slice clock pin and 270 ps of the
-       clock port, so skew stays within 120 ps (section 8.3).
-     - Timing at layout. Insertion at the slow corner after each level's
-       tree, and flat timing of the ``lnk_*`` outputs from the clock port.
+     - Not built yet. The budget is in the specification (section 8.3). The
+       top's port registers get an early, direct branch at 150 to 180 ps,
+       with SLVT link flops and buffers, and slice leaves stay within 180 ps
+       of the slice clock pin and 270 ps of the clock port, so skew stays
+       within 120 ps.
+     - Checked once the clock tree is built. Insertion at the slow corner
+       after each level's tree, and flat timing of the ``lnk_*`` outputs from
+       the clock port.
+   * - 15
+     - Frame 0 is sent and replayed, and both copies fail with headers that
+       read 1. At full size, four such failures charge number 1, which was
+       never sent, and poison it. The stall timer then poisons 0, both are
+       released and acknowledged, and the real frame 1 is discarded as
+       outside the window.
+     - High
+     - Fixed in replay control. A fourth failure poisons a number only if a
+       later number in the window is present or poisoned. Otherwise the count
+       stays at 3 and the number is NAKed again (section 5.3).
+     - The message model. ``errors`` run.

@@ -7,18 +7,15 @@ line and command streams on the east edge, the link-control outputs and the
 register port on the north edge, and clocks, resets and scan on the south
 edge. Every ``core_clk`` port is sampled or driven on the rising edge of
 ``core_clk``, and every ``reg_*`` port on the rising edge of ``reg_clk``. A
-signal is asserted when it is 1, except the two active-low resets. The frame
-fields, the BCH and RS codes, the sequence check and the poison marker are
-defined in the Walleyen-DLX Specification, section 2, and the rules that
-decide what the block releases and requests are in section 5 of it. Port
-timing budgets are in section 8 of it.
+signal is asserted when it is 1, except the two active-low resets. The rules
+that decide what the block releases and requests are in the Walleyen-DLX
+Specification, section 5, and the port timing budgets in section 8 of it.
 
 
 1 Top-level ports
 =================
 
-The ports of ``dlx_top`` are listed below. W is the decode width, 64 as
-planned.
+The ports of ``dlx_top`` are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -186,20 +183,150 @@ planned.
      - 40
      -
      - south
-     - Scan chain inputs (section 8)
+     - Scan chain inputs (section 9)
    * - ``scan_out``
      - out
      - 40
      -
      - south
-     - Scan chain outputs, 0 in the RTL (section 8)
+     - Scan chain outputs, 0 in the RTL (section 9)
 
 Every output is driven directly from a flop. Every input lands in a flop next
 to its pin, except ``mem_line_ready`` and ``mem_cmd_ready``, which also enable
 their stream's output register in the same cycle.
 
 
-2 PCS input
+2 Frame format and codes
+========================
+
+2.1 Fields
+----------
+
+A frame is 1,024 bits, numbered 0 to 1023 in the order they are sent, and
+arrives as four PCS beats (section 3). The fields are placed as shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Frame bits
+     - Field
+     - Layout
+   * - 0 to 7
+     - Sequence number
+     - Bit 0 is the least significant bit of the number (modulo 256)
+   * - 8 to 12
+     - Sequence check
+     - SEC-DED over bits 0 to 7 (section 2.4)
+   * - 13 to 15
+     - Slot valid
+     - Bit 13+k belongs to command slot k (k = 0, 1, 2)
+   * - 16
+     - Line valid
+     - 1 when the frame carries a write line
+   * - 17
+     - Reserved
+     - Sent as 0 and ignored on receive
+   * - 18 to 401
+     - Command slots
+     - Slot k is bits 18+128k to 145+128k, and command bit m is frame bit
+       18+128k+m
+   * - 402 to 913
+     - Write line
+     - Line bit m is frame bit 402+m. Byte j is line bits 8j to 8j+7, with
+       bit 8j as its least significant bit
+   * - 914 to 1023
+     - BCH parity
+     - 110 bits (section 2.2)
+
+2.2 BCH code
+------------
+
+The frame is a systematic codeword of the binary BCH code of length 2047 over
+GF(2^11), shortened to n = 1024 and k = 914, which corrects t = 10 bit errors.
+The field is built on the primitive polynomial ``p(x) = x^11 + x^2 + 1`` with
+``alpha = x``, and bit k of a field element is the coefficient of alpha^k. The
+generator g(x) is the least common multiple of the minimal polynomials of
+alpha, alpha^3, ..., alpha^19. Each of these has degree 11 and all ten are
+distinct, so g(x) has degree 110.
+
+Frame bit i is the coefficient of x^(1023-i), so bit 0 is the highest-degree
+coefficient. With ``m(x) = sum of bit_i x^(913-i)`` over the 914 information
+bits, the codeword is ``c(x) = m(x) x^110 + (m(x) x^110 mod g(x))``, and parity
+bit 914+r is the coefficient of x^(109-r).
+
+2.3 Decoding outcome
+--------------------
+
+The block decodes the frame extended with PAD = ceil(1024/W) x W - 1024 zero
+bits after bit 1023, where W is the decode width (PAD is 16 at W = 80 and 0
+at W = 64). Extended bit i has degree N'-1-i, where N' = 1024 + PAD, so the
+error positions that the decoder can find are the frame bits and the pad. A frame
+passes or fails by the rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Condition
+     - Result
+     - Corrected bits
+   * - All syndromes are zero
+     - pass
+     - 0
+   * - Locator degree L is at most 10 and exactly L roots lie at frame
+       positions (extended bits 0 to 1023)
+     - pass
+     - L
+   * - L is greater than 10
+     - fail
+     - none
+   * - The number of roots at frame positions differs from L
+     - fail
+     - none
+
+Roots at pad positions are not counted, so a frame whose locator places an
+error in the pad fails. When CORRECT_EN is 0, any nonzero syndrome fails the
+frame and no bit is changed. A passing frame is released with every error
+corrected. A failed frame releases nothing and is handled by the replay rules
+of the Walleyen-DLX Specification, section 5.
+
+2.4 Sequence check
+------------------
+
+The sequence number is protected separately by a SEC-DED code, a Hamming(12,8) code
+with an overall parity bit. The dispatcher reads it from the raw beat 0,
+before BCH decoding, to name a failed frame for a NAK. Frame bits 0 to 7 are
+the data bits d0 to d7, bits 8 to 11 are the check bits c0 to c3, and bit 12
+is the overall parity p. They take the codeword positions given below.
+
+========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Position   1    2    3    4    5    6    7    8    9    10   11   12
+Bit        c0   c1   d0   c2   d1   d2   d3   c3   d4   d5   d6   d7
+========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Check bit ck is the XOR of the data bits whose position has bit k set, and p
+is the XOR of all twelve bits. The receiver forms s, the XOR of the positions
+of every set bit among positions 1 to 12, and the parity of all 13 bits. It
+then decides as follows.
+
+==========  ==============  ==================================================
+s           Overall parity  Result
+==========  ==============  ==================================================
+0           0               No error, the check passes
+1 to 12     1               Single error, position s is flipped, the check
+                            passes
+0           1               p itself is flipped, the check passes
+13 to 15    1               The check fails
+not 0       0               Double error, the check fails
+==========  ==============  ==================================================
+
+The frame's tag is ``{check_ok, seq[7:0]}``, nine bits. When the check fails,
+``seq`` holds the raw bits 0 to 7. The tag only names a failed frame for its
+NAK, and the slot of a frame is chosen by its BCH-corrected number.
+
+
+3 PCS input
 ===========
 
 The PCS has no ready and the block never stalls it. A beat is present in each
@@ -212,7 +339,8 @@ per cycle.
 The block handles beats as follows:
 
 * A beat presented in a cycle in which ``lnk_up`` is 0 is dropped. Each such
-  beat with ``pcs_sof`` set is counted in CNT_DOWN.
+  beat with ``pcs_sof`` set is counted in CNT_DOWN. Beats presented during a
+  core reset are dropped and not counted.
 * A beat presented in a cycle in which ``lnk_up`` is 1 is accepted, from the
   first such cycle on.
 * A beat with ``pcs_sof`` set that arrives before the current frame is
@@ -221,18 +349,17 @@ The block handles beats as follows:
 * A beat without ``pcs_sof`` that arrives outside a frame is ignored and not
   counted.
 * A frame whose beat 0 finds no free slice is dropped and counted in
-  CNT_DROP. This never happens at W = 64 and above. At W = 32 it happens when
-  frames arrive faster than one every eight cycles, and at W = 48 faster than
-  one every 5.5 cycles on average.
+  CNT_DROP. This never happens at the decode widths of 64 and 80. At W = 32 it
+  happens when frames arrive faster than one every eight cycles, and at W = 48
+  faster than one every 5.5 cycles on average.
 
-A frame is counted in CNT_FRAMES once its fourth beat is accepted. Frames are
-never dropped for the content of their header.
+Frames are never dropped for the content of their header.
 
 
-3 Memory streams
+4 Memory streams
 ================
 
-3.1 Transfer rules
+4.1 Transfer rules
 ------------------
 
 Both memory streams follow the same valid/ready rules:
@@ -248,13 +375,27 @@ Both memory streams follow the same valid/ready rules:
 * Ready may stay 0 for any number of cycles, and no beat is lost or repeated.
 
 At full rate the line stream is busy every cycle, so a cycle with ready at 0
-costs throughput.
+costs throughput. Each ready input enables its stream's output register in
+the same cycle, and a beat that the output register did not take is offered
+again from a skid register, so ready can fall in any cycle without a beat
+being lost or repeated.
 
-3.2 Line beats
---------------
+4.2 Line beats and RS code
+--------------------------
 
-A line is 64 bytes sent as eight RS(10,8) codewords of 80 bits, two per beat,
-in four beats. The beats are laid out as shown below.
+Each line is sent as eight RS(10,8) codewords over GF(2^8). The field is built
+on ``x^8 + x^4 + x^3 + x^2 + 1`` (0x11D) with ``beta = x``, and bit k of a
+symbol is the coefficient of beta^k. The generator is ``gr(x) = (x + 1)(x +
+beta) = x^2 + (1 + beta) x + beta``. Codeword k (k = 0 to 7) takes the data
+symbols ``D_i`` = line byte 8k+i for i = 0 to 7, and its polynomial is::
+
+    D_0 x^9 + D_1 x^8 + ... + D_7 x^2 + P_1 x + P_0
+    P_1 x + P_0 = (D_0 x^9 + ... + D_7 x^2) mod gr(x)
+
+Symbols 0 to 7 of a codeword are D_0 to D_7, symbol 8 is P_1 and symbol 9 is
+P_0. Bits 8s+7 to 8s of the 80-bit codeword hold symbol s. A line is 640 bits
+and is sent as four 160-bit beats of two codewords each, laid out as shown
+below.
 
 ===========  ========================  =========================  =================
 Beat         ``mem_line_data[79:0]``   ``mem_line_data[159:80]``  ``mem_line_last``
@@ -265,29 +406,37 @@ Beat         ``mem_line_data[79:0]``   ``mem_line_data[159:80]``  ``mem_line_las
 3            Codeword 6                Codeword 7                 1
 ===========  ========================  =========================  =================
 
-Within a codeword, bits 8s+7 to 8s hold symbol s. The symbols of codeword k
-are given below, where bit 0 of each symbol is its least significant bit.
+A poisoned line has every data symbol set to zero, and the poison symbol 0xA5
+is added (XOR) to both P_1 and P_0 of each codeword. Each poisoned codeword is
+therefore eight zero symbols followed by 0xA5 and 0xA5.
 
-============  ==================================================================
-Symbol        Content
-============  ==================================================================
-0 to 7        Line bytes 8k to 8k+7 (symbol i is line byte 8k+i)
-8             Check symbol P_1
-9             Check symbol P_0
-============  ==================================================================
+A memory-side decoder forms ``S0 = r(1)`` and ``S1 = r(beta)`` from the
+received codeword r. Because x + 1 divides every codeword, a poisoned codeword
+gives S0 = 0xA5 + 0xA5 = 0 and S1 = 0xA5 (beta + 1) = 0xF2. A single-symbol
+error of value e gives S0 = e, which is never zero. No single-symbol error
+matches the poison, so a decoder that corrects one symbol always reports a
+poisoned codeword as uncorrectable and never changes it.
 
-In a poisoned line every data symbol is 0 and both check symbols of every
-codeword are 0xA5.
+This holds for the poison alone. If a poisoned codeword also takes one
+single-symbol error in memory, 90 of the 2,550 possible errors (10 positions
+and 255 values, counted exhaustively) make it look like a correctable single
+error. The decoder then "corrects" it and the poison is lost. RS(10,8) has
+distance 3 and cannot avoid this.
 
-3.3 Commands
+
+4.3 Commands
 ------------
 
 Each beat of the command stream is one command. ``mem_cmd_data[m]`` is command
 bit m, and command slot k of a frame is frame bits 18+128k to 145+128k, sent
-unchanged. The poison marker has ``mem_cmd_data[7:0]`` = 0xFF,
+unchanged. The opcode is command bits 7 to 0. Opcode 0xFF is reserved for the
+poison marker, which the block sends in place of the command slots of a
+poisoned frame. The marker has ``mem_cmd_data[7:0]`` = 0xFF,
 ``mem_cmd_data[15:8]`` = the poisoned sequence number and all other bits 0.
+The block does not filter commands, so a valid slot of a good frame that
+carries opcode 0xFF is passed unchanged.
 
-3.4 Order
+4.4 Order
 ---------
 
 Frames are sent in the order they are released, which is sequence order. For
@@ -304,10 +453,10 @@ Each stream keeps this order on its own. The two streams are not aligned with
 each other, and a frame's commands may leave before, during or after its line.
 
 
-4 Link control
+5 Link control
 ==============
 
-4.1 Outputs
+5.1 Outputs
 -----------
 
 The link-control outputs go to the far transmitter. They behave as follows.
@@ -320,8 +469,8 @@ The link-control outputs go to the far transmitter. They behave as follows.
      - Behaviour
    * - ``lnk_up``
      - 0 during a core reset and afterwards until CTRL.LINK_EN is set. It
-       rises between QUIET and QUIET + 4 ``core_clk`` cycles after the write
-       that sets LINK_EN takes effect, and stays 1 until the next core reset.
+       rises exactly QUIET + 1 ``core_clk`` cycles after the cycle in which
+       LINK_EN reads 1, and stays 1 until the next core reset.
    * - ``lnk_nak_valid``
      - 1 in each cycle in which a NAK is sent, at most one per cycle, with no
        ready. No NAK is sent while ``lnk_up`` is 0.
@@ -335,32 +484,44 @@ The link-control outputs go to the far transmitter. They behave as follows.
 
 A NAK asks for one number. Pending NAKs are sent one per cycle, nearest
 ``head`` first, and each pending number is sent once however often it was
-queued. A NAK may be sent for a number whose good copy was turned away by a
-failed frame, so a replay of a number that is then already present is normal
-and is discarded. ``lnk_ack_seq`` may show a number before the memory side has
+queued. A NAK queued again in the cycle in which its number is selected is
+sent a second time. A NAK may be sent for a number whose good copy was turned
+away by a failed frame, so a replay of a number that is then already present
+is normal and is discarded. A failed frame whose header check miscorrects can
+also draw a NAK for a number that the transmitter has not sent. ``lnk_ack_seq`` may show a number before the memory side has
 accepted that frame's line and commands.
 
-4.2 Far transmitter
--------------------
+5.2 Far transmitter and link
+----------------------------
 
 The block relies on the far transmitter to keep the rules below, and a
 testbench that models the transmitter must keep them too:
 
 * At most 64 frames are sent and not yet acknowledged.
 * A frame is replayed on a NAK of its number or on the transmitter's time-out,
-  until ``lnk_ack_seq`` passes it.
+  until ``lnk_ack_seq`` passes it. The time-out may replay any outstanding
+  frame.
+* A NAK for a number that is not outstanding is ignored.
+* Acknowledges are cumulative, and ``lnk_ack_seq`` and ``lnk_nak_*`` are
+  taken in the order the block drives them.
 * When ``lnk_up`` rises, the transmitter restarts at sequence number 0 and
   treats ``lnk_ack_seq`` = 255 as nothing acknowledged. A frame may be sent in
   the first cycle in which ``lnk_up`` is 1.
-* The transmitter's time-out, the stall timer (STALL_TIMEOUT) and the quiet
-  time (QUIET) are all longer than the link round trip.
+* The transmitter's time-out and the stall timer (STALL_TIMEOUT) are longer
+  than the link round trip, and the quiet time (QUIET) is at least the round
+  trip.
+* The one-way delay of the link plus the slice latency is less than 768
+  ``core_clk`` cycles. A copy of number n that arrives later can find the
+  window moved on by 256 - 64 = 192 numbers, which takes 768 cycles at a
+  release every four cycles, and n back inside it, so it would be taken for
+  a new frame.
 * Opcode 0xFF is never sent in a valid command slot.
 
 
-5 Register port
+6 Register port
 ===============
 
-5.1 Handshake
+6.1 Handshake
 -------------
 
 The register port uses a four-phase request and acknowledge on ``reg_clk``.
@@ -378,26 +539,28 @@ One access takes the following steps:
 A write takes effect in the ``core_clk`` domain before ``reg_ack`` rises. A
 read returns the register as it stood in one ``core_clk`` cycle between the
 request and the rise of ``reg_ack``, and all 32 bits are taken in that cycle.
-The value of ``reg_rdata`` during a write's acknowledge and while ``reg_ack``
-is 0 is not specified, except that it is 0 after a register reset.
+``reg_rdata`` is 0 whenever ``reg_ack`` is 0. During a write's acknowledge its
+value is not specified. Write data bits outside a register's fields are
+ignored, and those bits read 0.
 
-5.2 Timing
+6.2 Timing
 ----------
 
 Inputs are sampled on the rising edge of ``reg_clk`` and outputs change after
 it, within the 4 ns budgets of the specification. A request that is sampled at
 1 crosses into the ``core_clk`` domain, is performed there, and its
 acknowledge crosses back. When neither domain is in reset and no handshake
-cut short by a register reset is pending, ``reg_ack`` rises within 8
+cut short by a register reset is pending, and at least 3 ``reg_clk`` cycles
+have passed since ``reg_rst_n`` rose, ``reg_ack`` rises within 8
 ``reg_clk`` cycles of the first edge that samples ``reg_req`` at 1. It falls
 within 8 ``reg_clk`` cycles of the first edge that samples ``reg_req`` at 0. A
 testbench uses 8 cycles as its bound in both phases.
 
 
-6 Register map
+7 Register map
 ==============
 
-6.1 Map
+7.1 Map
 -------
 
 All registers are 32 bits wide, live in the ``core_clk`` domain and are reset
@@ -431,7 +594,7 @@ Address    Name              Access  Reset value      Content
 Every other address is unmapped. It reads 0, ignores writes and is
 acknowledged like a mapped address. Reserved bits read 0 and ignore writes.
 
-6.2 Fields
+7.2 Fields
 ----------
 
 The fields of the registers other than the counters are given below.
@@ -459,32 +622,35 @@ STATUS          23:16  ACK_SEQ        RO      255       Value of ``lnk_ack_seq``
 STATUS          31:24  reserved       RO      0
 ==============  =====  =============  ======  ========  ============================================
 
-A slice samples CORRECT_EN with each frame's first word and decodes the whole
-frame with that value. A change of QUIET or STALL_TIMEOUT applies to a count
+A slice samples CORRECT_EN with each frame's last input word and decodes the
+whole frame with that value. A change of QUIET or STALL_TIMEOUT applies to a count
 already running. The values are used as written, and firmware sets both longer
 than the link round trip.
 
-6.3 Counters
+7.3 Counters
 ------------
 
 Each counter is 32 bits, saturates at 2^32 - 1 and is cleared by any write. A
 counter includes an event within 8 ``core_clk`` cycles of it, so a testbench
 reads the counters once the traffic has drained. The events are listed below.
-The slice counters count every frame that leaves a slice, including frames
-that do not claim a slot.
+The slice counters (CNT_CORRECTED, CNT_BITS, CNT_FAILED, CNT_UNIDENT and
+CNT_DISCARD) count every frame that leaves a slice, whether or not it claims a
+slot.
 
 ================  ============================================================
 Counter           Increments by
 ================  ============================================================
-CNT_FRAMES        1 when the fourth beat of a frame is accepted
+CNT_FRAMES        1 when the fourth beat of an accepted frame is captured
 CNT_CORRECTED     1 for each frame that passes with at least one corrected bit
 CNT_BITS          The corrected-bit count (1 to 10) of each frame that passes
-CNT_FAILED        1 for each frame that fails
+CNT_FAILED        1 for each frame that fails in a slice. A stall refusal is
+                  not counted
 CNT_UNIDENT       1 for each failed frame whose tag check failed
 CNT_DISCARD       1 for each frame that finds its number outside the window or
                   its slot not FREE
-CNT_DROP          1 for each frame dropped for want of a free slice or
-                  abandoned by an early ``pcs_sof``
+CNT_DROP          1 for each frame whose beat 0 finds no free slice, and 1 for
+                  each partial frame abandoned by a new ``pcs_sof``. Stray
+                  beats without ``pcs_sof`` are not counted
 CNT_DOWN          1 for each beat with ``pcs_sof`` dropped while ``lnk_up`` is 0
 CNT_NAK           1 for each cycle with ``lnk_nak_valid`` at 1
 CNT_POISON        1 for each poisoned line released
@@ -495,13 +661,14 @@ Up to four slice events can fall in one cycle, so a counter may advance by up
 to 4 (CNT_BITS by up to 40) in one cycle.
 
 
-7 Slice ports
+8 Slice ports
 =============
 
-7.1 Ports
+8.1 Ports
 ---------
 
-The ports of ``dlx_slice`` are listed below. All are on ``core_clk``.
+The ports of ``dlx_slice`` are listed below. All are on ``core_clk``, and W
+is the decode width, 80 in this design.
 
 .. list-table::
    :header-rows: 1
@@ -585,29 +752,32 @@ The ports of ``dlx_slice`` are listed below. All are on ``core_clk``.
      - Corrected bits (0 to 10) of a passing frame, 0 for a failed frame,
        valid with ``out_last``
 
-7.2 Input rules
+8.2 Input rules
 ---------------
 
 A frame is WORDS words in order, with ``in_first`` on word 0 and ``in_tag``
 valid with it. Words of a frame may be separated by cycles with ``in_valid``
 at 0. The first word of the next frame may follow the last word of the
 previous one in the next cycle. The slice never refuses a word, and the
-dispatcher never sends a partial frame. ``in_wake`` rises at least two cycles
-before ``in_first`` and stays 1 while the slice has a frame assigned. The
-slice samples ``cfg_correct_en`` with ``in_first``.
+dispatcher never sends a partial frame. A new ``in_first`` in the middle of a
+frame starts a new frame in the same buffer slot, and words outside a frame
+are dropped. ``in_wake`` rises at least two cycles before ``in_first`` (three
+from the dispatcher) and stays 1 while the slice has a frame assigned. The
+slice samples ``cfg_correct_en`` with the last word of each frame.
 
-7.3 Output rules
+8.3 Output rules
 ----------------
 
 Each frame leaves as WORDS words in consecutive cycles, with ``out_first`` on
 the first and ``out_last`` on the last, and frames leave in the order they
 entered. There is no back-pressure. The last word leaves at most WORDS + 28
-cycles after the last input word (44 at W = 64, 60 at W = 32), for every
-frame. The words of a failed frame are sent in full, but their content is not
+cycles after the last input word, for every frame. That is 41 at W = 80, 44 at
+W = 64, 50 at W = 48 and 60 at W = 32 (Walleyen-DLX Specification, section
+3.2). The words of a failed frame are sent in full, but their content is not
 specified.
 
 
-8 Scan ports
+9 Scan ports
 ============
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. Top chain k
@@ -617,11 +787,11 @@ RTL ``scan_out`` is 0, and the chains exist only in the netlist after layout.
 A chain may invert its data. In ``func`` mode ``scan_en`` is 0.
 
 
-9 Resets at the ports
-=====================
+10 Resets at the ports
+======================
 
-9.1 During a reset
-------------------
+10.1 During a reset
+-------------------
 
 Each reset is asserted asynchronously and must stay low for at least 16
 ``core_clk`` cycles (``core_rst_n``) or 8 ``reg_clk`` cycles (``reg_rst_n``),
@@ -641,15 +811,16 @@ Port                         During a core reset                 During a regist
 ``lnk_ack_seq``              255                                 Unaffected
 ``reg_req``                  Held, not acknowledged              Must be held at 0 by the host
 ``reg_ack``                  Stays 0 for a waiting access        0
-``reg_rdata``                Unchanged                           0
+``reg_rdata``                0, or the data of an access         0
+                             already acknowledged
 ===========================  ==================================  ===================================
 
 A core reset clears all core state, including the configuration, the counters
 and LINK_EN, as the Walleyen-DLX Specification, section 7.3, describes. A
 register reset clears only the handshake state of the ``reg_clk`` side.
 
-9.2 After a reset
------------------
+10.2 After a reset
+------------------
 
 The logic leaves reset 3 to 6 cycles of its clock after the reset pin rises.
 The first access after each reset behaves as follows:
@@ -658,20 +829,22 @@ The first access after each reset behaves as follows:
   accepted until then. A register access may start in the first ``reg_clk``
   cycle after ``core_rst_n`` rises. It is acknowledged once the core is out of
   reset, and reads the reset values.
-* An access that was waiting during the core reset completes after it. A write
-  is applied to the registers as they are after the reset, and a read returns
-  values from after the reset.
-* An access whose ``reg_ack`` had already risen when the core reset began is
-  complete. It is not performed again, and ``reg_ack`` falls after the host
-  lowers ``reg_req`` as usual.
+* An access whose ``reg_req`` is still 1 when the core leaves reset is
+  performed again after the reset, against the registers as they are after
+  it. This holds for an access that was waiting and for one whose
+  ``reg_ack`` had already risen. A write can therefore take effect twice,
+  which leaves every register as one write would, except that a repeated write
+  of CTRL that sets LINK_EN enables the link with QUIET at its reset value.
 * After a register reset, ``reg_req`` may be raised in the first ``reg_clk``
-  cycle after ``reg_rst_n`` rises. The access waits until the core side has
-  finished any handshake that the reset cut short and then completes normally.
-  An access cut short by the reset may or may not have taken effect.
+  cycle after ``reg_rst_n`` rises. No access starts until 3 ``reg_clk``
+  cycles after the reset ends, and then only once the core side has finished
+  any handshake that the reset cut short. The access then completes normally.
+  An access cut short by the reset may or may not have taken effect. A write
+  that had already passed to the core completes, but its acknowledge is lost.
 
 
-10 Meeting requests
-===================
+11 Meeting requests
+====================
 
 Where two requests meet on one address or resource, the outcome is as listed
 below.
@@ -704,20 +877,25 @@ below.
      - The slot is PRESENT, or the number has left the window, so the replay
        writes nothing and is counted in CNT_DISCARD. If it failed, it is
        counted in CNT_FAILED and charged to no number.
-   * - The head stall timer expiring in the same cycle as a claim, resolve
-       or charged failure of ``head``
-     - The slice event wins. The expiry is ignored and the timer restarts.
+   * - A stall refusal in the same cycle as a claim, resolve or charged
+       failure of ``head``
+     - The slice events apply first. The refusal applies only if the slot is
+       then FREE, so a charged failure and a refusal in one cycle both count.
+       A refusal in a cycle in which ``head`` moves is dropped.
+   * - A NAK queued in the cycle in which its number is selected for sending
+     - The NAK is sent and the number stays pending, so it is sent again.
    * - A register access during a core reset
      - ``reg_ack`` stays 0 until the core is out of reset. The access then
-       completes against the reset state. An access already acknowledged when
-       the reset began is not performed again.
+       completes against the reset state. An access whose ``reg_req`` is still
+       1 when the reset ends is performed again (section 10.2).
    * - A register access during a register reset
      - Not allowed. The host holds ``reg_req`` at 0. An access cut short by
        the reset may or may not take effect.
    * - The first access after a core reset
      - Completes normally and sees the reset values.
    * - The first access after a register reset
-     - Waits for any handshake the reset cut short, then completes normally.
+     - Starts no earlier than 3 ``reg_clk`` cycles after the reset ends, waits
+       for any handshake the reset cut short, then completes normally.
    * - A PCS beat in the first cycle in which ``lnk_up`` is 1
      - Accepted.
    * - A write of CTRL with LINK_EN already set, or with bit 0 at 0
@@ -725,6 +903,6 @@ below.
    * - A write of QUIET or STALL_TIMEOUT while its count runs
      - The new value applies to the count in progress.
    * - A write of CORRECT_EN while frames are in a slice
-     - Each frame keeps the value sampled with its first word.
+     - Each frame keeps the value sampled with its last input word.
    * - A counter increment at 2^32 - 1
      - The counter stays at 2^32 - 1.

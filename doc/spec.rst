@@ -10,11 +10,11 @@ chipkill codewords. The command slots of the same frames follow in order on a
 separate stream. A frame that cannot be corrected is requested again from the
 far transmitter, and a frame that still fails after three replays is passed on
 with its line poisoned. The block is built in ASAP7 for 1.475 GHz at the slow
-corner (SS, 0.63 V, 100 C) and holds about 270,000 cells and 16 SRAM macros.
+corner (SS, 0.63 V, 100 C) and holds 16 SRAM macros.
 
-The ports, registers and the outcome of every collision at the ports are
-specified in the Walleyen-DLX Interface. This document gives the design behind
-them.
+The ports, registers, frame format and codes, and the outcome of every
+collision at the ports are specified in the Walleyen-DLX Interface. This
+document gives the design behind them.
 
 
 1 Design
@@ -28,8 +28,9 @@ slices, the slices decode and correct them, and the reorder buffer, replay
 control and drain in the east strip restore order and send lines and commands
 to the memory side on the east edge.
 
-The units are listed below in data-flow order. The cell counts are first
-estimates and are replaced by the first synthesis.
+The units are listed below in data-flow order. The cell counts are the
+planned sizes at W = 64, with the Chien estimate corrected after the first
+synthesis (section 3.1).
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +61,7 @@ estimates and are replaced by the first synthesis.
      - slice
      - Evaluates the locator at W positions per cycle, corrects the words and
        counts roots
-     - 38,000
+     - 17,000
    * - ``dlx_slice_ctrl``
      - slice
      - Frame slots, sequencing, output status and clock-gate enables
@@ -83,9 +84,9 @@ estimates and are replaced by the first synthesis.
      - Register port, handshake crossing, configuration and counters
      - 3,500
 
-The planned sizes are 58,000 cells per slice and 35,000 at the top. They
-include the wrappers, clock gates and reset registers that the unit estimates
-leave out.
+The planned sizes are about 34,000 cells per slice and 35,000 at the top. The
+top's figure includes the wrappers, clock gates and reset registers that the
+unit estimates leave out.
 
 Every parameter is defined in ``dlx_pkg`` and is never overridden at an
 instance, because the hardened slice and the simulation of the top are built
@@ -95,182 +96,41 @@ through the wrappers ``dlx_ram_64x64``, ``dlx_ram_128x64``,
 asynchronous reset.
 
 
-2 Frame and codes
-=================
+2 Decoding
+==========
 
-2.1 Frame format
-----------------
+2.1 Decoding over W bits
+------------------------
 
-A frame is 1,024 bits, numbered 0 to 1023 in the order they are sent, and
-arrives as four PCS beats (Walleyen-DLX Interface, section 2). The fields are
-placed as shown below.
+The frame fields, the BCH code and the rules by which a frame passes or fails
+are given in the Walleyen-DLX Interface, section 2. A slice decodes W bits per
+cycle, so a frame takes WORDS = ceil(1024/W) words. Where W does not divide
+1024, the dispatcher appends PAD = WORDS*W - 1024 zero bits after bit 1023.
+The extended word ``c'(x) = c(x) x^PAD`` is still a multiple of g(x), and its
+length N' = WORDS*W is at most 1,056, well inside 2047. The slice therefore
+decodes it as a codeword of the same code shortened to N'. Extended bit i has
+degree N'-1-i, and word w holds extended bits wW to wW+W-1, with word bit j
+being extended bit wW+j.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - Frame bits
-     - Field
-     - Layout
-   * - 0 to 7
-     - Sequence number
-     - Bit 0 is the least significant bit of the number (modulo 256)
-   * - 8 to 12
-     - Sequence check
-     - SEC-DED over bits 0 to 7 (section 2.3)
-   * - 13 to 15
-     - Slot valid
-     - Bit 13+k belongs to command slot k (k = 0, 1, 2)
-   * - 16
-     - Line valid
-     - 1 when the frame carries a write line
-   * - 17
-     - Reserved
-     - Sent as 0 and ignored on receive
-   * - 18 to 401
-     - Command slots
-     - Slot k is bits 18+128k to 145+128k, and command bit m is frame bit
-       18+128k+m
-   * - 402 to 913
-     - Write line
-     - Line bit m is frame bit 402+m. Byte j is line bits 8j to 8j+7, with
-       bit 8j as its least significant bit
-   * - 914 to 1023
-     - BCH parity
-     - 110 bits (section 2.2)
-
-2.2 BCH code
-------------
-
-The frame is a systematic codeword of the binary BCH code of length 2047 over
-GF(2^11), shortened to n = 1024 and k = 914, which corrects t = 10 bit errors.
-The field is built on the primitive polynomial ``p(x) = x^11 + x^2 + 1`` with
-``alpha = x``, and bit k of a field element is the coefficient of alpha^k. The
-generator g(x) is the least common multiple of the minimal polynomials of
-alpha, alpha^3, ..., alpha^19. Each of these has degree 11 and all ten are
-distinct, so g(x) has degree 110.
-
-Frame bit i is the coefficient of x^(1023-i), so bit 0 is the highest-degree
-coefficient. With ``m(x) = sum of bit_i x^(913-i)`` over the 914 information
-bits, the codeword is ``c(x) = m(x) x^110 + (m(x) x^110 mod g(x))``, and parity
-bit 914+r is the coefficient of x^(109-r).
-
-A slice decodes W bits per cycle, so a frame takes WORDS = ceil(1024/W) words.
-Where W does not divide 1024, the dispatcher appends PAD = WORDS*W - 1024 zero
-bits after bit 1023. The extended word ``c(x) x^PAD`` is still a multiple of
-g(x), and its length N' = WORDS*W is at most 1,056, well inside 2047. The slice
-therefore decodes it as a codeword of the same code shortened to N'. Extended
-bit i has degree N'-1-i, and word w holds extended bits wW to wW+W-1, with
-word bit j being extended bit wW+j.
-
-The syndromes are ``S_i = c'(alpha^i)`` for i = 1 to 20. Only the odd ones are
-computed over the words, and the even ones follow as ``S_2i = S_i^2``. The
-error locator is ``Lambda(x) = product of (1 - X_l x)`` with ``X_l =
+The syndromes are ``S_i = c'(alpha^i)`` for i = 1 to 20. Only the odd ones
+are computed over the words, and the even ones follow as ``S_2i = S_i^2``.
+The error locator is ``Lambda(x) = product of (1 - X_l x)`` with ``X_l =
 alpha^d_l``, where d_l is the degree of error l, and the Chien search tests
-``Lambda(alpha^-d) = 0`` at every degree d. A frame passes or fails by the
-rules below.
+``Lambda(alpha^-d) = 0`` at every degree d. Roots at pad degrees are masked
+before they are counted, which is why a locator that places an error in the
+pad fails the frame.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 12 28
+2.2 Header check and slot choice
+--------------------------------
 
-   * - Condition
-     - Result
-     - Corrected bits
-   * - All syndromes are zero
-     - pass
-     - 0
-   * - Locator degree L is at most 10 and exactly L roots lie at frame
-       positions (extended bits 0 to 1023)
-     - pass
-     - L
-   * - L is greater than 10
-     - fail
-     - none
-   * - The number of roots at frame positions differs from L
-     - fail
-     - none
-
-Roots at pad positions are not counted, so a frame whose locator places an
-error in the pad fails. When CORRECT_EN is 0, any nonzero syndrome fails the
-frame and no bit is changed.
-
-2.3 Sequence check
-------------------
-
-The sequence number is protected separately by a SEC-DED code, a Hamming(12,8) code
-with an overall parity bit. The dispatcher reads it from the raw beat 0,
-before BCH decoding, to name a failed frame for a NAK. Frame bits 0 to 7 are
-the data bits d0 to d7, bits 8 to 11 are the check bits c0 to c3, and bit 12
-is the overall parity p. They take the codeword positions given below.
-
-========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-Position   1    2    3    4    5    6    7    8    9    10   11   12
-Bit        c0   c1   d0   c2   d1   d2   d3   c3   d4   d5   d6   d7
-========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-
-Check bit ck is the XOR of the data bits whose position has bit k set, and p
-is the XOR of all twelve bits. The receiver forms s, the XOR of the positions
-of every set bit among positions 1 to 12, and the parity of all 13 bits. It
-then decides as follows.
-
-==========  ==============  ==================================================
-s           Overall parity  Result
-==========  ==============  ==================================================
-0           0               No error, the check passes
-1 to 12     1               Single error, position s is flipped, the check
-                            passes
-0           1               p itself is flipped, the check passes
-13 to 15    1               The check fails
-not 0       0               Double error, the check fails
-==========  ==============  ==================================================
-
-The frame's tag is ``{check_ok, seq[7:0]}``, nine bits. When the check fails,
-``seq`` holds the raw bits 0 to 7. The tag never decides where a frame is
-stored. That is set by the BCH-corrected number (section 5.2), because two or
-three bit errors in the header would otherwise drop or misplace a frame that
-BCH corrects.
-
-2.4 Drain code and poison
--------------------------
-
-Each line is sent as eight RS(10,8) codewords over GF(2^8). The field is built
-on ``x^8 + x^4 + x^3 + x^2 + 1`` (0x11D) with ``beta = x``, and bit k of a
-symbol is the coefficient of beta^k. The generator is ``gr(x) = (x + 1)(x +
-beta) = x^2 + (1 + beta) x + beta``. Codeword k (k = 0 to 7) takes the data
-symbols ``D_i`` = line byte 8k+i for i = 0 to 7, and its polynomial is::
-
-    D_0 x^9 + D_1 x^8 + ... + D_7 x^2 + P_1 x + P_0
-    P_1 x + P_0 = (D_0 x^9 + ... + D_7 x^2) mod gr(x)
-
-Symbols 0 to 7 of a codeword are D_0 to D_7, symbol 8 is P_1 and symbol 9 is
-P_0. Bits 8s+7 to 8s of the 80-bit codeword hold symbol s. A line is 640 bits
-and is sent as four 160-bit beats of two codewords each.
-
-A poisoned line has every data symbol set to zero, and the poison symbol 0xA5
-is added (XOR) to both P_1 and P_0 of each codeword. Each poisoned codeword is
-therefore eight zero symbols followed by 0xA5 and 0xA5.
-
-A memory-side decoder forms ``S0 = r(1)`` and ``S1 = r(beta)`` from the
-received codeword r. Because x + 1 divides every codeword, a poisoned codeword
-gives S0 = 0xA5 + 0xA5 = 0 and S1 = 0xA5 (beta + 1) = 0xF2. A single-symbol
-error of value e gives S0 = e, which is never zero. No single-symbol error
-matches the poison, so a decoder that corrects one symbol always reports a
-poisoned codeword as uncorrectable and never changes it. This holds for the
-poison alone. A poisoned codeword that takes one more symbol error in memory
-can decode as a different single error, which no code of distance 3 can
-prevent.
-
-2.5 Commands and the poison marker
-----------------------------------
-
-A command is the 128 bits of one slot and is sent unchanged. Its opcode is
-command bits 7 to 0. Opcode 0xFF is reserved for the poison marker, which the
-block sends in place of the command slots of a poisoned frame. The marker has
-bits 7 to 0 equal to 0xFF, bits 15 to 8 equal to the poisoned sequence number,
-and every other bit 0. The block does not filter commands, so a valid slot of a
-good frame that carries opcode 0xFF is passed unchanged. The transmitter must
-not use that opcode.
+The dispatcher reads the sequence check of the raw beat 0, before BCH
+decoding, and passes the result to the slice as the frame's tag. The tag only
+names a failed frame for its NAK. The slot that a frame is stored in is chosen
+by the BCH-corrected number (section 5.2), because two bit errors in the 13
+header bits make the check fail a frame that BCH corrects, and three errors
+often pass the check with a wrong number. Of the 286 patterns of three errors
+in the header, 220 pass the check with a wrong number, in an exhaustive count
+over all patterns.
 
 
 3 Width, rate and latency
@@ -279,68 +139,94 @@ not use that opcode.
 3.1 Decode width
 ----------------
 
-The decode width W is ``dlx_pkg::DECODE_WIDTH``. It is planned at 64 and may
-be any multiple of 16 from 32 to 80. The first synthesis sets it to the legal
-value that comes nearest 58,000 cells per slice. The sizes that follow from W
-are given below. A slice takes a frame every WORDS cycles, and the block takes
-one every WORDS/4 cycles but never faster than the PCS delivers them (one
-every 4 cycles).
+The decode width W is ``dlx_pkg::DECODE_WIDTH``. It may be 32, 48, 64 or 80,
+and it is set at the first synthesis to the legal value whose slice comes
+nearest the planned size. That size was 58,000 cells. The slice cell counts
+below come from synthesis at the slow corner.
 
-===  =====  ===  =====  ======================  ======================  =============
-W    WORDS  PAD  N'     Slice cycles per frame  Block cycles per frame  Latency limit
-===  =====  ===  =====  ======================  ======================  =============
-32   32     0    1024   32                      8                       60
-48   22     32   1056   22                      5.5                     50
-64   16     0    1024   16                      4                       44
-80   13     16   1040   13                      4                       41
-===  =====  ===  =====  ======================  ======================  =============
+=====  ===========  ============================================================
+W      Slice cells  Run
+=====  ===========  ============================================================
+32     21,225       Trial synthesis of the slice alone, outside the flow
+48     none         Not synthesized
+64     30,066       First synthesis at 64 bits
+80     34,042       First synthesis at 80 bits
+=====  ===========  ============================================================
 
-At W = 64 and above the block keeps up with the PCS and drops no frame at full
-rate. At W = 32 it takes one frame every eight cycles, with about a third less
-slice area.
+No legal width reaches 58,000 cells, and 80 comes nearest, so W is 80. The
+estimate was high because synthesis shares XOR terms across the Chien
+positions, which brings the Chien unit to about 17,000 cells at W = 64 rather
+than 38,000. The planned slice size is therefore corrected to about 34,000
+cells. The top, with the slices as black boxes, came to 36,752 and 36,789
+cells in the first syntheses, against the planned 35,000.
+
+The sizes that follow from W are given below. A slice takes a frame every
+WORDS cycles, and the block takes one every WORDS/4 cycles but never faster
+than the PCS delivers them (one every 4 cycles).
+
+===  =====  ===  =====  ======================  ======================
+W    WORDS  PAD  N'     Slice cycles per frame  Block cycles per frame
+===  =====  ===  =====  ======================  ======================
+32   32     0    1024   32                      8
+48   22     32   1056   22                      5.5
+64   16     0    1024   16                      4
+80   13     16   1040   13                      4
+===  =====  ===  =====  ======================  ======================
+
+At W = 64 and 80 the block keeps up with the PCS and drops no frame at full
+rate. At W = 48 it cannot take a frame every four cycles, and at W = 32 it
+takes one frame every eight cycles.
 
 3.2 Slice latency
 -----------------
 
-Slice latency is counted from the cycle in which a frame's last word enters the
-slice to the cycle in which its last corrected word leaves. The limit is
-WORDS + 28 cycles, which gives the 44 cycles at W = 64 and 60 at W = 32 that
-the reorder depth rests on. It must hold for every frame, at a new frame every
-WORDS cycles, in both Berlekamp-Massey contexts. The budget is made up as
-follows.
+Slice latency is counted from the cycle in which a frame's last word enters
+the slice pins to the cycle in which its last corrected word is visible at
+``out_*``. The limit is WORDS + 28 cycles at every width. Only the Chien pass
+grows with the width, and the other 28 cycles cover the syndromes,
+Berlekamp-Massey, the hand-over and the output pipeline. The limit must hold
+for every frame, at a new frame every WORDS cycles, in both Berlekamp-Massey
+contexts.
 
-=================================================  ========  ========
-Step                                               W = 64    W = 32
-=================================================  ========  ========
-Finish the syndromes                               2         2
-Berlekamp-Massey, 10 iterations of 2 cycles        20        20
-Hand-over to the Chien search                      1         1
-Chien pass, one word per cycle                     16        32
-Pipeline after the pass (at most)                  4         4
-Total                                              43        59
-Limit                                              44        60
-=================================================  ========  ========
+The reorder window is sized for the number of frames inside the slices at
+once, which is at most (WORDS + limit) divided by the block's cycles per frame.
+That comes to 15 frames at W = 64, and the other widths stay below it, so the
+limit of each width is safe for the reorder depth. The limits, and the
+latencies measured in simulation of the slice RTL at each width, are given
+below.
 
-One cycle of margin is left at every width.
+===  =============  =====================  ==================
+W    Latency limit  Frames in the slices   Measured latency
+===  =============  =====================  ==================
+32   60             11.5                   57
+48   50             13.1                   47
+64   44             15                     41 to 42
+80   41             13.5                   38 to 39
+===  =============  =====================  ==================
 
-An iteration takes two cycles because it does not fit in one stage. About 510
-ps of logic fits between flops (section 8.1), which is about eleven RVT XOR2
-levels. A GF(2^11) multiplier is an AND plane followed by about six XOR
-levels, the discrepancy adds a sum of up to eleven products (four more
-levels), and the update needs another multiply and an add. Each iteration is
-therefore split into a discrepancy step and an update step of one cycle each.
+The built pipeline gives WORDS + 25 cycles when a frame enters
+Berlekamp-Massey at once and WORDS + 26 when it waits one cycle for the update
+stage (section 4.2), so two to three cycles of margin are left.
 
-Two contexts are needed because a slice receives a frame every 16 cycles at
-W = 64 while Berlekamp-Massey takes 20, so two frames overlap in it. The
-discrepancy and update logic is shared, and in each cycle one context takes
-its discrepancy step while the other takes its update step. Frames 16 cycles
-apart become ready in the same phase, since 16 is even. If a context could
+An iteration of Berlekamp-Massey takes two cycles because it does not fit in
+one stage. About 510 ps of logic fits between flops (section 8.1), which is
+about eleven RVT XOR2 levels. A GF(2^11) multiplier is an AND plane followed
+by about six XOR levels, the discrepancy adds a sum of up to eleven products
+(four more levels), and the update needs another multiply and an add. Each
+iteration is therefore split into a discrepancy step and an update step of one
+cycle each.
+
+Two contexts are needed because a slice can receive a frame every WORDS
+cycles while Berlekamp-Massey takes 20, so two frames overlap in it. The
+discrepancy and update logic serves both, and in each cycle one context takes
+its discrepancy step while the other takes its update step. Frames an even
+number of cycles apart become ready in the same phase. If a context could
 only begin with a discrepancy step, the second frame would wait one cycle, and
-because the Chien search is busy in every cycle at W = 64 the slip would never
-clear, giving 45 cycles. The first discrepancy of the binary algorithm equals
-S1, which the syndrome stage delivers, so a context may begin with an update
-step and start in either phase. Two contexts are enough at every width,
-because 20 cycles is less than two frame intervals even at W = 80.
+because the Chien search is busy in every cycle at full rate the slip would
+never clear. The first discrepancy of the binary algorithm equals S1, which
+the syndrome stage delivers, so a context may begin with an update step and
+start in either phase. Two contexts are enough at every width, because 20
+cycles is less than two frame intervals even at W = 80.
 
 3.3 Memory bandwidth
 --------------------
@@ -358,7 +244,7 @@ The two memories need the bandwidth below at full rate.
      - Available per cycle
    * - Frame buffer, in each slice
      - 2 x ``dlx_ram_64x64``
-     - 128 rows of 64 bits, rows alternating between the macros
+     - 64 rows of 64 bits in each macro
      - W bits written and W bits read
      - 128 bits written and 128 read
    * - Reorder buffer, at the top
@@ -367,204 +253,222 @@ The two memories need the bandwidth below at full rate.
      - Half a row written and half a row read
      - One row written and one read
 
-In the frame buffer a word at W = 64 fills one row, so a frame takes 16 rows
-and the buffer holds eight frames. A frame stays from its first input word to
-its last output word, at most 16 + 44 = 60 cycles, so no more than four frames
-are held at once. At the other widths a word takes the low W bits of a row (of
-one row in each macro at W = 80), and the buffer still holds the frames that
-can be in flight. At W = 64 each macro is written every other cycle and read
-every other cycle. At W = 80 both macros are written in every input cycle and
-read in every cycle of the pass. A frame's rows are read only after its syndromes are
-complete, so a read never meets a write to the same row. The macro would
-return the old data in that case.
+Up to W = 64 a word takes the low W bits of one row, and the rows of a frame
+alternate between the two macros, so each macro is written and read every
+other cycle. At W = 80 a word takes the same row in both macros, so a frame
+takes 13 rows in each and both macros are written in every input cycle and
+read in every cycle of the pass. The buffer holds frames in a ring of slots,
+eight at W = 64 and four at W = 80. A frame holds its slot from its first
+input word until one cycle before its last output word. At W = 80 with frames
+back to back, the fifth frame's first word comes 52 cycles after the first
+frame's, so four slots cover the latency limit of 41 with no slot to spare.
+An assertion in the slice checks that the ring never laps a waiting frame. A
+frame's rows are read only after its syndromes are complete, so a read never
+meets a write to the same row.
 
 At full rate the reorder buffer takes one frame (two rows) every four cycles
 and releases one, half of what its ports give. When all four slices deliver
-in the same cycle they bring 4W bits (256 at W = 64). The write-back collects
-each slice's words into rows and queues rows that complete in the same cycle
-for the single write port. On the output side, the line stream carries 640
-bits per frame in four 160-bit beats and is busy every cycle at full rate. The
-command stream carries at most three commands per frame and is busy at most
-three cycles in four.
+in the same cycle they bring 4W bits. The write-back collects each slice's
+words into its own frame bank and queues the rows that complete for the
+single write port. On the output side, the line stream carries 640 bits per
+frame in four 160-bit beats and is busy every cycle at full rate. The command
+stream carries at most three commands per frame and is busy at most three
+cycles in four.
 
 
 4 Units and pipelines
 =====================
 
-The stage tables in this section are the budget that the RTL is written to.
-They are confirmed against the RTL at its release and then list its real
-stage boundaries.
+The stage tables in this section list the stage boundaries of the RTL.
 
 4.1 Dispatcher
 --------------
 
-``dlx_dispatch`` captures every PCS input in a pin flop. A frame starts at a
-beat with ``pcs_sof`` set, and its four beats may be separated by idle cycles.
-While ``lnk_up`` is 0 every beat is dropped and each ``pcs_sof`` beat is
-counted in CNT_DOWN. The sequence check of beat 0 gives the frame's tag. The
-frame is assigned at beat 0 to one of the free slices, and that slice's
-``in_wake`` is raised. A slice is free when its staging register
-will not overwrite a word of the previous frame before that word has been
-fed.
-A frame that finds no free slice is dropped and counted in CNT_DROP.
+``dlx_dispatch`` captures every PCS input in a pin flop. In the next cycle it
+decodes the beat. A beat with ``pcs_sof`` picks the lowest-numbered free
+slice, and the sequence check of its header is written into that slice's tag
+register. Each beat is written into one of 16 staging sections of 256 bits,
+four for each slice, and each section has its own clock gate (4,096 flops in
+all). A slice is fed only a complete frame, one word per cycle through a gated
+W-bit input register, starting in the cycle in which the last beat is
+written. ``in_wake`` is registered from the assignment and rises three cycles
+before the first word.
 
-Each slice has a 1,024-bit staging register in the dispatcher. A frame
-is fed to its slice only once all four beats are staged, one word per cycle,
-with the pad zeros appended, ``in_first`` on word 0 and the tag on
-``in_tag``. A ``pcs_sof`` that arrives before the current frame is complete
-abandons that frame, which is counted in CNT_DROP, so a slice only ever
-receives whole frames. Beats without ``pcs_sof`` outside a frame are ignored.
-At W = 64 and above, one staging register per slice is enough for back-to-back
-frames at full rate, because the beats of the next frame arrive no faster than
-the words they replace are fed. This holds with no cycle to spare at W = 64,
-so the first word must be fed in the cycle after beat 3 is staged. The four staging registers (about 4,100 flops) are most of
-the unit.
+A slice may be assigned a new frame while its previous frame is still being
+fed, because the new beats only overwrite sections that the feed has finished
+with. A slice is free when it has no frame waiting and its feed is idle or has
+reached word FREE_WORD. Beat b of the new frame is written no earlier than b
+cycles after beat 0, so FREE_WORD is the largest, over the four sections b, of
+the last word that reads section b less b. That is 12 at W = 64, 9 at W = 80
+and 28 at W = 32. A frame that finds no free slice is dropped.
 
-The dispatcher stages are given below (budget, confirmed from the RTL at its
-release).
+The dispatcher stages are given below.
 
-========  ===================================================  ==========
-Stage     Work                                                 Cycles
-========  ===================================================  ==========
-Pin       ``pcs_valid``, ``pcs_sof``, ``pcs_data`` captured    1
-Check     SEC-DED of beat 0, slice choice, ``in_wake`` raised  1
-Stage     Beat written into the slice's staging register       1 per beat
-Feed      One word into the ``in_*`` output registers          1 per word
-========  ===================================================  ==========
-
-Because the first word is fed only after beat 3 is staged, ``in_wake`` always
-rises at least two cycles before ``in_first``.
+========  ======================================================  ==========
+Stage     Work                                                    Cycles
+========  ======================================================  ==========
+Pin       ``pcs_valid``, ``pcs_sof``, ``pcs_data`` captured       1
+Decode    Slice chosen, sequence check into the tag register,     1 per beat
+          beat written into its staging section
+Feed      One word into the slice's input register                1 per word
+========  ======================================================  ==========
 
 4.2 Slice
 ---------
 
 A slice writes each incoming word into ``dlx_frame_buf`` and into
-``dlx_syndrome`` in the same cycle. The syndrome unit updates the ten odd
-syndromes by Horner's rule, multiplying each by a constant and adding the
-word's contribution through an XOR tree of about W+11 inputs per syndrome bit.
-Two cycles after the last word it hands S1 to S20 to a free context of
-``dlx_bm``. The Berlekamp-Massey unit runs the ten iterations of the binary,
-inversionless algorithm as described in section 3.2 and delivers the locator
-(eleven coefficients of 11 bits) and its degree L.
+``dlx_syndrome``. The syndrome unit updates the ten odd syndromes by Horner's
+rule, multiplying each by a constant and adding the word's contribution
+through an XOR tree. ``dlx_bm`` runs the ten iterations of the binary,
+inversionless algorithm as described in section 3.2, in a ring of discrepancy
+and update stages that two frames use in turn. Terms above degree 10 are dropped,
+and the degree L is kept in 5 bits so that L > 10 fails the frame.
 
-At the hand-over ``dlx_chien`` loads the locator into its coefficient
-registers. Each of the ten coefficients feeds W constant multipliers, so the
-registers are replicated, about one copy for every 16 positions (four copies
-at W = 64), and synthesis is told to keep the copies apart. In each cycle of
-the pass the unit evaluates the locator at the W degrees of one word, reads
-that word from the frame buffer, and flips the bits at the roots. Roots are
-counted in a separate stage after the evaluation, and the fail decision of
-section 2.2 is made with the last word. ``dlx_slice_ctrl`` tracks the frame
-slots, assigns the contexts, drives ``out_*`` and the clock-gate enables, and
-samples ``cfg_correct_en`` with each frame's first word so that a frame is
-decoded with one setting throughout.
+``dlx_chien`` loads the locator into its coefficient copies, one copy for
+every 16 positions, and synthesis is told to keep the copies apart. The
+copies hold their value through an enable rather than a clock gate, because a
+gate delayed their launch into the longest path by about 22 ps. In each cycle
+of the pass the unit evaluates the locator at the W degrees of one word, reads
+that word from the frame buffer, and flips the bits at the roots.
+``dlx_slice_ctrl`` tracks the frame slots, drives ``out_*`` and the clock-gate
+enables, and samples ``cfg_correct_en`` with each frame's last input word.
 
-The slice timeline at W = 64 is given below, counted from the cycle of the
-last input word (budget, confirmed from the RTL at its release).
+The slice timeline is given below. Cycle c0 is the last input word at the
+slice pins, and e0 is the first evaluation cycle.
 
-===========  ==================  ===================================================
-Cycles       Unit                Work
-===========  ==================  ===================================================
-1 to 2       ``dlx_syndrome``    Last word added, even syndromes squared, S1 ready
-3 to 22      ``dlx_bm``          Ten iterations, discrepancy and update alternating
-23           ``dlx_chien``       Locator copies loaded, frame buffer read starts
-24 to 39     ``dlx_chien``       Evaluation of words 0 to 15
-40 to 43     ``dlx_chien``       Root flags, correction, root count, ``out_*``
-                                 registers
-===========  ==================  ===================================================
+=============  ================  ==============================================
+Cycle          Unit              Work
+=============  ================  ==============================================
+c1             pins, syndrome    Pin registers, frame buffer write, each
+                                 syndrome's word contribution registered
+c2             ``dlx_syndrome``  Horner accumulation, syndromes final
+c3 to c22      ``dlx_bm``        The frame enters whichever ring stage is free.
+                                 If the update stage is free, the first update
+                                 (discrepancy S1) is written at once, with
+                                 updates in c3, c5 to c21 and the locator
+                                 ready in c22. Otherwise the updates are in c4
+                                 to c22 and the locator is ready in c23
+c23 or c24     ``dlx_chien``     Coefficient copies loaded, e0
+e(w)           ``dlx_chien``     Word w evaluated, first half of the zero test
+e(w+1)         ``dlx_chien``     Zero test finished, pad positions masked,
+                                 roots counted per group of 16, frame buffer
+                                 read
+e(w+2)         ``dlx_chien``     Read data XOR root flags gives the corrected
+                                 word. Root total and fail decision, outputs
+                                 registered
+e(w+3)         ``out_*``         Word visible at the slice outputs
+=============  ================  ==============================================
 
 Frames leave a slice in the order they entered it. The words of one frame
-leave in WORDS consecutive cycles. A failed frame still sends all its words,
-and their content is not specified.
+leave in WORDS consecutive cycles. A failed frame still sends all its words.
+Those words may carry flips at roots found before the failure was known, and
+none when L > 10 or correction is off.
 
 4.3 Reorder buffer
 ------------------
 
-``dlx_reorder`` keeps the slot table of section 5.1 and the eight reorder
-macros. Slot s uses row 2s for frame bits 0 to 511 and row 2s+1 for bits 512
-to 1023, with macro m holding row bits 64m to 64m+63. A slice's first word
-carries the decoded number, and the claim of section 5.2 is decided from it.
-The words of a claimed frame are gathered into rows and written. A frame that
-did not claim writes nothing. At the last word the claim resolves. On release
-the unit reads the two rows of ``head`` and passes them to the drain.
+Slice words go straight into a frame bank for each slice at the east edge of
+the slices, with one clock gate per word (4,096 flops in all). Claim and
+resolve descriptors are registered one cycle after the slice word and carry
+the window test against both ``head`` and ``head + 1``, so that a release in
+the same cycle does not lengthen the path. Only frames that claimed write
+rows. Row 0 of a frame is ready at word floor(511/W) and row 1 at the last
+word. A round-robin pick loads a gated 512-bit write register, which writes all
+eight macros in the next cycle.
 
-The reorder stages are given below (budget, confirmed from the RTL at its
-release).
+Slot s uses row 2s for frame bits 0 to 511 and row 2s+1 for bits 512 to 1023,
+with macro m holding row bits 64m to 64m+63, and each macro has its own clock
+gate. A release in cycle R reads row 2h in R and row 2h+1 in R+1. Both are
+captured into a gated 1,024-bit record that the drain takes in R+3, so a
+release can follow every four cycles. A release is held while a row of
+``head``'s slot is still pending or in the write register. A failed frame's
+rows that are already queued are still written, which is harmless because
+the slot is FREE and is rewritten by its next claim.
 
-=========  =====================================================  ======
-Stage      Work                                                   Cycles
-=========  =====================================================  ======
-Capture    Slice words registered at the east edge of the slices  1
-Claim      Window test and slot lookup for first words, in        1
-           slice order
-Write      Words gathered into row buffers, full rows written     1 to 2
-Resolve    Last words update the slot table                       1
-Release    Two rows read for the drain                            2
-=========  =====================================================  ======
+The reorder stages are given below.
+
+==========  =========================================================  ======
+Stage       Work                                                       Cycles
+==========  =========================================================  ======
+Capture     Slice word into its frame bank                             1
+Descriptor  Claim or resolve, window test against ``head`` and         1
+            ``head + 1``
+Table       Slot table updated (section 4.4)                           1
+Write       Row picked into the write register, then written           2
+Release     Row 2h, then row 2h+1, into the record                     2
+Hand-over   Record taken by the drain                                  1
+==========  =========================================================  ======
 
 4.4 Replay control
 ------------------
 
-``dlx_replay`` holds the attempt counts, the NAK pending bits, the head stall
-timer, ``lnk_ack_seq`` and the link restart sequence of section 5. Its stages
-are listed below (budget, confirmed from the RTL at its release).
-
-=========  =========================================================  ======
-Stage      Work                                                       Cycles
-=========  =========================================================  ======
-Event      Resolve and timer events set attempt counts and NAK bits   1
-Select     Pending number nearest ``head`` chosen                     1
-Output     ``lnk_nak_valid``, ``lnk_nak_seq``, ``lnk_ack_seq``,        1
-           ``lnk_up`` registered
-=========  =========================================================  ======
-
-4.5 Drain
----------
-
-``dlx_drain`` takes a released frame's two rows and extracts the line, the
-slot and line valid bits and the three command slots. Eight RS(10,8) encoders,
-each a linear map from 64 data bits to 16 check bits, encode the line, and
-poison is applied as in section 2.4. Lines and commands then go to their
-streams. Each ready input also enables its stream's output register in the
-same cycle, because a stream that runs every cycle cannot wait a cycle for a
-registered ready. That path has about 300 ps for a fanout of about 160. A skid
-register behind the output stage holds the next beat, so that ready reaches
-no further back.
-
-The drain stages are given below (budget, confirmed from the RTL at its
-release).
+``dlx_replay`` holds the whole slot table (state, attempt count,
+``turned_away`` and ``nak_pending``). Claims and resolves reach it two cycles
+after the slice word. Each slot is updated in one cycle, in slice order, then
+by the stall refusal, then by the release (section 5.8). The NAK sender picks
+the pending number nearest ``head`` with a registered mask of the slots at and
+above ``head``, and drives registered ``lnk_nak_*`` outputs. Its stages are
+listed below.
 
 ==========  ==========================================================  ======
 Stage       Work                                                        Cycles
 ==========  ==========================================================  ======
-Read        Rows of the released slot from the reorder macros           2
-Encode      Field extraction, RS check symbols, poison                  1
-Skid        Beat held when the output register is not free              0 or 1
+Event       Claims, resolves, refusal and release update the table      1
+Select      Pending number nearest ``head`` chosen, its bit cleared,    1
+            ``lnk_nak_*`` registered
+==========  ==========================================================  ======
+
+4.5 Drain
+---------
+
+``dlx_drain`` takes a released frame's record, RS-encodes the line into a
+gated 640-bit line buffer, and puts the valid commands, or the poison marker,
+into a gated command buffer. Eight RS(10,8) encoders, each a linear map from
+64 data bits to 16 check bits, encode the line.
+
+Each stream has an output register, a skid register and a registered copy of
+its ready input. A beat offered to the output stage is always copied into the
+skid register as well. Whether the output register took it is learnt one cycle
+later from the registered ready, and the skid register then supplies the beat
+again if it was not taken. The ready input therefore reaches only the enable
+of a ``dlx_clock_gate`` on the output register bank, and drives no mux on the
+160 data bits. The ready path had about 298 ps of slack at synthesis.
+
+The drain stages are given below.
+
+==========  ==========================================================  ======
+Stage       Work                                                        Cycles
+==========  ==========================================================  ======
+Encode      Record into the line and command buffers, RS check          1
+            symbols, poison
 Output      Output register loaded while ready is 1 or valid is 0       1
+Skid        Beat offered again when the output did not take it          0 or 1
 ==========  ==========================================================  ======
 
 4.6 Register block
 ------------------
 
 ``dlx_regs`` has a ``reg_clk`` side and a ``core_clk`` side. The ``reg_clk``
-side registers the port, holds the address and data stable, and passes the
-request as a level through a ``dlx_sync``. The core side performs the access,
-holds the read data stable, and returns the acknowledge as a level through a
-second ``dlx_sync``. A third ``dlx_sync`` passes a level that is 1 while the
-core is in reset. Address, write data and read data cross under the
-qualification of these levels and need no synchronizer. The
-configuration registers and the twelve 32-bit saturating counters live on the
-core side. The stages are given below (budget, confirmed from the RTL at its
-release).
+side runs a three-state, four-phase handshake. It registers the port, holds
+the address and data stable, and passes the request as a level through a
+``dlx_sync``. The core side samples the held address and data once the
+synchronized request shows, performs the access one cycle later, holds the
+read data stable and returns the acknowledge as a level through a second
+``dlx_sync``. A third ``dlx_sync`` passes a level that is 1 while the core is
+running. Address, write data and read data cross under the qualification of
+these levels and need no synchronizer. The configuration registers and the
+eleven 32-bit saturating counters live on the core side. The stages are given
+below.
 
 =============  ==================================================  ==============
 Stage          Work                                                Cycles
 =============  ==================================================  ==============
 Port           ``reg_*`` inputs registered                         1 ``reg_clk``
-Request sync   Request level into ``core_clk``                      2 ``core_clk``
+Request sync   Request level into ``core_clk``                     2 ``core_clk``
+Sample         Held address and data sampled                       1 ``core_clk``
 Access         Decode, read or write                               1 ``core_clk``
-Ack sync       Acknowledge level into ``reg_clk``                   2 ``reg_clk``
-Output         ``reg_ack`` and ``reg_rdata`` registered             1 ``reg_clk``
+Ack sync       Acknowledge level into ``reg_clk``                  2 ``reg_clk``
+Output         ``reg_ack`` and ``reg_rdata`` registered            1 ``reg_clk``
 =============  ==================================================  ==============
 
 
@@ -621,10 +525,18 @@ A failed frame whose tag check passed is then charged to its tagged number t,
 whether or not it claimed a slot. If t is in the window and slot t is FREE,
 after the frame's claim has been released in the same cycle, a failure is
 counted. An attempt count of 0 to 2 is incremented and t is queued for a NAK.
-A count of 3 means this is the fourth failure, and the slot becomes POISONED.
-If t is outside the window or slot t is not FREE, the failure is only counted
-in CNT_FAILED. A failed frame whose tag check failed is counted in CNT_UNIDENT
-and charged to no number.
+A count of 3 means this is the fourth failure. It makes the slot POISONED only
+if a later number in the window is PRESENT or POISONED, which proves that t
+was sent. Otherwise the count stays at 3 and t is queued for a NAK again. The
+later-number flag is one cycle old, which can only delay a poison, because a
+later number leaves the window after t. If t is outside the window or slot t
+is not FREE, the failure is only counted in CNT_FAILED. A failed frame whose
+tag check failed is counted in CNT_UNIDENT and charged to no number.
+
+Without the proof, a failed copy of frame 0 whose tag reads 1 could charge 1
+four times and poison it before 1 was sent. The stall timer would then poison
+0, both would be released, and the real frame 1 would be discarded as outside
+the window.
 
 5.4 Head stall timer
 --------------------
@@ -632,21 +544,23 @@ and charged to no number.
 The head stall timer recovers a ``head`` whose every copy fails unidentified.
 It runs only while slot ``head`` is neither PRESENT nor POISONED and some later
 number in the window is PRESENT or POISONED, which proves that ``head`` was
-sent. It restarts whenever it is not running and whenever a NAK of ``head`` is
-sent. It expires between STALL_TIMEOUT and STALL_TIMEOUT + 4 cycles after it
-last started. On expiry, if slot ``head`` is FREE, ``head`` is refused as if a
-frame tagged ``head`` had failed (section 5.3). If the slot is CLAIMED, a frame
-is still arriving, nothing is charged and the timer restarts. An idle link
-therefore never causes a refusal. STALL_TIMEOUT must be longer than the link
-round trip.
+sent. It restarts whenever it is not running, whenever a NAK of ``head`` is
+sent and whenever ``head`` changes. It expires between STALL_TIMEOUT and
+STALL_TIMEOUT + 4 cycles after it last started. The refusal takes effect in
+the cycle after the expiry and is dropped if ``head`` moved in that cycle. If
+slot ``head`` is then FREE, ``head`` is refused as if a frame tagged ``head``
+had failed (section 5.3), including the proof needed for a fourth failure. If
+the slot is CLAIMED, a frame is still arriving, nothing is charged and the
+timer restarts. A refusal is not counted in CNT_FAILED. An idle link never
+causes a refusal.
 
 5.5 Poison
 ----------
 
 A POISONED slot is released like a PRESENT one, but the header fields of the
 failed frame cannot be trusted. A poisoned slot therefore always sends a line,
-with zero data and the poison mark of section 2.4 in every codeword, and one
-poison marker command (section 2.5) in place of its command slots. The
+with zero data and the poison mark in every codeword, and one poison marker
+command in place of its command slots (Walleyen-DLX Interface, section 4). The
 streams stay paired, because each poisoned number yields exactly one line and
 one command.
 
@@ -671,7 +585,10 @@ second NAK of a number that is already pending is merged with the first. In
 each cycle the pending number nearest ``head`` in window order is sent on
 ``lnk_nak_valid`` and ``lnk_nak_seq`` and its bit is cleared. A release clears
 the bit of its slot, so a NAK whose number leaves the window before it is sent
-is dropped.
+is dropped. A pending NAK whose slot has become PRESENT or POISONED is held
+back until the release clears it, so that no NAK leaves for a number that is
+about to be acknowledged. A NAK queued in the cycle in which its number is
+selected for sending sets the pending bit again and is sent once more.
 
 5.8 Events in one cycle
 -----------------------
@@ -684,9 +601,9 @@ applied in the following order:
    slice sees the slot table as left by the lower-numbered slices. Two slices
    that claim the same number in one cycle therefore give the claim to the
    lower-numbered one, and the other is turned away.
-2. The head stall timer. An expiry acts on the slot as the slices left it. It
-   is ignored, and the timer restarts, if a slice changed the state or the
-   attempt count of ``head`` in the same cycle.
+2. The stall refusal. It acts on the slot as the slices left it, and only if
+   that slot is FREE. A failure charged to ``head`` by a slice and a refusal
+   in the same cycle therefore both count.
 3. Release and NAK selection, which use the state at the start of the cycle.
    They cannot meet the slice events on one slot, because a release needs
    PRESENT or POISONED while a claim, a resolve and a charged failure need
@@ -703,8 +620,9 @@ window, and is discarded.
 
 A core reset is a link restart, because the far transmitter is not reset with
 the core. ``lnk_up`` is 0 during the core reset and stays 0 after it until
-firmware sets CTRL.LINK_EN, and it rises QUIET cycles after that write takes
-effect. Firmware writes QUIET first and sets LINK_EN after it, so a quiet time longer than the link round trip protects the restart even
+firmware sets CTRL.LINK_EN, and it rises after the quiet time (Walleyen-DLX
+Interface, section 5.1). Firmware writes QUIET first and sets LINK_EN after
+it, so a quiet time of at least the link round trip protects the restart even
 though the core reset returned QUIET to its reset value. LINK_EN can only be
 set by a write, and only a core reset clears it. Beats that arrive while
 ``lnk_up`` is 0 are dropped, which removes every frame still in flight from
@@ -721,23 +639,25 @@ not yet accepted are also lost, since the streams stop at the reset.
 
 Replay and reorder are the main protocol of the block, so their rules are
 checked with two Murphi models before the reorder, replay and dispatcher RTL
-is written. ``make model`` runs both outside CI. Each counterexample becomes a
-testbench case.
+is written. ``make model`` runs both outside CI. Each counterexample became a
+case in ``tests/cases`` and a testbench run.
 
 6.1 What the models check
 -------------------------
 
-The message model holds the transmitter (its window of unacknowledged frames,
-replay on a NAK or on a time-out, and the restart at 0 when ``lnk_up``
-rises), a link that drops, corrupts and delays frames, and the receiver's slot
-table with NAK, acknowledge and core reset. A corrupted frame arrives failed
-with a good tag, failed with a failed tag, or with a miscorrected number. A
-message that the receiving state does not expect is an error.
+The message model (``dlx_link``) holds the transmitter (its window of
+unacknowledged frames, replay on a NAK or on a time-out, and the restart at 0
+when ``lnk_up`` rises), a link that drops, corrupts and delays frames, and the
+receiver's slot table with NAK, acknowledge and core reset. A corrupted frame
+arrives failed with a good tag, failed with a failed tag, or with a
+miscorrected number. A message that the receiving state does not expect is an
+error.
 
-The write-back model follows the pipeline cycle by cycle. It holds the slot
-table, claims at first words and resolves at last words from two slices, the
-release, the NAK queue and the stall timer, ordered as in section 5.8, with
-only the stalls and bypasses that this specification states.
+The write-back model (``dlx_writeback``) follows the pipeline cycle by cycle.
+It holds the slot table, claims at first words and resolves at last words from
+two slices, the word writes and row reads of the reorder memory, the release,
+the NAK queue and the stall timer, ordered as in section 5.8, with only the
+stalls and bypasses that this specification states.
 
 Both check the following properties:
 
@@ -745,28 +665,98 @@ Both check the following properties:
   writes it.
 * Data. A released slot delivers the frame that carries its number, or poison.
 * Order. Numbers are released in sequence, each once per pass of the window.
-* Deadlock. From every reachable state, ``head`` is eventually released or
-  poisoned, given a link that does not drop every frame forever.
+* Deadlock. In the message model, ``head`` can always be released while frames
+  are outstanding. In the write-back model, ``head`` can always advance.
 
 6.2 What the models leave out
 -----------------------------
 
-Both run at the smallest size at which requests collide, with a reduced
-window, sequence number range and frame length. The BCH arithmetic is left
-out, and a frame's outcome is chosen freely. Timer and quiet-time values are
-left out, and an expiry may happen at any time at which the timer runs. The
-decode width, the register port, the counters and the stream beats are left
-out, and the drain only takes or refuses a release.
+Both run at the smallest size at which requests collide. The window is 2
+numbers, sequence numbers run modulo 4, and two slices are modelled. A number
+is poisoned at its second failure instead of its fourth, because four attempts
+took the message model past five minutes. Payloads carry their number modulo 8
+and a session bit, so that a stale or misplaced frame is seen. The BCH
+arithmetic is left out, and a frame's outcome is chosen freely. Timer and
+quiet-time values are left out, and an expiry may happen at any time at which
+the timer runs. The decode width, the register port, the counters and the
+stream beats are left out, and the drain only takes or refuses a release.
+
+In the message model the link holds one frame, the return path two messages,
+and one core reset may happen. The state is rebased after each release, which
+is exact because every rule depends only on numbers relative to ``head``. That
+cut the run from 13.9 million states in 6 min 9 s to the figure below. In the
+write-back model a frame is three words over two rows, and frames come from the
+transmitter's window lagging by at most one release. It has no reset and no
+transmitter.
 
 6.3 Results
 -----------
 
-.. Model results are entered here when both models have run: sizes used,
-   states explored, run time, each counterexample with its testbench case,
-   and every rule that writing the models settled.
+The results of the final ``make model`` run are given below. Both ran on four
+threads.
 
-The sizes, state counts, run times and counterexamples of both models, and the
-rules that writing them settled, are recorded in this section.
+=================  ==========  ========  ===============  ================
+Model              States      Time      Safety           Liveness
+=================  ==========  ========  ===============  ================
+``dlx_link``       3,519,552   86 s      No error found   Proved
+``dlx_writeback``  1,442,048   40 s      No error found   Proved
+=================  ==========  ========  ===============  ================
+
+The counterexamples that earlier versions of the models gave, and the rules
+that followed, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Counterexample
+     - Rule
+     - Testbench run
+   * - Frame 0 fails and its header check corrects to 1, so a NAK goes out
+       for 1, which was never sent.
+     - The transmitter ignores a NAK for a number that is not outstanding
+       (Walleyen-DLX Interface, section 5.2).
+     - ``errors`` (miscorrected tag)
+   * - Frame 0 is sent and replayed, and both copies fail with tags reading
+       1. Number 1 is poisoned, the stall timer then poisons 0, both are
+       released, and the real frame 1 is discarded.
+     - A fourth failure poisons only with a later number PRESENT or POISONED
+       (section 5.3).
+     - ``errors``, ``idle``
+   * - A delayed copy of an old frame arrives after the window has moved on
+       by 192 numbers and is taken for a new frame.
+     - The stale-copy limit on the link (Walleyen-DLX Interface, section
+       5.2).
+     - None, a limit on the link
+
+Changing a rule of the final models back to an earlier choice gives an error
+in the cases below, which are the reasons for those rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Rule changed
+     - Result
+   * - The stall timer runs while the link is idle or down
+     - Frames never sent are poisoned and acknowledged (section 5.4)
+   * - The stall timer may refuse a CLAIMED ``head``
+     - A good replay is released under a later number (section 5.4)
+   * - A frame may claim a POISONED slot
+     - Old data is released under a later number (section 5.2)
+   * - ``lnk_up`` rises before the link has drained
+     - A frame from before the reset fills a slot of the new session
+       (section 5.9)
+   * - The stall timer and the slices decide from the table at the start of
+       the cycle
+     - A refusal overwrites a claim of ``head`` in the same cycle, and
+       without slice order two slices claim one slot (section 5.8)
+
+Without a NAK for a frame that was turned away (section 5.3), neither model
+finds an error, because the transmitter's time-out recovers the frame. The
+NAK is kept because it saves that time. The models also settled that
+acknowledges are cumulative and in order with the NAKs, and that the
+transmitter's time-out replays any outstanding frame.
 
 
 7 Clocks, resets and power
@@ -803,7 +793,7 @@ synchronized core reset again to drive its fanout, and each slice registers its
 A reset reaches every flop after the two synchronizer stages, the top's reset
 register, the slice's reset register, the clock gate's enable and one gated
 edge, which is six cycles. The minimum reset lengths and the output timing
-given in the Walleyen-DLX Interface, section 9, leave margin over that, and
+given in the Walleyen-DLX Interface, section 10, leave margin over that, and
 both clocks must run throughout.
 
 7.3 Reset of one domain
@@ -813,21 +803,18 @@ A core reset alone clears all core state. ``head`` returns to 0, every slot is
 FREE, the NAK queue is empty, the counters are 0, the configuration returns to
 its reset values and LINK_EN is cleared. ``lnk_up`` is 0, ``lnk_ack_seq`` is
 255, ``lnk_nak_valid`` and both stream valids are 0, and PCS beats are
-dropped. The slices are reset with the top. A register access that meets the
-core reset is not acknowledged until the core is out of reset, and then
-completes normally against the reset state. The ``reg_clk`` side keeps
-running.
+dropped. The slices are reset with the top. The ``reg_clk`` side keeps
+running, and its handshake waits for the synchronized level that shows the
+core running again.
 
-A register reset alone clears the handshake state of the ``reg_clk`` side and
-drives ``reg_ack`` and ``reg_rdata`` to 0. The core keeps running, and the
-configuration and counters keep their values. An access cut short by the reset
-may or may not take effect. A write that has already passed to the core
-completes, but its acknowledge is lost. The first access after the register reset waits until
-the core side has finished any handshake that was cut short, and then completes
-normally.
+A register reset alone clears the handshake state of the ``reg_clk`` side. The
+core keeps running, and the configuration and counters keep their values. The
+``reg_clk`` side starts no access until its acknowledge synchronizer shows the
+core's real level again.
 
 While either domain is in reset, no port behind it accepts a transfer. The
-port-by-port behaviour is given in the Walleyen-DLX Interface, section 9.
+port-by-port behaviour, and what happens to an access that meets either
+reset, is given in the Walleyen-DLX Interface, section 10.
 
 7.4 Clock gating
 ----------------
@@ -839,11 +826,12 @@ like the rest. Without that, a slice root gate closed during reset would leave
 the slice state unknown, and a phantom output word could resolve a slot.
 
 Each slice has a gate at the root of its clock tree with the enable
-``in_wake | busy | reset``. The dispatcher raises ``in_wake`` at least two
+``in_wake | keep_awake``, where ``keep_awake`` is a register on the ungated
+clock loaded with reset or busy. The dispatcher raises ``in_wake`` three
 cycles before a frame's first word and holds it while the slice has a frame
-assigned, and the slice stays busy until its last output word. The ``in_wake``
-and reset pin flops and the enable flop of the root gate are on the ungated
-clock. Unit gates follow inside both levels. The planned gates are listed
+assigned. The slice is busy until its last output word, and the root gate
+closes one cycle after it. The ``in_wake`` and reset pin flops are also on
+the ungated clock. Unit gates follow inside both levels. The planned gates are listed
 below.
 
 =========================  =======  ============================================
@@ -851,20 +839,27 @@ Gate                       Level    Enable, besides the reset
 =========================  =======  ============================================
 Slice root                 slice    ``in_wake`` or a frame in the slice
 Syndrome                   slice    A word entering or syndromes finishing
-Berlekamp-Massey context   slice    The context holds a frame
-Chien search               slice    Hand-over or pass in progress
+Berlekamp-Massey ring      slice    A frame in the ring
+Chien search               slice    Hand-over or pass in progress, except the
+                                    coefficient copies, which use an enable
 Frame buffer macros        slice    Read or write in the next cycle
-Dispatcher staging s       top      A beat is written into staging register s
-Reorder macros             top      Row write or release read in the next cycle
-Drain                      top      A released frame in the drain
+Dispatcher staging         top      A beat is written into the section (16 gates)
+Slice input registers      top      A word is fed to the slice (4 gates)
+Reorder frame banks        top      A slice word for that word (one per word)
+Reorder write register     top      A row is picked for writing
+Reorder record             top      A release read
+Reorder macros             top      Row write or release read, one per macro
+Drain buffers              top      A record taken into the line or command buffer
+Stream skid registers      top      A beat is offered to the output stage
+Stream output registers    top      Ready is 1 or valid is 0
 =========================  =======  ============================================
 
 7.5 Idle power
 --------------
 
 Standard-cell power with the clocks running and no frames must be at most 15%
-of the power at full rate. The slices hold about 232,000 of the 267,000
-planned cells (87%), and at full rate nearly all switching is in the slices,
+of the power at full rate. In the first synthesis at 80 bits the slices hold
+about 136,000 of 173,000 cells (79%), and at full rate nearly all switching is in the slices,
 the dispatcher staging and the drain. When the link is idle every slice root
 gate is closed, and the slices are left with leakage and the few ungated
 flops. At the top the staging, reorder macros and drain are gated, and only
@@ -1028,135 +1023,128 @@ constraints and checked against the top by flat timing.
 9 Floorplan
 ===========
 
-9.1 Slice outline
------------------
+9.1 Outline derivation
+----------------------
 
-The slice outline is derived from 57% starting utilization. The cell area
-assumes 0.115 um2 per cell on average, the middle of the 0.10 to 0.12 um2
-expected for ASAP7 logic of this mix, and the macro keep-out is 2 um on the
-three sides away from the core edge. The derivation is given below.
+The four slices are stacked north to south between the west and east strips,
+so the top can reach its 1.6:1 aspect only if the slice's height follows from
+it. The slice core area A is the synthesized cell area, including the two
+frame-buffer macros, divided by the 57% starting utilization. With the slice
+core h high and A/h wide, a core space s of 1.08 um on each side of both
+levels, and channels c, the top die measures as follows:
 
-=================================================  ====================
-Item                                               Value
-=================================================  ====================
-Cells                                              58,000
-Cell area at 0.115 um2                             6,670 um2
-Row area at 57%                                    11,702 um2
-Frame buffer macros, 2 x 8.36 x 28.0 um            468 um2
-Macros with keep-out, 2 x 12.36 x 30.0 um          742 um2
-Core area                                          12,444 um2
-Length at 45 um height                             276.5 um
-Outline                                            280 x 45 um
-Starting utilization at 280 x 45 um                56.2%
-=================================================  ====================
+* Width, A/h + K, with K = 20 um (west strip) + 48 um (east strip) + 2c + 4s.
+* Height, 4h + L, with L = 5c + 10s.
 
-The outline is derived again from the first synthesis, with its cell area in
-place of the estimate, as length = (cell area / 0.57 + 742 um2) / 45 um,
-rounded up to the next 5 um. The height stays 45 um. A longer slice widens the
-die by the same amount and leaves the channels unchanged. The rows snap to the
-0.27 um row height inside the outline.
+Setting (A/h + K) / (4h + L) equal to the aspect r gives
+
+.. math::
+
+   4 r h^2 + (r L - K) h - A = 0
+
+and h is its positive root. It is rounded to whole rows of 0.27 um, and the
+slice width in sites of 0.054 um then holds A. The outline is therefore derived
+again at each synthesis from the synthesized area, and a larger slice grows in
+both directions while the die keeps its aspect.
+
+Every channel is 37 rows, or 9.99 um, within the specification's 12 um, so
+that the bands sit on the top's row grid. The west strip is 20 um wide. The
+dispatcher's roughly 4,100 staging and port flops come to about 1,960 um2 of
+cells, which is about 46% of the strip in the W = 80 trial before repeaters
+and hold buffers. The east strip is 48 um wide, because the rows beside the reorder
+macros must be longer than 14 um to get tap cells. The figures of two trial
+outlines are given below.
+
+==========================  ======================  ======================
+Item                        Trial at W = 64         Trial at W = 80
+==========================  ======================  ======================
+Slice core                  232.2 x 35.37 um        247.4 x 38.07 um
+Slice rows                  131                     141
+Slice die                   234.4 x 37.53 um        249.5 x 40.23 um
+Top die                     324.5 x 202.2 um        339.7 x 213.0 um
+Top aspect                  1.60                    1.59
+==========================  ======================  ======================
+
+The W = 80 figures are those of the first floorplan at 80 bits, whose placed
+check reads 339.7 x 213.0 um and 1.59:1.
 
 9.2 Slice placement
 -------------------
 
 Inside a slice, the syndrome unit sits at the west end, Berlekamp-Massey in the
 middle, and the Chien array and correction toward the east end. The two frame
-buffer macros stand side by side in the middle third against the north core
-edge. Their pins lie on one 28 um edge on M4, so the west macro faces its pin
-edge west and the east macro is mirrored to face east, each toward the logic
-that drives it, with room for hold buffers. ``in_*`` pins are on the west
-edge, ``out_*`` and ``cfg_*`` on the east edge, and clock, reset and scan pins
-on the south edge. The slice routes on M1 to M6, with its supply pins on M6.
+buffer macros stand back to back at the middle of the slice against the north
+core edge, so that the rows under them stay whole. Their pins lie on one 28 um
+edge on M4. The even-row macro faces its pins west to the syndrome and write
+side, and the odd-row macro faces east to the Chien correction, each with a
+strip of free rows in front of its pin edge for hold buffers. ``in_*`` pins
+are on the west edge, ``out_*`` and ``cfg_*`` on the east edge, and clock,
+reset and scan pins on the south edge. The slice routes signals on M2 to M6
+and leaves M1 to the cells. Its supply pins are on M6.
 
 9.3 Top floorplan
 -----------------
 
-The top die is 370 x 230 um (1.61:1) with a 2.5 um margin to the core on every
-side. The regions are placed as listed below, in die coordinates from the
-south-west corner.
+The top's regions are placed as listed below, from west to east and with a
+core space of 1.08 um on every side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 22 26
+   :widths: 30 25 45
 
    * - Region
-     - x (um)
-     - y (um)
+     - Width
      - Contents
-   * - West strip, 20 um
-     - 2.5 to 22.5
-     - 2.5 to 227.5
-     - ``dlx_dispatch``
-   * - West channel, 10 um
-     - 22.5 to 32.5
-     - 2.5 to 227.5
-     - Repeaters, trunk, spares
-   * - ``u_slice3`` (south)
-     - 32.5 to 312.5
-     - 11.5 to 56.5
-     - Slice
-   * - ``u_slice2``
-     - 32.5 to 312.5
-     - 65.5 to 110.5
-     - Slice
-   * - ``u_slice1``
-     - 32.5 to 312.5
-     - 119.5 to 164.5
-     - Slice
-   * - ``u_slice0`` (north)
-     - 32.5 to 312.5
-     - 173.5 to 218.5
-     - Slice
-   * - Five channels, 9 um
-     - 32.5 to 312.5
-     - South, between the bands and north
-     - Repeaters, trunk, spares
-   * - East channel, 10 um
-     - 312.5 to 322.5
-     - 2.5 to 227.5
+   * - West strip
+     - 20 um
+     - ``dlx_dispatch``, PCS pins on the west edge
+   * - West channel
+     - 9.99 um
+     - Repeaters, clock trunk, spares
+   * - Slice bands
+     - Slice die width
+     - ``u_slice0`` (north) to ``u_slice3`` (south), with a 9.99 um channel
+       north of each band and one at the south
+   * - East channel
+     - 9.99 um
      - Repeaters, slice output capture
-   * - East strip, 45 um
-     - 322.5 to 367.5
-     - 2.5 to 227.5
+   * - East strip
+     - 48 um
      - Reorder macros, ``dlx_reorder``, ``dlx_replay``, ``dlx_drain``,
-       ``dlx_regs``
+       ``dlx_regs``, memory pins on the east edge, link and register pins on
+       the north edge above it
 
-Across, 2.5 + 20 + 10 + 280 + 10 + 45 + 2.5 = 370 um. Up, 2.5 + 5 x 9 + 4 x 45
-+ 2.5 = 230 um. Every channel is within the specification's 12 um. The
-regions give the following loads:
+For the trial at W = 80, 1.08 + 20 + 9.99 + 249.5 + 9.99 + 48 + 1.08 = 339.7 um
+across, and 2.16 + 5 x 9.99 + 4 x 40.23 = 213.0 um up. The slices take 40,150
+um2 of the 72,360 um2 die.
 
-* The slices take 50,400 um2 of the 82,125 um2 core.
-* The west strip holds about 1,960 um2 of dispatcher cells (about 4,100
-  staging flops and the port flops) in 4,500 um2, or 44% before repeaters and
-  hold buffers.
-* The east strip is 10,125 um2. The eight reorder macros (8.36 x 33.6 um)
-  take about 2,950 um2 with their keep-outs, and the other 25,000 planned top
-  cells take about 2,875 um2 of the remaining 7,175 um2, or 40%.
-
-The reorder macros stand in two columns of four in the southern two thirds of
-the east strip, back to back, with the pin edges facing out. The west column
-faces the slices and the reorder write-back, and the east column faces the
-drain and the memory pins. ``dlx_replay`` and ``dlx_regs`` sit in the northern
-third under the link and register pins. The top routes on M1 to M7 and crosses
-the slices north to south on M7. Its grid uses M8 and M9.
+The eight reorder macros (8.36 x 33.6 um) stand back to back in two columns of
+four in the middle of the east strip, centred north to south. The west column
+faces its pins west to the write-back logic that comes from the slices, and
+the east column faces east to the drain and the memory pins. The 5 um strips
+in front of both pin edges may be filled to half density only, to leave room
+for hold buffers. ``dlx_replay`` and ``dlx_regs`` sit north of the macros
+under the link and register pins. The top routes signals on M2 to M7 and
+crosses the slices north to south on M7. Its grid uses M8 and M9.
 
 9.4 Pins
 --------
 
-The pin counts at W = 64 (and at W = 80 where they differ) fit their edges as
-shown below.
+Pins are placed on M4 on the east and west edges and on M5 on the north and
+south edges. The pin counts at W = 80 fit their edges as shown below, with the
+edge lengths of the trial outline.
 
-=====================  ========================  ========  ======  ==============
-Level and edge         Ports                     Pins      Edge    Pitch
-=====================  ========================  ========  ======  ==============
-Slice, west            ``in_*``                  76 (92)   45 um   0.59 (0.49) um
-Slice, east            ``out_*``, ``cfg_*``      82 (98)   45 um   0.55 (0.46) um
-Slice, south           Clock, reset, scan        19        280 um  14.7 um
-Top, west              ``pcs_*``                 258       225 um  0.87 um
-Top, east              ``mem_*``                 293       225 um  0.77 um
-Top, north, east end   ``lnk_*``, ``reg_*``      103       55 um   0.53 um
-Top, south             Clock, reset, scan        83        365 um  4.4 um
-=====================  ========================  ========  ======  ==============
+=====================  ========================  ======  ========  ========
+Level and edge         Ports                     Pins    Edge      Pitch
+=====================  ========================  ======  ========  ========
+Slice, west            ``in_*``                  92      40.2 um   0.44 um
+Slice, east            ``out_*``, ``cfg_*``      98      40.2 um   0.41 um
+Slice, south           Clock, reset, scan        19      249.5 um  13.1 um
+Top, west              ``pcs_*``                 258     213.0 um  0.83 um
+Top, east              ``mem_*``                 293     213.0 um  0.73 um
+Top, north, east end   ``lnk_*``, ``reg_*``      103     48 um     0.47 um
+Top, south             Clock, reset, scan        83      339.7 um  4.1 um
+=====================  ========================  ======  ========  ========
 
 ``reg_clk`` and ``reg_rst_n`` are with the register port on the north edge.
 ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` are on
@@ -1211,7 +1199,7 @@ clock leaf, its inputs are tied and its outputs left open. Groups are placed
 after global placement so that one lies within 25 um of every point of each
 level. A line of groups along the middle of a region w wide, at pitch p,
 covers the region when (w/2)^2 + (p/2)^2 is at most 25^2. The grid that
-follows for each level is given below.
+follows for each level, with the sizes of the W = 80 trial, is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1222,40 +1210,40 @@ follows for each level is given below.
      - Pitch
      - Groups
      - Farthest point
-   * - Slice, 280 x 45 um
-     - Two, at y = 11.25 and 33.75 um
+   * - Slice, 249.5 x 40.2 um
+     - Two, at a quarter and three quarters of the height
      - 40 um
      - 14
-     - 22.9 um
+     - 22.4 um
    * - Slice, by the Chien root counter
      - Extra
      -
      - 2
      -
    * - Top, west strip and channel (30 um)
-     - One, at x = 17.5 um
+     - One, along the middle
      - 38 um
      - 6
      - 24.2 um
-   * - Top, east channel and strip (55 um)
-     - Two, at x = 326.25 and 353.75 um
+   * - Top, east channel and strip (58 um)
+     - Two, at a quarter and three quarters of the width
      - 40 um
      - 12
-     - 24.3 um
-   * - Top, five 9 um channels
+     - 24.7 um
+   * - Top, five 10 um channels
      - One per channel
      - 47 um
      - 30
-     - 23.9 um
+     - 24.0 um
    * - Top, by the status register
      - Extra
      -
      - 2
      -
 
-Each slice has 16 groups (about 15 um2, 0.2% of its cell area) and the top 50
-(about 48 um2, 1.0% of the roughly 4,800 um2 of top cells), both within the
-specification's 2%. The extra groups stand by the Chien root counter and by the
-status register, where revision A1 changes logic. The reserved bit of the
-status register takes the sticky poisoned-line flag in A1. Groups that fall on a macro move to the nearest
-free site.
+Each slice has 16 groups (about 15 um2, about 0.3% of its cell area) and the
+top 50 (about 48 um2, about 1% of its cell area), both within the
+specification's 2%. The extra groups stand by the Chien root counter and by
+the status register, where revision A1 changes logic. The reserved bit of the
+status register takes the sticky poisoned-line flag in A1. Groups that fall on
+a macro move to the nearest free site.
