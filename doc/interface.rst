@@ -829,12 +829,12 @@ The first access after each reset behaves as follows:
   accepted until then. A register access may start in the first ``reg_clk``
   cycle after ``core_rst_n`` rises. It is acknowledged once the core is out of
   reset, and reads the reset values.
-* An access whose ``reg_req`` is still 1 when the core leaves reset is
-  performed again after the reset, against the registers as they are after
-  it. This holds for an access that was waiting and for one whose
-  ``reg_ack`` had already risen. A write can therefore take effect twice,
-  which leaves every register as one write would, except that a repeated write
-  of CTRL that sets LINK_EN enables the link with QUIET at its reset value.
+* An access that has not been acknowledged when the core reset begins waits
+  and is performed after the reset, against the registers as they are after
+  it. An access whose ``reg_ack`` has already risen is never performed again,
+  even while ``reg_req`` is still 1. Firmware must not write CTRL with LINK_EN
+  set while a core reset can begin, because such a write can land after the
+  reset with QUIET at its reset value.
 * After a register reset, ``reg_req`` may be raised in the first ``reg_clk``
   cycle after ``reg_rst_n`` rises. No access starts until 3 ``reg_clk``
   cycles after the reset ends, and then only once the core side has finished
@@ -886,8 +886,8 @@ below.
      - The NAK is sent and the number stays pending, so it is sent again.
    * - A register access during a core reset
      - ``reg_ack`` stays 0 until the core is out of reset. The access then
-       completes against the reset state. An access whose ``reg_req`` is still
-       1 when the reset ends is performed again (section 10.2).
+       completes against the reset state. An access already acknowledged
+       is not performed again (section 10.2).
    * - A register access during a register reset
      - Not allowed. The host holds ``reg_req`` at 0. An access cut short by
        the reset may or may not take effect.
