@@ -1,0 +1,91 @@
+# Walleyen-DLX
+
+Walleyen-DLX is the downstream link decoder and memory ECC transcoder of a
+buffered-DIMM chip, built in ASAP7 for 1.475 GHz at SS, 0.63 V, 100 C. It takes
+1,024-bit frames from the PCS as four 256-bit beats, corrects up to ten bit
+errors per frame with a shortened BCH code over GF(2^11) in one of four
+hardened decoder slices (`dlx_slice`), restores frame order in a 64-frame
+reorder buffer, returns failed sequence numbers to the link transmitter for
+replay, and sends each 64-byte write line to memory as eight RS(10,8) chipkill
+codewords. Command slots follow in order on their own stream. The top
+(`dlx_top`) holds the dispatcher, the four slices, the reorder buffer with
+eight 128x64 register files, replay control, the drain and the register block.
+
+![Top level after placement (R4): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_placed.png)
+
+The design is **not signed off**. Both levels are placed at full size with the
+outline, pins, power grid, scan flops and spares of the specification; scan
+stitching, clock trees, routing, GDS and the whole sign-off run are the open
+work.
+
+## Targets and measured results
+
+The figures come from commit 1ff1d7e (RTL and flow) unless a row names
+another run. Run records are in `runs/` (table in `runs/index.rst`).
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | placed WNS slice +7.39 ps, top +23.58 ps, ideal clocks | R4 | open: no clock tree or routed timing yet |
+| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | constrained in both modes; early sign-off check passes at both levels | R4 | open: timed only before routing |
+| Port budgets | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns | in the constraints through the mean clock arrival; early check passes | R4 | open: judged only after routing |
+| Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check | met |
+| Slice latency | 44 cycles at 64 bits, 60 at 32 (41 at the built 80) | 38 to 39 at 80, 41 to 42 at 64, 57 at 32 (slice unit harness); bounded end to end in the bench | RTL unit runs | met in simulation |
+| Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | R4 | met |
+| Top outline | about 1.6:1, channels at most 12 um | 339.7 x 213.0 um, 1.59:1, channels 10.0 um | R4 | met |
+| Pin sides | PCS west, memory east, link and register north | all pins on their edges (floorplan check) | R4 | met |
+| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | set in the flow; grid on M8 and M9 | R4 | open: not routed |
+| SLVT share | at most 25% of cells | 11.0% slice, 11.4% top (synthesis) | R4 | met at synthesis |
+| Skew across the hierarchy | 120 ps | not measured | | open: no clock tree |
+| Idle standard-cell power | at most 15% of full-rate power | not measured | | open |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | not measured | | open |
+| Spares | a group within 25 um of any point, at most 2% of cell area | slice 10 groups, 0.22%; top 67 groups, 0.94% | R4 | placed; coverage report open |
+| Cells | planned 58,000 per slice, 35,000 top | 34,042 per slice at 80 bits (planned size corrected to about 34,000); top 37,718 | R3, R4 | recorded |
+
+## Verification
+
+| Check | Result | Where |
+|---|---|---|
+| Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, commit 1ff1d7e |
+| Coverage | lines and branches at or above 90% | sign-off coverage check, commit 340fa2e (64 bits) |
+| Mutants | 26 of 30 caught overall (bar met); 13 of 20 in control logic (bar 14) | sign-off mutant check, commit 340fa2e; listed in `tb/pending` |
+| Four-state start | no control output unknown after reset | simulator run `make xcheck` |
+| Reference model self-test | 28 passed | `make model-test` |
+| Protocol models | both find no error: messages 3.5 million states, write-back 1.4 million | `make model` (outside CI) |
+| Equivalence of the placed netlists | proved at both levels | `make equiv`, R4 |
+
+## Building
+
+The flow needs the ASAP7 kit of OpenROAD-flow-scripts, the four installed
+tools listed with their versions and steps in `tools/README.rst`, KLayout for
+pictures, rumur for `make model`, and the machine's `signoff` command, which
+is the project's sign-off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: reference model self-test, sign-off's lock, design and bench checks at both levels, the four-state run, mutants, and the flow at full size through placement with the floorplan check, the early sign-off check and equivalence |
+| `make dlx_slice-place`, `make dlx_top-place` | synthesis, floorplan, power grid, scan flops, spares and placement of a level |
+| `make pictures` | layout pictures of both levels |
+| `make model` | the two protocol models |
+
+CI runs `.ci/run`, which calls `make ci`.
+
+## Open items
+
+Every known miss stands in `signoff/pending` or `tb/pending` with its figure.
+The main open work is scan stitching, the clock trees, routing, GDS, the
+hand-off views and the whole sign-off run at both levels, then RTL freeze.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` the register files' behavioural models |
+| `tb/` | self-checking testbench |
+| `model/` | reference model, generators, protocol models |
+| `doc/` | specification, interface description, design review table |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, placement and view scripts |
+| `tools/` | everything that names a particular tool |
+| `signoff/` | sign-off configurations and locked limits |
+| `checks/` | the project's own checks |
+| `runs/` | run table, run records and pictures |
