@@ -29,9 +29,26 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/dlx_top.toml --only mutants -j $(TOOL_THREADS) --out $(BUILD)/signoff/dlx_top.mutants
 
-# Four-state start: no control output unknown after reset
+# Four-state start: no control output unknown after reset. The simulator's
+# exit code does not show a bench failure, so the log's verdict is read.
+XCHECK_FAULT := tests/faults/lnk_up_no_reset.patch
+
+define xcheck_verdict
+	@mkdir -p $(dir $(2))
+	cd $(1) && $(SIM_XCHECK) tb/dlx_tb.f +test=xcheck > $(abspath $(2)) 2>&1; echo "exit $$?" >> $(abspath $(2))
+	@tail -n 4 $(2)
+endef
+
 xcheck:
-	$(SIM_XCHECK) tb/dlx_tb.f +test=xcheck
+	$(call xcheck_verdict,.,$(BUILD)/xcheck/clean.log)
+	@grep -qx "exit 0" $(BUILD)/xcheck/clean.log && ! grep -q "BENCH FAIL" $(BUILD)/xcheck/clean.log \
+	    && grep -x "BENCH PASS" $(BUILD)/xcheck/clean.log > /dev/null
+	rm -rf $(BUILD)/xcheck/fault && mkdir -p $(BUILD)/xcheck/fault
+	cp -r rtl tb $(BUILD)/xcheck/fault/
+	patch -d $(BUILD)/xcheck/fault -p1 -s < $(XCHECK_FAULT)
+	$(call xcheck_verdict,$(BUILD)/xcheck/fault,$(BUILD)/xcheck/fault.log)
+	@grep -q "control output unknown after reset" $(BUILD)/xcheck/fault.log \
+	    || { echo "xcheck: the planted fault $(XCHECK_FAULT) was not caught"; exit 1; }
 
 # =============================================================================
 # Continuous integration
