@@ -476,7 +476,8 @@ The link-control outputs go to the far transmitter. They behave as follows.
        ready. No NAK is sent while ``lnk_up`` is 0.
    * - ``lnk_nak_seq``
      - The sequence number of the NAK while ``lnk_nak_valid`` is 1. It is 0
-       after a core reset and has no meaning while ``lnk_nak_valid`` is 0.
+       from a core reset until the first NAK, and afterwards holds the last
+       NAK's number while ``lnk_nak_valid`` is 0.
    * - ``lnk_ack_seq``
      - The last sequence number released, 255 after a core reset. It takes
        each released number in turn, so it follows ``head`` - 1 modulo 256 and

@@ -250,6 +250,7 @@ module dlx_tb;
 
   int          tx_base;
   int          tx_next;
+  int          tx_spacing;
   bit          tx_wait_link_low;
   bit          tx_correct_enable;
   int          tx_timeout;
@@ -284,6 +285,21 @@ module dlx_tb;
       beat.data   = bits[256*b +: 256];
       beat.spaced = 1'b1;
       raw_queue.push_back(beat);
+    end
+  endfunction
+
+  // Copies of a frame sent back to back, bypassing the transmitter's own
+  // pick, which would send each number once. The frame counts as sent.
+  function automatic void send_copies(dlx_tb_frame frame, int copies);
+    transmission_t sent;
+
+    tx_next += int'(frame.sends == 0);
+    for (int k = 0; k < copies; k++) begin
+      sent                  = frame.transmit();
+      frame.last_send_cycle = cycle;
+      frame.last_beat_cycle = cycle + BEATS;
+      account(sent);
+      push_raw_frame(sent.bits, BEATS);
     end
   endfunction
 
@@ -401,7 +417,7 @@ module dlx_tb;
         tx_beat += 1;
       end
     end else if (raw_queue.size() > 0) begin
-      if (!raw_queue[0].sof || !raw_queue[0].spaced || cycle - tx_last_sof >= FRAME_INTERVAL) begin
+      if (!raw_queue[0].sof || !raw_queue[0].spaced || cycle - tx_last_sof >= tx_spacing) begin
         raw        = raw_queue.pop_front();
         pcs_valid <= 1'b1;
         pcs_sof   <= raw.sof;
@@ -411,7 +427,7 @@ module dlx_tb;
           sof_beats  += 1;
         end
       end
-    end else if (lnk_up && !tx_wait_link_low && !core_in_reset && cycle - tx_last_sof >= FRAME_INTERVAL) begin
+    end else if (lnk_up && !tx_wait_link_low && !core_in_reset && cycle - tx_last_sof >= tx_spacing) begin
       index = next_replay();
       if (index < 0 && tx_next < session_frames.size()) begin
         if (outstanding() < WINDOW) begin
@@ -622,6 +638,7 @@ module dlx_tb;
   int     nak_last_cycle [256];
   bit         link_was_up;
   int     link_rise_cycle;
+  bit         nak_since_reset;
 
   task automatic link_monitor_step();
     int distance;
@@ -668,8 +685,14 @@ module dlx_tb;
       releases += 1;
     end
 
+    // NAK number before the first NAK
+    if (!lnk_nak_valid && !nak_since_reset) begin
+      check(lnk_nak_seq == 8'd0, $sformatf("lnk_nak_seq = %0d before the first NAK after reset", lnk_nak_seq));
+    end
+
     // NAKs stay inside the window and reach the transmitter
     if (lnk_nak_valid) begin
+      nak_since_reset              = 1'b1;
       naks                        += 1;
       nak_count[lnk_nak_seq]      += 1;
       nak_last_cycle[lnk_nak_seq]  = cycle;
@@ -703,11 +726,16 @@ module dlx_tb;
   int reg_req_cycle;
   int reg_ack_cycle;
   int     reg_reset_edges;
+  bit     reg_armed;
 
   always @(posedge reg_clk) begin
     reg_reset_edges = reg_in_reset ? reg_reset_edges + 1 : 0;
     if (reg_reset_edges > RESET_SETTLE) begin
       check(reg_ack == 1'b0 && reg_rdata == 32'd0, "reg_ack or reg_rdata not cleared during register reset");
+      reg_armed = 1'b1;
+    end
+    if (reg_armed && reg_ack === 1'b0) begin
+      check(reg_rdata === 32'd0, $sformatf("reg_rdata = %h while reg_ack is 0", reg_rdata));
     end
     if (x_armed && !reg_in_reset && $isunknown(reg_ack)) begin
       fail("reg_ack unknown after reset");
@@ -828,6 +856,7 @@ module dlx_tb;
     core_in_reset    = 1'b1;
     core_reset_start = cycle;
     link_enabled     = 1'b0;
+    nak_since_reset  = 1'b0;
     session_restart();
   endtask
 
@@ -909,6 +938,31 @@ module dlx_tb;
                     8'(ack_last + 1), ack_last));
   endtask
 
+  // Each counter cleared by its own write only
+  task automatic clear_each_counter(string where);
+    logic [31:0] value;
+
+    expected[CNT_RELEASED] = releases - released_base;
+    expected[CNT_POISON]   = poisoned_lines - poisoned_base;
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_write(counter_address(c), 32'h0000_5A5A);
+      expected[c]   = 0;
+      released_base = (c == CNT_RELEASED) ? releases : released_base;
+      poisoned_base = (c == CNT_POISON) ? poisoned_lines : poisoned_base;
+      reg_read(counter_address(c), value);
+      check(value == 32'd0, $sformatf("%s: %s = %0d after its clearing write", where, counter_name[c], value));
+      if (c + 1 < COUNTERS) begin
+        reg_read(counter_address(c + 1), value);
+        check(int'(value) == expected[c + 1], $sformatf("%s: %s = %0d after a write to %s, expected %0d", where,
+                                                        counter_name[c + 1], value, counter_name[c], expected[c + 1]));
+      end
+    end
+  endtask
+
+  task automatic wait_transmitter_idle();
+    while (!(tx_next == session_frames.size() && tx_beat == 0 && raw_queue.size() == 0)) @(posedge core_clk);
+  endtask
+
   task automatic clear_counters();
     for (int c = 0; c < COUNTERS; c++) begin
       reg_write(counter_address(c), 32'hFFFF_FFFF);
@@ -947,12 +1001,22 @@ module dlx_tb;
     check_counters("workload");
   endtask
 
+  // Error group at one lane of a random word
+  function automatic int cluster_group(int lane);
+    int group;
+    do begin
+      group = int'($urandom_range(WORDS - 1)) * (WIDTH / CLUSTER_BITS) + lane;
+    end while (CLUSTER_BITS * group < HEADER_BITS || CLUSTER_BITS * (group + 1) > FRAME_BITS);
+    return group;
+  endfunction
+
   // Correctable, failing, mistagged, poisoned and unidentified frames
   task automatic test_errors();
     dlx_tb_frame frame;
     int          first;
     int          target;
     int          earlier_naks;
+    int          naks_before [$];
 
     enable_link(DEFAULT_QUIET, DEFAULT_STALL);
 
@@ -971,6 +1035,14 @@ module dlx_tb;
     frame.faults.push_back(fault(FAULT_HEADER, 0, random_header_flips(3, HEADER_BITS - 1)));
     frame = new_frame();
     frame.faults.push_back(fault(FAULT_HEADER, 7, random_header_flips(3, 7)));
+
+    // Eight to ten errors in one 16-bit group, every lane, every slice
+    for (int lane = 0; lane < WIDTH / CLUSTER_BITS; lane++) begin
+      for (int k = 0; k < 2 * SLICES; k++) begin
+        frame = new_frame();
+        frame.faults.push_back(fault(FAULT_CLUSTER, 8 + k % 3, '0, cluster_group(lane)));
+      end
+    end
     wait_drained(3000, "correctable frames");
     check(naks == 0, $sformatf("%0d NAKs for correctable frames", naks));
     check_counters("correctable frames");
@@ -1036,6 +1108,77 @@ module dlx_tb;
     check(nak_count[8'(first)] == 3, $sformatf("poisoned frame %0d drew %0d NAKs, expected 3", first, nak_count[8'(first)]));
     check(poisoned_lines == 1, $sformatf("%0d poisoned lines, expected 1", poisoned_lines));
 
+    // Poison waits for a later number
+    frame = new_frame();
+    repeat (6) begin
+      frame.faults.push_back(fault(FAULT_FAIL));
+    end
+    frame.expect_poison = 1'b1;
+    earlier_naks        = nak_count[frame.number];
+    while (!(nak_count[frame.number] - earlier_naks == 4)) @(posedge core_clk);
+    frame.replay_delay = 300;
+    while (!(nak_count[frame.number] - earlier_naks == 5)) @(posedge core_clk);
+    add_frames(3, 2);
+    wait_drained(3000, "failures with no later number");
+    check(nak_count[frame.number] - earlier_naks == 5 && frame.sends == 6,
+          $sformatf("%s drew %0d NAKs before poison, expected 5 and six sends", frame_label(frame),
+                    nak_count[frame.number] - earlier_naks));
+    check(poisoned_lines == 2, $sformatf("%0d poisoned lines, expected 2", poisoned_lines));
+
+    // Failures at one slice's own rate
+    tx_spacing = WORDS;
+    first      = session_frames.size();
+    for (int k = 0; k < 24; k++) begin
+      frame = new_frame();
+      if (k % 5 == 3) begin
+        frame.faults.push_back(fault(FAULT_FAIL));
+      end else begin
+        frame.faults.push_back(fault(FAULT_RANDOM, int'($urandom_range(4))));
+      end
+      naks_before.push_back(nak_count[frame.number]);
+    end
+    wait_drained(3000, "failures at the slice rate");
+    tx_spacing = FRAME_INTERVAL;
+    for (int k = 0; k < 24; k++) begin
+      frame = session_frames[first + k];
+      check(nak_count[frame.number] - naks_before[k] == int'(k % 5 == 3),
+            $sformatf("%s at the slice rate drew %0d NAKs", frame_label(frame),
+                      nak_count[frame.number] - naks_before[k]));
+    end
+
+    // Failures resolving among back-to-back releases. A spacing of five
+    // cycles walks their phase against the releases, and neither timer may
+    // stand in for a lost charge.
+    reg_write(ADDR_STALL, 32'h0000_FFFF);
+    tx_timeout      = 100000;
+    line_ready_mode = READY_OFF;
+    cmd_ready_mode  = READY_OFF;
+    add_frames(40, 2);
+    wait_transmitter_idle();
+    core_cycles(100);
+
+    tx_spacing = 5;
+    first      = session_frames.size();
+    naks_before.delete();
+    for (int k = 0; k < 20; k++) begin
+      frame = new_frame();
+      frame.faults.push_back(fault(FAULT_FAIL));
+      naks_before.push_back(nak_count[frame.number]);
+    end
+    core_cycles(50);
+    line_ready_mode = READY_ON;
+    cmd_ready_mode  = READY_ON;
+    wait_drained(4000, "failures among releases");
+    tx_spacing = FRAME_INTERVAL;
+    tx_timeout = TX_TIMEOUT;
+    reg_write(ADDR_STALL, 32'(DEFAULT_STALL));
+    for (int k = 0; k < 20; k++) begin
+      frame = session_frames[first + k];
+      check(nak_count[frame.number] - naks_before[k] == 1,
+            $sformatf("%s failing among releases drew %0d NAKs", frame_label(frame),
+                      nak_count[frame.number] - naks_before[k]));
+    end
+
     // Unidentified failures reach poison through the stall timer
     frame = new_frame();
     repeat (8) begin
@@ -1053,6 +1196,7 @@ module dlx_tb;
     check(releases == session_frames.size(), $sformatf("%0d releases for %0d frames", releases, session_frames.size()));
     check_counters("errors");
     check_status("errors");
+    clear_each_counter("errors");
     check(tx_timeouts == 0, $sformatf("transmitter timed out %0d times", tx_timeouts));
   endtask
 
@@ -1346,6 +1490,14 @@ module dlx_tb;
         push_raw_frame(session_frames[base - 1].codeword, BEATS);
         rogues += 1;
       end
+
+      // Partial frame of one to three beats, cut by the next session frame
+      if (round < BEATS - 1) begin
+        rogue = new(-1, 8'(base + 200));
+        rogue.encode();
+        push_raw_frame(rogue.codeword, round + 1);
+        expected[CNT_DROP] += 1;
+      end
     end
 
     // Duplicates of frames held present while the drain is stopped
@@ -1378,6 +1530,7 @@ module dlx_tb;
     expected[CNT_DISCARD]  += rogues;
     check_counters("window");
     check_status("window");
+    clear_each_counter("window");
   endtask
 
   // Idle link across several stall time-outs
@@ -1478,6 +1631,102 @@ module dlx_tb;
     wait_drained(3000, "copy into a poisoned slot");
     check(poisoned_lines == 1, $sformatf("%0d poisoned lines, expected 1", poisoned_lines));
     check_counters("poison race");
+
+    expiry_sweep();
+    check_counters("stall expiry sweep");
+    poison_batches();
+    check_counters("poison batches");
+  endtask
+
+  // Numbers charged four times with no later number present, the fourth
+  // charge through each slice in turn, then poisoned by a fifth charge once a
+  // later number has arrived. The copies carry their number with the top bit
+  // flipped, which the sequence check corrects, so they never claim and each
+  // charge finds the slot FREE.
+  task automatic poison_batches();
+    localparam int                     NUMBERS = WINDOW - 2;
+    localparam logic [HEADER_BITS-1:0] TOP_BIT = 13'h0080;
+    dlx_tb_frame                       batch [$];
+    dlx_tb_frame                       frame;
+    dlx_tb_frame                       later;
+
+    reg_write(ADDR_STALL, 32'h0000_FFFF);
+    for (int lead_in = 0; lead_in < SLICES; lead_in++) begin
+      wait_drained(2000, "before poison batch");
+      wait_transmitter_idle();
+      batch.delete();
+      for (int k = 0; k < lead_in; k++) begin
+        frame = new_frame();
+        send_copies(frame, 1);
+      end
+      for (int k = 0; k < NUMBERS; k++) begin
+        frame = new_frame();
+        repeat (5) begin
+          frame.faults.push_back(fault(FAULT_MISTAG, 0, TOP_BIT));
+        end
+        frame.expect_poison    = 1'b1;
+        frame.replay_delay     = 100000;
+        expected[CNT_DISCARD] += 5;
+        send_copies(frame, 4);
+        batch.push_back(frame);
+      end
+
+      // Later number, then the fifth copies
+      wait_transmitter_idle();
+      core_cycles(100);
+      later = new_frame();
+      send_copies(later, 1);
+      wait_transmitter_idle();
+      core_cycles(100);
+      foreach (batch[k]) begin
+        send_copies(batch[k], 1);
+      end
+      wait_drained(3000, $sformatf("poison batch behind %0d lead-in frames", lead_in));
+    end
+  endtask
+
+  // Good replay of head whose claim moves one cycle at a time across the
+  // stall expiry. A claim at or before the expiry holds the slot, and a
+  // later one finds head refused, which costs one more NAK. The sweep must
+  // see both outcomes, in that order.
+  task automatic expiry_sweep();
+    localparam int STALL = 150;
+    dlx_tb_frame   frame;
+    int            earlier_naks;
+    int            naks;
+    int            first_beat;
+    int            nak_cycle;
+    int            nak_delay;
+    int            refusals;
+    int            holds;
+
+    reg_write(ADDR_STALL, 32'(STALL));
+    refusals = 0;
+    holds    = 0;
+    for (int offset = -4; offset <= 12; offset++) begin
+      frame = new_frame();
+      frame.faults.push_back(fault(FAULT_FAIL));
+      frame.replay_delay = 10 * STALL;
+      add_frames(3, 0);
+      earlier_naks = nak_count[frame.number];
+      while (!(frame.sends == 1)) @(posedge core_clk);
+      first_beat = frame.last_beat_cycle;
+      while (!(nak_count[frame.number] - earlier_naks == 1)) @(posedge core_clk);
+      nak_cycle         = nak_last_cycle[frame.number];
+      nak_delay         = nak_cycle - first_beat;
+      frame.replay_time = nak_cycle + STALL - BEATS - nak_delay + WORDS - 1 + offset;
+      wait_drained(STALL * 4 + 2000, $sformatf("replay at stall expiry, offset %0d", offset));
+
+      naks = nak_count[frame.number] - earlier_naks;
+      check(naks == 1 || naks == 2, $sformatf("%s drew %0d NAKs at offset %0d", frame_label(frame), naks, offset));
+      check(naks == 2 || refusals == 0,
+            $sformatf("%s held its slot at offset %0d after a refusal at an earlier offset", frame_label(frame), offset));
+      refusals              += int'(naks == 2);
+      holds                 += int'(naks == 1);
+      expected[CNT_DISCARD] += frame.sends - 2;
+    end
+    $display("stall expiry sweep: %0d replays held the slot, %0d found head refused", holds, refusals);
+    check(holds > 0 && refusals > 0, "stall expiry sweep did not cross the expiry");
   endtask
 
   // Quiet time after core reset waits for firmware, acknowledge 255 at start
@@ -1554,6 +1803,102 @@ module dlx_tb;
       expected[CNT_DISCARD] += 1;
     end
     check_counters("neighbour");
+
+    neighbour_sweep();
+    check_counters("neighbour sweep");
+    duplicate_copies();
+    check_counters("duplicate copies");
+  endtask
+
+  // Turned-away neighbour at every odd slot, behind zero to three lead-in
+  // frames from an idle link so that the pair meets every slice. Both NAKs
+  // are queued in one cycle, so they leave back to back, nearest head first.
+  task automatic neighbour_sweep();
+    dlx_tb_frame frame;
+    dlx_tb_frame neighbour;
+    bit          covered [WINDOW];
+    int          fillers;
+    int          remaining;
+    int          frame_naks;
+    int          neighbour_naks;
+
+    for (int lead_in = 0; lead_in < SLICES; lead_in++) begin
+      foreach (covered[s]) begin
+        covered[s] = (s % 2 == 0);
+      end
+      remaining = WINDOW / 2;
+      while (remaining > 0) begin
+        fillers = 0;
+        while ((session_frames.size() + fillers + lead_in) % 2 != 0
+               || covered[(session_frames.size() + fillers + lead_in + 1) % WINDOW]) begin
+          fillers += 1;
+        end
+        if (fillers > 0) begin
+          add_frames(fillers, 2);
+          wait_drained(1500, "neighbour sweep fillers");
+        end
+
+        add_frames(lead_in, 2);
+        frame = new_frame();
+        frame.faults.push_back(fault(FAULT_NEIGHBOUR));
+        neighbour      = new_frame();
+        frame_naks     = nak_count[frame.number];
+        neighbour_naks = nak_count[neighbour.number];
+        wait_drained(1500, "neighbour sweep");
+
+        frame_naks     = nak_count[frame.number] - frame_naks;
+        neighbour_naks = nak_count[neighbour.number] - neighbour_naks;
+        check(frame_naks == 1 && neighbour_naks == 1,
+              $sformatf("failing frame %0d drew %0d NAKs and its neighbour %0d drew %0d behind %0d lead-in frames",
+                        frame.index, frame_naks, neighbour.index, neighbour_naks, lead_in));
+        check(nak_last_cycle[neighbour.number] == nak_last_cycle[frame.number] + 1,
+              $sformatf("NAK of %0d at cycle %0d and of its neighbour %0d at cycle %0d, expected consecutive",
+                        frame.number, nak_last_cycle[frame.number], neighbour.number,
+                        nak_last_cycle[neighbour.number]));
+        covered[neighbour.number % WINDOW]  = 1'b1;
+        remaining                          -= 1;
+        expected[CNT_DISCARD]              += 1;
+      end
+    end
+  endtask
+
+  // Two copies of one number back to back behind zero to three lead-in
+  // frames. A first copy that fails while the second is turned away queues
+  // the number twice in one cycle, which sends one NAK.
+  task automatic duplicate_copies();
+    fault_kind_e plans [4][2] = '{'{FAULT_NONE, FAULT_NONE}, '{FAULT_FAIL, FAULT_NONE},
+                                  '{FAULT_NONE, FAULT_FAIL}, '{FAULT_FAIL, FAULT_FAIL}};
+    int          expected_naks [4] = '{0, 1, 0, 2};
+    dlx_tb_frame frame;
+    dlx_tb_frame lead;
+    int          earlier_naks;
+    int          naks;
+
+    foreach (plans[p]) begin
+      for (int lead_in = 0; lead_in < SLICES; lead_in++) begin
+        wait_drained(1500, "before duplicate copies");
+        wait_transmitter_idle();
+        for (int k = 0; k < lead_in; k++) begin
+          lead = new_frame();
+          send_copies(lead, 1);
+        end
+        frame = new_frame();
+        frame.faults.push_back(fault(plans[p][0]));
+        frame.faults.push_back(fault(plans[p][1]));
+        earlier_naks = nak_count[frame.number];
+        send_copies(frame, 2);
+        wait_drained(1500, "duplicate copies");
+
+        // Two failing copies leave two NAKs unless the second failure is
+        // charged before the first NAK is selected
+        naks = nak_count[frame.number] - earlier_naks;
+        check(naks == expected_naks[p] || (p == 3 && naks == 1),
+              $sformatf("%s with copies %s and %s behind %0d lead-in frames drew %0d NAKs, expected %0d",
+                        frame_label(frame), plans[p][0].name(), plans[p][1].name(), lead_in, naks,
+                        expected_naks[p]));
+        expected[CNT_DISCARD] += frame.sends - 1 - int'(plans[p][0] == FAULT_FAIL);
+      end
+    end
   endtask
 
   // Four-state start: control outputs known once reset has acted
@@ -1602,6 +1947,7 @@ module dlx_tb;
     cmd_ready_mode    = READY_ON;
     tx_correct_enable = 1'b1;
     tx_timeout        = TX_TIMEOUT;
+    tx_spacing        = FRAME_INTERVAL;
     tx_gap_percent    = 0;
     latency_min       = 1 << 30;
     latency_max       = 0;
@@ -1617,6 +1963,7 @@ module dlx_tb;
     link_enabled      = 1'b0;
     link_was_up       = 1'b0;
     link_rise_cycle   = 0;
+    nak_since_reset   = 1'b0;
     line_hold         = 1'b0;
     cmd_hold          = 1'b0;
     lines_done        = 0;
@@ -1627,12 +1974,14 @@ module dlx_tb;
     cmd_beats         = 0;
     naks              = 0;
     reg_reset_edges   = 0;
+    reg_armed         = 1'b0;
     reg_req_cycle     = 0;
     reg_ack_cycle     = 0;
     session_restart();
 
     case (test_name)
       "workload":      watchdog_cycles = 20000;
+      "neighbour":     watchdog_cycles = 150000;
       "xcheck":        watchdog_cycles = 6000;
       default:         watchdog_cycles = 60000;
     endcase

@@ -17,13 +17,15 @@ package dlx_tb_frame_pkg;
     FAULT_FAIL,
     FAULT_UNIDENT,
     FAULT_MISTAG,
-    FAULT_NEIGHBOUR
+    FAULT_NEIGHBOUR,
+    FAULT_CLUSTER
   } fault_kind_e;
 
   typedef struct {
     fault_kind_e            kind;
     int                     count;
     logic [HEADER_BITS-1:0] header_flips;
+    int                     group;
   } fault_t;
 
   typedef struct {
@@ -36,12 +38,15 @@ package dlx_tb_frame_pkg;
   localparam int FAIL_MIN_ERRORS = 11;
   localparam int FAIL_MAX_ERRORS = 16;
   localparam int DRAW_LIMIT      = 400;
+  localparam int CLUSTER_BITS    = 16;
 
-  function automatic fault_t fault(fault_kind_e kind, int count = 0, logic [HEADER_BITS-1:0] header_flips = '0);
+  function automatic fault_t fault(fault_kind_e kind, int count = 0, logic [HEADER_BITS-1:0] header_flips = '0,
+                                   int group = 0);
     fault_t result;
     result.kind         = kind;
     result.count        = count;
     result.header_flips = header_flips;
+    result.group        = group;
     return result;
   endfunction
 
@@ -201,6 +206,10 @@ package dlx_tb_frame_pkg;
         end
         FAULT_RANDOM: begin
           mask             = random_flips(plan.count, 0, FRAME_BITS - 1);
+          result.corrected = plan.count;
+        end
+        FAULT_CLUSTER: begin
+          mask             = random_flips(plan.count, CLUSTER_BITS * plan.group, CLUSTER_BITS * (plan.group + 1) - 1);
           result.corrected = plan.count;
         end
         FAULT_HEADER: begin

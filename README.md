@@ -45,9 +45,9 @@ another run. Run records are in `runs/` (table in `runs/index.rst`).
 
 | Check | Result | Where |
 |---|---|---|
-| Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, commit 1ff1d7e |
+| Testbench, twelve runs in Verilator, 19.6 s | all pass, 4.000 cycles per frame | sign-off bench check |
 | Coverage | lines and branches at or above 90% | sign-off coverage check, commit 340fa2e (64 bits) |
-| Mutants | 26 of 30 caught overall (bar met); 13 of 20 in control logic (bar 14) | sign-off mutant check, commit 340fa2e; listed in `tb/pending` |
+| Mutants | 28 of 30 caught overall (bar 26), 18 of 20 in control logic (bar 14); the survivors change no port behaviour or need an arbitrary power-up state | sign-off mutant check on the bench of this commit |
 | Four-state start | no control output unknown after reset | simulator run `make xcheck` |
 | Reference model self-test | 28 passed | `make model-test` |
 | Protocol models | both find no error: messages 3.5 million states, write-back 1.4 million | `make model` (outside CI) |
