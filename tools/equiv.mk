@@ -1,5 +1,5 @@
 # =============================================================================
-# equiv.mk: eqcheck of each level's placed netlist against the RTL
+# equiv.mk: eqcheck of each level's routed netlist against the RTL
 # =============================================================================
 
 EQUIV_JOB := tools/equiv.yaml
@@ -35,7 +35,7 @@ dlx_top_BLACK_BOXES    := dlx_slice
 # $(1): level
 define level_equiv
 
-$(BUILD)/$(1)/equiv/equivalent: $(BUILD)/$(1)/place.odb $(EQUIV_JOB) tools/equiv.mk $(RTL_FILES)
+$(BUILD)/$(1)/equiv/equivalent: $(BUILD)/$(1)/final.odb $(EQUIV_JOB) tools/equiv.mk $(RTL_FILES)
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
 	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS) $$(call $(1)_MACRO_LIBS,SS)) \
@@ -43,7 +43,7 @@ $(BUILD)/$(1)/equiv/equivalent: $(BUILD)/$(1)/place.odb $(EQUIV_JOB) tools/equiv
 	    --findings $$(@D)/findings.txt -o $$(@D)/in/ref.v $(RTL_FILES) > $$(@D)/ref.log 2>&1 \
 	    || (tail -20 $$(@D)/ref.log; exit 1)
 	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/^(\s*)output (\[\d+:\d+\] )?scan_out;/$$$$1wire $$$$2scan_out;/m' \
-	    $(BUILD)/$(1)/place.v > $$(@D)/in/net.v
+	    $(BUILD)/$(1)/final.v > $$(@D)/in/net.v
 	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
 	sed -e 's|@TOP@|$(1)|g' \
 	    -e "s|@LIBERTY@|$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(realpath $$(EQUIV_LIBS) $$(call $(1)_MACRO_LIBS,SS)),'$$(lib)'))|" \

@@ -22,6 +22,13 @@ SYNTH_RUN    := nice $(SYNTH) $(SYNTH_SCRIPT)
 PNR          := laypnr
 PNR_RUN      := nice $(PNR) -threads $(TOOL_THREADS) -no_splash -exit
 
+# Options of the router's own tree builder, passed whole to the clock tree
+# stage. It spends skew on data paths unless -max_skew bounds it, and 25 ps
+# per level keeps the hierarchy within its 120 ps. Leaves at 60 ps of slew at
+# SS stay under the 60 ps clock slew limit of sign-off at typical.
+CTS_ARGS     := -max_skew 25 -max_slew 60
+export CTS_ARGS
+
 # =============================================================================
 # Simulation and equivalence
 # =============================================================================
