@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk: synthesis, floorplan and placement of both levels
+# flow.mk: stages of both levels from synthesis to GDS
 # =============================================================================
 
 include tools/tools.mk
@@ -96,11 +96,12 @@ $(1)-early:     $(BUILD)/signoff/$(1).early/report.json
 
 endef
 
-# $(1): level, $(2): stage, $(3): script
+# $(1): level, $(2): stage, $(3): script, $(4): corners (default SS)
 define run_layout
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=SS PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER="$(or $(4),SS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$(call $(1)_MACRO_LIBS,SS)" \
+	$(foreach corner,$(VIEW_CORNERS),MACRO_LIBS_$(corner)="$(call $(1)_MACRO_LIBS,$(corner))") \
 	$(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
 endef
 
@@ -108,26 +109,102 @@ $(eval $(call level_stages,dlx_slice))
 $(eval $(call level_stages,dlx_top))
 
 # =============================================================================
-# Slice views for the top
+# Scan, clock tree, routing and GDS of one level
 # =============================================================================
 
-$(BUILD)/dlx_slice/views.md5: content_stamps $(BUILD)/dlx_slice/place.odb
-	$(call content_stamp,$(BUILD)/dlx_slice/place.odb $(dlx_slice_SDC_FILES) flow/libraries.tcl flow/views.tcl)
+# Repair after the tree and routing works at both corners at once.
+REPAIR_CORNERS := SS FF
+KIT_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# One session per corner, because a session with several corners loaded
-# writes the slow clock-to-output into every view.
-$(SLICE_VIEWS)/dlx_slice.lef: $(BUILD)/dlx_slice/views.md5
-	@mkdir -p $(@D)
-	$(foreach corner,$(VIEW_CORNERS),\
-	LEVEL=dlx_slice BUILD_DIR=$(BUILD)/dlx_slice CORNER=$(corner) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SDC=constraints/dlx_slice.func.sdc VIEWS_DIR=$(@D) \
-	MACRO_LEFS="$(dlx_slice_MACRO_LEFS)" MACRO_LIBS="$(dlx_slice_MACRO_LIBS)" \
-	$(PNR_RUN) flow/views.tcl > $(@D)/views_$(corner).log 2>&1 || (tail -20 $(@D)/views_$(corner).log; exit 1);)
+dlx_slice_MACRO_GDS  :=
+dlx_top_MACRO_GDS     = $(BUILD)/dlx_slice/final.gds
 
-$(addprefix $(SLICE_VIEWS)/dlx_slice_,$(addsuffix .lib,$(VIEW_CORNERS))): $(SLICE_VIEWS)/dlx_slice.lef
+# $(1): level
+define backend_stages
 
-.PHONY: dlx_slice-views
-dlx_slice-views: $(SLICE_VIEWS)/dlx_slice.lef
+$(BUILD)/$(1)/scan.md5: content_stamps $(BUILD)/$(1)/place.odb
+	$$(call content_stamp,$(BUILD)/$(1)/place.odb $$($(1)_SDC_FILES) flow/libraries.tcl flow/scan.tcl)
+
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.md5
+	$$(call run_layout,$(1),scan,flow/scan.tcl)
+
+$(BUILD)/$(1)/cts.md5: content_stamps $(BUILD)/$(1)/scan.odb
+	$$(call content_stamp,$(BUILD)/$(1)/scan.odb $$($(1)_SDC_FILES) $$(foreach corner,$(REPAIR_CORNERS),$$(call $(1)_MACRO_LIBS,$$(corner))) \
+	    flow/libraries.tcl flow/cts.tcl flow/report.tcl tools/tools.mk)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
+	$$(call run_layout,$(1),cts,flow/cts.tcl,$(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/route.md5: content_stamps $(BUILD)/$(1)/cts.odb
+	$$(call content_stamp,$(BUILD)/$(1)/cts.odb $$($(1)_SDC_FILES) flow/libraries.tcl flow/route.tcl flow/report.tcl)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.md5
+	$$(call run_layout,$(1),route,flow/route.tcl,$(REPAIR_CORNERS))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $$($(1)_MACRO_GDS)
+	$(PYTHON) flow/gds.py $(BUILD)/$(1)/final.def $$@ --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $$(addprefix --lef ,$(KIT_LEFS) $$($(1)_MACRO_LEFS)) $$(addprefix --gds ,$(KIT_GDS) $$($(1)_MACRO_GDS)) \
+	    --allow-empty 'fake.*' > $(BUILD)/$(1)/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/gds.log; exit 1)
+
+# The views come from the routed level and its extracted parasitics, one
+# session per corner, because a session with several corners loaded writes
+# the slow clock-to-output into every view.
+$(BUILD)/$(1)/views.md5: content_stamps $(BUILD)/$(1)/final.odb
+	$$(call content_stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $$($(1)_SDC_FILES) \
+	    flow/libraries.tcl flow/views.tcl)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.md5
+	@mkdir -p $$(@D)
+	$$(foreach corner,$(VIEW_CORNERS),\
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$$(corner) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC=constraints/$(1).func.sdc VIEWS_DIR=$$(@D) \
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$(call $(1)_MACRO_LIBS,$$(corner))" \
+	$(PNR_RUN) flow/views.tcl > $$(@D)/views_$$(corner).log 2>&1 || (tail -20 $$(@D)/views_$$(corner).log; exit 1);)
+
+$$(addprefix $(BUILD)/$(1)/views/$(1)_,$$(addsuffix .lib,$(VIEW_CORNERS))): $(BUILD)/$(1)/views/$(1).lef
+
+.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-gds $(1)-views
+$(1)-scan:  $(BUILD)/$(1)/scan.odb
+$(1)-cts:   $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/final.odb
+$(1)-gds:   $(BUILD)/$(1)/final.gds
+$(1)-views: $(BUILD)/$(1)/views/$(1).lef
+
+endef
+
+$(eval $(call backend_stages,dlx_slice))
+$(eval $(call backend_stages,dlx_top))
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF := $(BUILD)/handoff
+
+# The kit has one set of extraction rules, so every corner's SPEF is the same
+# extraction under the corner's name.
+# $(1): level
+define level_handoff
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$(1).lef $$(@D)/$(1).lef
+	$$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$$(corner).lib $$(@D)/$(1)_$$(corner).lib;)
+	$$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/final.spef $$(@D)/$(1)_$$(corner).spef;)
+	cp $(BUILD)/$(1)/final.v   $$(@D)/$(1).v
+	cp $(BUILD)/$(1)/final.sdc $$(@D)/$(1).sdc
+	cp $(BUILD)/$(1)/final.gds $$@
+
+.PHONY: $(1)-handoff
+$(1)-handoff: $(HANDOFF)/$(1)/$(1).gds
+
+endef
+
+$(eval $(call level_handoff,dlx_slice))
+$(eval $(call level_handoff,dlx_top))
+
+.PHONY: handoff
+handoff: dlx_slice-handoff dlx_top-handoff
 
 # =============================================================================
 # Equivalence, pictures and CI
@@ -147,9 +224,34 @@ $(BUILD)/dlx_slice/place.bad.check: $(BUILD)/dlx_slice/place.check
 	grep -q "^FAIL  dlx_slice  pins west .*in_valid" $@.new
 	mv $@.new $@
 
+# Routed slack and router violations, held to signoff/pending. The check is
+# also run once on a copy of the slice's report with its setup slack made
+# negative, and must fail there.
+.PHONY: dlx_slice-route-check dlx_top-route-check
+dlx_slice-route-check dlx_top-route-check: %-route-check: $(BUILD)/%/final.odb
+	python3 checks/check_route.py $* $(BUILD)/$*
+
+$(BUILD)/dlx_slice/route.bad.check: $(BUILD)/dlx_slice/final.odb
+	rm -rf $(BUILD)/dlx_slice/route.bad && mkdir -p $(BUILD)/dlx_slice/route.bad
+	sed 's/^worst slack max .*/worst slack max -5.00/' $(BUILD)/dlx_slice/route.rpt > $(BUILD)/dlx_slice/route.bad/route.rpt
+	cp $(BUILD)/dlx_slice/route.drc.rpt $(BUILD)/dlx_slice/route.bad/
+	! python3 checks/check_route.py dlx_slice $(BUILD)/dlx_slice/route.bad > $@.new
+	grep -q "^FAIL  route_dlx_slice_setup" $@.new
+	mv $@.new $@
+
+# Legal macros, connected supplies and whole routing on each routed level
+.PHONY: dlx_slice-layout dlx_top-layout
+dlx_slice-layout dlx_top-layout: %-layout: $(BUILD)/%/final.odb
+	signoff run signoff/$*.toml -D build=$(BUILD) --only placement,macros,grid,routing \
+	    --out $(BUILD)/signoff/$*.layout > $(BUILD)/$*/layout.log 2>&1 || (tail -20 $(BUILD)/$*/layout.log; exit 1)
+	tail -n 3 $(BUILD)/$*/layout.log
+
 .NOTPARALLEL: ci-flow
 .PHONY: ci-flow
 ci-flow: dlx_slice-place dlx_top-place \
          dlx_slice-check dlx_top-check $(BUILD)/dlx_slice/place.bad.check \
+         dlx_slice-route dlx_top-route \
+         dlx_slice-route-check dlx_top-route-check $(BUILD)/dlx_slice/route.bad.check \
+         dlx_slice-layout dlx_top-layout \
          dlx_slice-early dlx_top-early \
          equiv

@@ -1,0 +1,244 @@
+# =============================================================================
+# cts.tcl: clock tree, port budgets and repair
+# =============================================================================
+
+source flow/libraries.tcl
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/scan.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# =============================================================================
+# Macro clock pins off the tree
+# =============================================================================
+
+# The tree builder would give the register-file macros a tree of their own,
+# clocked well before the registers that launch into them. Their clock pins
+# are taken off before the tree, and each macro, or the clock gate that
+# feeds it alone, is then hung on the register tree beside the nearest
+# register that shared its clock net.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "CLOCK" && ![regexp {clk$} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm $net]
+    }
+}
+
+set anchors [dict create]
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    set anchor $iterm
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set anchor [[$driver getInst] findITerm CLK]
+        }
+    }
+    if {[dict exists $anchors $anchor]} continue
+    set siblings {}
+    foreach load [[$anchor getNet] getITerms] {
+        set inst [$load getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+            lappend siblings $inst
+        }
+    }
+    dict set anchors $anchor $siblings
+}
+
+foreach entry $macro_clocks {
+    [lindex $entry 0] disconnect
+}
+foreach anchor [dict keys $anchors] {
+    if {[$anchor isConnected]} {
+        $anchor disconnect
+    }
+}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The platform prices clock wires at its signal value, near three times what
+# the tree will see on M5.
+set_wire_rc -clock -layer M5
+
+# Only the two strongest buffers, because every level costs the slice part
+# of its insertion limit, and each leaf takes up to 48 registers.
+set clock_buffers [lmap size {12f 16f} { format BUFx%s_ASAP7_75t_SL $size }]
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 48 -apply_ndr half {*}$::env(CTS_ARGS)
+
+# A macro clock gate drives two macro pins of 25 fF each, which its x1 cell
+# takes over 300 ps to switch, so it gets a strong buffer at the macro's
+# clock pins. Gate and buffer then take the time of two tree levels, and the
+# gate goes onto the branch two levels above the leaf of the nearest
+# register of its old net. A macro with no gate of its own goes onto that
+# register's leaf net.
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+dict for {anchor siblings} $anchors {
+    set inst [$anchor getInst]
+    set box  [$inst getBBox]
+    set nearest ""
+    set nearest_distance 1e12
+    foreach sibling $siblings {
+        set sibling_box [$sibling getBBox]
+        set distance [expr {abs([$sibling_box xCenter] - [$box xCenter]) + abs([$sibling_box yCenter] - [$box yCenter])}]
+        if {$distance < $nearest_distance} {
+            set nearest $sibling
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no register shares the clock of [$inst getName]"
+    }
+
+    set target [[$nearest findITerm CLK] getNet]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        for {set up 0} {$up < 2} {incr up} {
+            set driver [tree_driver $target]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set target [[$driver findITerm A] getNet]
+        }
+    }
+    $anchor connect $target
+    puts [format "%s on clock net %s, by %s %.1f um away" [$inst getName] [$target getName] \
+        [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+}
+
+set macro_buffer BUFx12f_ASAP7_75t_SL
+set buffered {}
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    if {![$iterm isConnected]} {
+        $iterm connect $net
+    }
+    set driver [tree_driver $net]
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]] || [$net getName] in $buffered} continue
+    set pin [$iterm getBBox]
+    set name macro_clock_[llength $buffered]
+    insert_buffer -buffer_cell $macro_buffer -net [$net getName] -buffer_name $name -net_name $name \
+        -location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[$pin yCenter] / double($dbu)}]]
+    lappend buffered [$net getName]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Early branch of the link-control outputs
+# =============================================================================
+
+# The lnk_* outputs leave 288 ps after the clock edge at the port for the
+# insertion delay, the flop and the output buffer, so their flops may see at
+# most 170 ps of insertion at SS, where the tree balances the rest to the
+# slices' leaves. They get one buffer of their own, fed from the deepest net
+# of their old branch whose driver switches 35 ps before that limit.
+proc centre_of {insts} {
+    global dbu
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter] / double($dbu)}]
+        set sum_y [expr {$sum_y + [$box yCenter] / double($dbu)}]
+    }
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+set link_limit 170.0
+set link_flops {}
+foreach port [get_ports -quiet lnk_*] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL"} {
+        set driver [tree_driver $net]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[lsearch -exact $link_flops $driver] < 0} {
+                lappend link_flops $driver
+            }
+            break
+        }
+        if {![regexp {^(BUF|INV)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+if {[llength $link_flops]} {
+    set branch [[[lindex $link_flops 0] findITerm CLK] getNet]
+    while {1} {
+        set driver [tree_driver $branch]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set switched [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        if {$switched <= $link_limit - 35.0} break
+        set branch [[$driver findITerm A] getNet]
+    }
+    set link_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] link_clock_buffer]
+    set link_net    [odb::dbNet_create $block link_clock]
+    $link_net setSigType CLOCK
+    [$link_buffer findITerm A] connect $branch
+    [$link_buffer findITerm Y] connect $link_net
+    foreach flop $link_flops {
+        set clock_pin [$flop findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $link_net
+    }
+    lassign [centre_of $link_flops] x y
+    $link_buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $link_buffer setPlacementStatus PLACED
+    puts "link-control flops: [llength $link_flops] on link_clock, fed from [$branch getName]"
+    estimate_parasitics -placement
+}
+
+# =============================================================================
+# Port budgets after the tree
+# =============================================================================
+
+# Port delays count from the mean clock arrival at the registers, which only
+# exists once the tree is built, so the constraints are read again. Scan
+# enable is then left free, so that hold is also repaired on the shift paths.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Every input that switches gets a buffer of its own, as sign-off asks.
+buffer_ports -inputs
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# =============================================================================
+# Reports and results
+# =============================================================================
+
+estimate_parasitics -placement
+source flow/report.tcl
+report_stage cts
+
+write_db      $build_dir/cts.odb
+write_def     $build_dir/cts.def
+write_verilog $build_dir/cts.v
