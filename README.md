@@ -13,19 +13,20 @@ eight 128x64 register files, replay control, the drain and the register block.
 
 ![Top level after placement (R4): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size with the
-outline, pins, power grid, scan flops and spares of the specification; scan
-stitching, clock trees, routing, GDS and the whole sign-off run are the open
-work.
+The design is **not signed off**. Both levels run at full size from the RTL to
+GDS: synthesis, the floorplan, the power grid, scan flops and chains, spares,
+the clock trees and routing. The slice meets setup and hold at every corner in
+its first whole sign-off run; the top misses setup by 22.5 ps after routing,
+and its clock insertion is over the specification's limits. RTL is not frozen.
 
 ## Targets and measured results
 
-The figures come from commit 1ff1d7e (RTL and flow) unless a row names
-another run. Run records are in `runs/` (table in `runs/index.rst`).
+The figures come from the runs named in each row; placement figures are from
+commit 1ff1d7e and routed figures from the scripts of commit 69cc4a0. Run records are in `runs/` (table in `runs/index.rst`).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | placed WNS slice +7.39 ps, top +23.58 ps, ideal clocks | R4 | open: no clock tree or routed timing yet |
+| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: sign-off slack +29.9 ps setup, +8.9 ps hold, both modes, every corner; top routed: -22.5 ps setup, -0.4 ps hold | R5, R6 | slice met; top open |
 | Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | constrained in both modes; early sign-off check passes at both levels | R4 | open: timed only before routing |
 | Port budgets | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns | in the constraints through the mean clock arrival; early check passes | R4 | open: judged only after routing |
 | Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check | met |
@@ -33,9 +34,9 @@ another run. Run records are in `runs/` (table in `runs/index.rst`).
 | Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | R4 | met |
 | Top outline | about 1.6:1, channels at most 12 um | 339.7 x 213.0 um, 1.59:1, channels 10.0 um | R4 | met |
 | Pin sides | PCS west, memory east, link and register north | all pins on their edges (floorplan check) | R4 | met |
-| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | set in the flow; grid on M8 and M9 | R4 | open: not routed |
+| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | slice wires on M2-M6, top on M2-M7, grid on M8 and M9; no router violations at either level | R5, R6 | met |
 | SLVT share | at most 25% of cells | 11.0% slice, 11.4% top (synthesis) | R4 | met at synthesis |
-| Skew across the hierarchy | 120 ps | not measured | | open: no clock tree |
+| Skew and insertion | skew within 120 ps across the hierarchy; slice insertion at most 180 ps, top trunk 90 ps | slice registers 204 to 235 ps below its pin; top registers 198 to 418 ps at SS; flat skew not yet measured | R5, R6 | open |
 | Idle standard-cell power | at most 15% of full-rate power | not measured | | open |
 | Static IR drop | 3% per rail (slice 1%, top 2%) | not measured | | open |
 | Spares | a group within 25 um of any point, at most 2% of cell area | slice 10 groups, 0.22%; top 67 groups, 0.94% | R4 | placed; coverage report open |
@@ -51,7 +52,7 @@ another run. Run records are in `runs/` (table in `runs/index.rst`).
 | Four-state start | no control output unknown after reset | simulator run `make xcheck` |
 | Reference model self-test | 28 passed | `make model-test` |
 | Protocol models | both find no error: messages 3.5 million states, write-back 1.4 million | `make model` (outside CI) |
-| Equivalence of the placed netlists | proved at both levels | `make equiv`, R4 |
+| Equivalence of the routed netlists | proved at both levels (18 s and 17 s) | `make equiv`, R5 and R6 |
 
 ## Building
 
@@ -62,8 +63,10 @@ is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model self-test, sign-off's lock, design and bench checks at both levels, the four-state run, mutants, and the flow at full size through placement with the floorplan check, the early sign-off check and equivalence |
+| `make ci` | the test command: reference model self-test, sign-off's lock, design and bench checks at both levels, the four-state run, mutants, and the flow at full size through routing with the floorplan and route checks, sign-off's early and layout checks, and equivalence of the routed netlists |
 | `make dlx_slice-place`, `make dlx_top-place` | synthesis, floorplan, power grid, scan flops, spares and placement of a level |
+| `make dlx_slice-route`, `make dlx_top-route`, `make dlx_top-gds` | scan chains, clock tree, routing and GDS of a level |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make pictures` | layout pictures of both levels |
 | `make model` | the two protocol models |
 
@@ -72,8 +75,10 @@ CI runs `.ci/run`, which calls `make ci`.
 ## Open items
 
 Every known miss stands in `signoff/pending` or `tb/pending` with its figure.
-The main open work is scan stitching, the clock trees, routing, GDS, the
-hand-off views and the whole sign-off run at both levels, then RTL freeze.
+The main open work is the top's setup and hold after routing, the clock
+insertion limits at both levels, a whole sign-off run of the top, flat timing
+across the hierarchy, the scan shift simulation, idle power, the IR-drop split
+and the spare-coverage report, and then RTL freeze.
 
 ## Layout
 
