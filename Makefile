@@ -12,7 +12,7 @@ LEVELS  := dlx_slice dlx_top
 SIGNOFF := signoff
 PYTHON3 ?= python3
 
-.PHONY: all test ci bench mutants xcheck model-test help
+.PHONY: all test ci bench mutants xcheck width32 model-test help
 
 all: dlx_top-place
 
@@ -50,11 +50,28 @@ xcheck:
 	@grep -q "control output unknown after reset" $(BUILD)/xcheck/fault.log \
 	    || { echo "xcheck: the planted fault $(XCHECK_FAULT) was not caught"; exit 1; }
 
+# Width-32 build: the bench's workload at 32 bits per cycle, where the slice
+# latency limit is 60 cycles and the block takes a frame every 8 cycles
+WIDTH32 := $(BUILD)/width32
+
+width32:
+	rm -rf $(WIDTH32) && mkdir -p $(WIDTH32)
+	cp -r rtl tb $(WIDTH32)/
+	sed -i 's/localparam int DECODE_WIDTH = [0-9]*;/localparam int DECODE_WIDTH = 32;/' $(WIDTH32)/rtl/dlx_pkg.sv
+	grep -q "DECODE_WIDTH = 32;" $(WIDTH32)/rtl/dlx_pkg.sv
+	cd $(WIDTH32) && verilator --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module dlx_tb --Mdir obj -o bench $(SIM_CELL_MODEL) -f tb/dlx_tb.f > build.log 2>&1 \
+	    || { tail -20 build.log; exit 1; }
+	(cd $(WIDTH32) && ./obj/bench +test=workload +period_ns=0.6779 > workload.log 2>&1)
+	grep -E "^(latency|FIGURE|BENCH)" $(WIDTH32)/workload.log
+	! grep -q "BENCH FAIL" $(WIDTH32)/workload.log
+	grep -qx "BENCH PASS" $(WIDTH32)/workload.log
+
 # =============================================================================
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := model-test bench xcheck mutants ci-flow
+CI_STEPS := model-test bench xcheck width32 mutants ci-flow
 
 # Every step runs even after a failure, and the last line counts them
 ci:
