@@ -18,6 +18,7 @@ R4   1ff1d7e  dlx_slice  80     placement         +7.39     0                   
 R4   1ff1d7e  dlx_top    80     placement         +23.58    0                                     50,744
 R5   69cc4a0  dlx_slice  80     routed, sign-off  +21.5     0           +7.5       0 raw     0    5,945
 R6   69cc4a0  dlx_top    80     routed            -22.5     -87         -0.4       0 raw     0    51,940
+R7   69cc4a0  dlx_slice  80     sign-off          +29.9     0           +8.9       0 raw     0    5,459
 ===  =======  =========  =====  ================  ========  ==========  =========  ========  ===  ==========
 
 Figures marked * are the synthesis tool's own estimate before buffering and
@@ -32,3 +33,8 @@ records are:
 * ``r4_placement_80.rst``: placement at 80 bits with the derived outline.
 * ``r5_slice_routed.rst``: the slice through routing and its first whole sign-off run.
 * ``r6_top_routed.rst``: the top through routing.
+* ``r7_slice_signoff.rst``: the slice's whole sign-off run after the buffer renaming.
+
+The slack of R7 is sign-off's own, from extracted parasitics at the worst
+corner; its area is sign-off's cell area without fill, decap and taps.
+``signoff.csv`` holds the figures that R7 recorded.

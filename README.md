@@ -13,7 +13,8 @@ eight 128x64 register files, replay control, the drain and the register block.
 
 ![Top level after placement (R4): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_placed.png)
 
-The design is **not signed off**. Both levels run at full size from the RTL to
+The design is **not signed off**. The slice's whole sign-off run (R7) passed
+26 checks and failed one, its static IR drop. Both levels run at full size from the RTL to
 GDS: synthesis, the floorplan, the power grid, scan flops and chains, spares,
 the clock trees and routing. The slice meets setup and hold at every corner in
 its first whole sign-off run; the top misses setup by 22.5 ps after routing,
@@ -26,7 +27,7 @@ commit 1ff1d7e and routed figures from the scripts of commit 69cc4a0. Run record
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: sign-off slack +29.9 ps setup, +8.9 ps hold, both modes, every corner; top routed: -22.5 ps setup, -0.4 ps hold | R5, R6 | slice met; top open |
+| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: sign-off slack +29.9 ps setup, +8.9 ps hold, both modes, every corner; top routed: -22.5 ps setup, -0.4 ps hold | R7, R6 | slice met; top open |
 | Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | constrained in both modes; early sign-off check passes at both levels | R4 | open: timed only before routing |
 | Port budgets | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns | in the constraints through the mean clock arrival; early check passes | R4 | open: judged only after routing |
 | Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check | met |
@@ -38,7 +39,7 @@ commit 1ff1d7e and routed figures from the scripts of commit 69cc4a0. Run record
 | SLVT share | at most 25% of cells | 11.0% slice, 11.4% top (synthesis) | R4 | met at synthesis |
 | Skew and insertion | skew within 120 ps across the hierarchy; slice insertion at most 180 ps, top trunk 90 ps | slice registers 204 to 235 ps below its pin; top registers 198 to 418 ps at SS; flat skew not yet measured | R5, R6 | open |
 | Idle standard-cell power | at most 15% of full-rate power | not measured | | open |
-| Static IR drop | 3% per rail (slice 1%, top 2%) | not measured | | open |
+| Static IR drop | 3% per rail (slice 1%, top 2%) | slice 1.13% VDD, 1.09% VSS (estimate: typical-only macro views) | R7 | open: slice over its share |
 | Spares | a group within 25 um of any point, at most 2% of cell area | slice 10 groups, 0.22%; top 67 groups, 0.94% | R4 | placed; coverage report open |
 | Cells | planned 58,000 per slice, 35,000 top | 34,042 per slice at 80 bits (planned size corrected to about 34,000); top 37,718 | R3, R4 | recorded |
 
