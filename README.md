@@ -13,23 +13,25 @@ eight 128x64 register files, replay control, the drain and the register block.
 
 ![Top level after placement (R4): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_placed.png)
 
-The design is **not signed off**. The slice's whole sign-off run (R7) passed
-26 checks and failed one, its static IR drop. Both levels run at full size from the RTL to
+The design is **not signed off**. Both levels run at full size from the RTL to
 GDS: synthesis, the floorplan, the power grid, scan flops and chains, spares,
-the clock trees and routing. The slice meets setup and hold at every corner in
-its first whole sign-off run; the top misses setup by 22.5 ps after routing,
-and its clock insertion is over the specification's limits. RTL is not frozen.
+the clock trees and routing. The slice's whole sign-off run (R7) passed 26
+checks, setup and hold at every corner among them, and failed one, its static
+IR drop. The top misses setup by 22.5 ps after routing and has had no whole
+sign-off run, and the clock insertion of both levels is over the
+specification's limits. The RTL is not frozen.
 
 ## Targets and measured results
 
-The figures come from the runs named in each row; placement figures are from
-commit 1ff1d7e and routed figures from the scripts of commit 69cc4a0. Run records are in `runs/` (table in `runs/index.rst`).
+The figures come from the runs named in each row. Placement figures are from
+commit 1ff1d7e and routed figures from the scripts of commit 69cc4a0. Run
+records are in `runs/`, with their table in `runs/index.rst`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: sign-off slack +29.9 ps setup, +8.9 ps hold, both modes, every corner; top routed: -22.5 ps setup, -0.4 ps hold | R7, R6 | slice met; top open |
-| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | constrained in both modes; early sign-off check passes at both levels | R4 | open: timed only before routing |
-| Port budgets | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns | in the constraints through the mean clock arrival; early check passes | R4 | open: judged only after routing |
+| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | slice: shift mode met at every corner at sign-off; top: early sign-off check passes | R7, R4 | slice met; top open |
+| Port budgets | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns | in the constraints through the mean clock arrival; early check passes; the top's routed misses include scan_in paths and lnk_nak_seq | R4, R6 | open |
 | Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check | met |
 | Slice latency | 44 cycles at 64 bits, 60 at 32 (41 at the built 80) | 38 to 39 at 80, 41 to 42 at 64, 57 at 32 (slice unit harness); bounded end to end in the bench | RTL unit runs | met in simulation |
 | Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | R4 | met |
