@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/libraries.tcl
+source flow/geometry.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/scan.odb
@@ -147,18 +148,6 @@ estimate_parasitics -placement
 # most 170 ps of insertion at SS, where the tree balances the rest to the
 # slices' leaves. They get one buffer of their own, fed from the deepest net
 # of their old branch whose driver switches 35 ps before that limit.
-proc centre_of {insts} {
-    global dbu
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + [$box xCenter] / double($dbu)}]
-        set sum_y [expr {$sum_y + [$box yCenter] / double($dbu)}]
-    }
-    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
-}
-
 set link_limit 170.0
 set link_flops {}
 foreach port [get_ports -quiet lnk_*] {

@@ -69,7 +69,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
 	$$(call run_layout,$(1),floorplan,flow/$(1).floorplan.tcl)
 
 $(BUILD)/$(1)/place.md5: content_stamps $(BUILD)/$(1)/floorplan.odb
-	$$(call content_stamp,$(BUILD)/$(1)/floorplan.odb $$($(1)_SDC_FILES) flow/libraries.tcl flow/place.tcl)
+	$$(call content_stamp,$(BUILD)/$(1)/floorplan.odb $$($(1)_SDC_FILES) flow/libraries.tcl flow/geometry.tcl flow/place.tcl)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.md5
 	$$(call run_layout,$(1),place,flow/place.tcl)
@@ -123,14 +123,14 @@ dlx_top_MACRO_GDS     = $(BUILD)/dlx_slice/final.gds
 define backend_stages
 
 $(BUILD)/$(1)/scan.md5: content_stamps $(BUILD)/$(1)/place.odb
-	$$(call content_stamp,$(BUILD)/$(1)/place.odb $$($(1)_SDC_FILES) flow/libraries.tcl flow/scan.tcl)
+	$$(call content_stamp,$(BUILD)/$(1)/place.odb $$($(1)_SDC_FILES) flow/libraries.tcl flow/geometry.tcl flow/scan.tcl)
 
 $(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.md5
 	$$(call run_layout,$(1),scan,flow/scan.tcl)
 
 $(BUILD)/$(1)/cts.md5: content_stamps $(BUILD)/$(1)/scan.odb
 	$$(call content_stamp,$(BUILD)/$(1)/scan.odb $$($(1)_SDC_FILES) $$(foreach corner,$(REPAIR_CORNERS),$$(call $(1)_MACRO_LIBS,$$(corner))) \
-	    flow/libraries.tcl flow/cts.tcl flow/report.tcl tools/tools.mk)
+	    flow/libraries.tcl flow/geometry.tcl flow/cts.tcl flow/report.tcl tools/tools.mk)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
 	$$(call run_layout,$(1),cts,flow/cts.tcl,$(REPAIR_CORNERS))

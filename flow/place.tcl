@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/libraries.tcl
+source flow/geometry.tcl
 set build_dir $::env(BUILD_DIR)
 set level     $::env(LEVEL)
 
@@ -109,14 +110,7 @@ foreach inst [$block getInsts] {
 if {![llength $change_registers]} {
     error "no register matches [dict get $change_sites $level] for the extra spare group"
 }
-set sum_x 0.0
-set sum_y 0.0
-foreach inst $change_registers {
-    set box [$inst getBBox]
-    set sum_x [expr {$sum_x + [$box xCenter] / double($dbu)}]
-    set sum_y [expr {$sum_y + [$box yCenter] / double($dbu)}]
-}
-lappend sites [list [expr {$sum_x / [llength $change_registers]}] [expr {$sum_y / [llength $change_registers]}]]
+lappend sites [centre_of $change_registers]
 
 # Spare flops clock from the leaf net of the nearest register, so that an
 # ECO needs no new clock branch.

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/libraries.tcl
+source flow/geometry.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/place.odb
@@ -25,18 +26,6 @@ proc place_at {inst x y} {
     global dbu
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-}
-
-proc centre_of {insts} {
-    global dbu
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + [$box xCenter] / double($dbu)}]
-        set sum_y [expr {$sum_y + [$box yCenter] / double($dbu)}]
-    }
-    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
 }
 
 # =============================================================================
