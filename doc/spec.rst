@@ -1152,8 +1152,10 @@ Top, south             Clock, reset, scan        67      339.7 um  5.1 um
 ``reg_clk`` and ``reg_rst_n`` are with the register port on the north edge.
 ``core_clk``, ``core_rst_n``, ``scan_en`` and the other scan ports are on
 the south edge. The chains of ``u_slice0`` (bits 15 to 8) leave by the north
-edge above it, because from the south edge their functional paths crossed
-three bands and missed the port budget that binds every port. The top's
+edge above it, which is the nearest edge to that slice's chain ends, so the
+shift wires stay short. The scan ports carry no functional transfer, so they
+have no outside budget in ``func`` and the tester's budget binds them in
+``shift``. The top's
 ``core_clk`` pin stands below the slices' clock pins, so that the trunk to
 them runs straight up.
 
@@ -1162,12 +1164,16 @@ them runs straight up.
 
 Static IR drop must stay within 3% on each rail across both levels. A cell in a
 slice sees the drop of the top grid at the slice supply pins plus the drop of
-the slice grid below them, because the drops add. The budget is split 1% in
-each slice, from its M6 supply pins down to its cells, and 2% at the top, from
-the bumps through M9 and M8 down to the top cells and the slice pins. At the
-nominal 0.7 V that is 7 mV in the slice and 14 mV at the top. The top carries
-the current of all four slices as well as that of its cells, which is why it takes the
-larger share. Macro power is 3 mW per 64x64 macro (6 mW per slice) and 4 mW
+the slice grid below them, because the drops add. The budget is split 0.7%
+in each slice, from its M6 supply pins down to its cells, and 2.3% at the top,
+from the bumps through M9 and M8 down to the top cells and the slice pins. At
+the nominal 0.7 V that is 4.9 mV in the slice and 16.1 mV at the top. The top
+carries the current of all four slices as well as that of its cells, which is
+why it takes the larger share. The split was set at RTL freeze from the built
+grids: the slice reads 0.35% on VDD and 0.39% on VSS at 37.1 mW (run R12),
+about 0.54% when scaled to the 51 mW that the top charges it, so 0.7% leaves
+it margin and the rest goes to the top. The first split (1% and 2%) was set
+before either level existed. Macro power is 3 mW per 64x64 macro (6 mW per slice) and 4 mW
 per 128x64 macro (32 mW at the top). In the top's analysis each slice draws
 51 mW at its supply pins: the most that a slice draws on the top's workload
 (44.9 mW of cells and macros at TT) with 3 mW for each of its two macros,

@@ -4,7 +4,7 @@ kit  = "asap7"
 cells = 116000                  # ceiling: twice the planned 58,000 cells
 
 [limits]
-ir_drop_pct = 1.0               # the slice's share of the 3% rail budget
+ir_drop_pct = 0.7               # the slice's share of the 3% rail budget
 
 [routing]
 top_layer        = "M6"
@@ -25,3 +25,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 57% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 10000
+max    = 10080

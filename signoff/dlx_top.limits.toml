@@ -4,7 +4,7 @@ kit  = "asap7"
 cells = 70000                   # ceiling: twice the planned 35,000 top-level cells
 
 [limits]
-ir_drop_pct = 2.0               # the top's share of the 3% rail budget
+ir_drop_pct = 2.3               # the top's share of the 3% rail budget
 
 [routing]
 top_layer        = "M7"
@@ -64,6 +64,14 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]        # no functional transfer: the tester's budget binds in shift
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.270]
@@ -83,3 +91,9 @@ load_ff   = 5
 [[goal]]
 figure = "bench_cycles_per_frame"
 max    = 4.0
+
+# Outline at RTL freeze: four slice bands, 10 um channels, about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min    = 72000
+max    = 72750
