@@ -18,7 +18,8 @@ define run_report
 	@$(1) > $(2); status=$$?; cat $(2); exit $$status
 endef
 
-.PHONY: reports vt-share spares ir-split floorplan-report vt-share-bad spares-bad ir-split-bad
+.PHONY: reports vt-share spares ir-split floorplan-report vt-share-bad spares-bad ir-split-bad \
+        spare-report spare-report-bad
 
 reports: vt-share spares ir-split floorplan-report
 
@@ -64,6 +65,65 @@ spares-bad:
 	    > $(REPORTS)/spares_bad.rpt
 	grep -E "^ +4 .*FAIL, missing" $(REPORTS)/spares_bad.rpt
 	grep -E "^ +7 .*FAIL, 0 XOR2 of 1" $(REPORTS)/spares_bad.rpt
+
+# =============================================================================
+# Spare-coverage report
+# =============================================================================
+
+# Revision A1 is a metal-only change of A0, so its databases stand in their
+# own folder while the A0 views still give every cell and block size. A
+# level's list of the spares that a revision uses (one instance a line) is
+# given as <level>_SPARE_USED and compared with the connections.
+REVISION      ?= a0
+SPARE_RUN     ?=
+spare_build_a0 = $(BUILD)
+spare_build_a1 = $(BUILD)/a1
+SPARE_BUILD   ?= $(spare_build_$(REVISION))
+SPARE_REPORTS ?= $(REPORTS)$(if $(filter-out a0,$(REVISION)),/$(REVISION))
+
+dlx_slice_SPARE_DEF ?= $(SPARE_BUILD)/dlx_slice/final.def
+dlx_top_SPARE_DEF   ?= $(SPARE_BUILD)/dlx_top/final.def
+
+# $(1): level
+spare_report_command = $(PYTHON) checks/spare_report.py $(REPORT_TARGETS) $($(1)_SPARE_DEF) \
+    $(call spare_lefs,$(1)) --revision $(REVISION) $(if $(SPARE_RUN),--run $(SPARE_RUN)) \
+    $(if $($(1)_SPARE_USED),--used-file $($(1)_SPARE_USED)) --out $(SPARE_REPORTS)/$(1).spares.rst
+
+spare-report:
+	$(if $(SPARE_BUILD),,$(error no database folder for revision $(REVISION)))
+	@status=0; \
+	$(foreach level,$(REPORT_LEVELS),$(call spare_report_command,$(level)) || status=1;) \
+	exit $$status
+
+# Copies of the slice DEF: one with a component line cut short, and one with
+# a small change on spares, in which spare_4_inv_0 takes its input from the
+# in_valid port and drives input A of spare_4_nand2_0 on a new net.
+SPARE_BAD := $(REPORTS)/spare-report-bad
+
+spare-report-bad:
+	@mkdir -p $(SPARE_BAD)
+	sed 's/^\( *- spare_4_tie [^ ]*\) + FIXED .*/\1 + FIXED ( 0 0/' $(dlx_slice_REPORT_DEF) > $(SPARE_BAD)/cut.def
+	! $(PYTHON) checks/spare_report.py $(REPORT_TARGETS) $(SPARE_BAD)/cut.def $(call spare_lefs,dlx_slice) \
+	    --out $(SPARE_BAD)/cut.rst 2> $(SPARE_BAD)/cut.log
+	grep "^spare-report: FAIL, input not readable: .*cut.def:[0-9]*: unparsed line: - spare_4_tie" $(SPARE_BAD)/cut.log
+	test ! -e $(SPARE_BAD)/cut.rst
+	! $(PYTHON) checks/spare_report.py $(REPORT_TARGETS) $(SPARE_BAD)/absent.def $(call spare_lefs,dlx_slice) \
+	    --out $(SPARE_BAD)/absent.rst 2> $(SPARE_BAD)/absent.log
+	grep "^spare-report: FAIL, input not readable: .*absent.def: no such file" $(SPARE_BAD)/absent.log
+	awk '/^NETS [0-9]+ ;$$/ { $$2 += 1 } \
+	     /^END NETS/ { print "    - spare_4_eco ( spare_4_inv_0 Y ) ( spare_4_nand2_0 A ) + USE SIGNAL ;" } \
+	     { gsub(/ \( spare_4_(inv_0|nand2_0) A \)/, "") } \
+	     /^ *- in_valid \( PIN in_valid \)/ { sub(/\( PIN in_valid \)/, "& ( spare_4_inv_0 A )") } \
+	     { print }' $(dlx_slice_REPORT_DEF) > $(SPARE_BAD)/used.def
+	$(PYTHON) checks/spare_report.py $(REPORT_TARGETS) $(SPARE_BAD)/used.def $(call spare_lefs,dlx_slice) \
+	    --revision a1 --used spare_4_inv_0,spare_4_nand2_0 --out $(SPARE_BAD)/used.rst
+	grep -E "^INV +INVx1_ASAP7_75t_R +38 +[0-9.]+ +1 +37$$" $(SPARE_BAD)/used.rst
+	grep -E "^NAND2 +NAND2x1_ASAP7_75t_R +38 +[0-9.]+ +1 +37$$" $(SPARE_BAD)/used.rst
+	grep -E "^tie cell +TIELOx1_ASAP7_75t_R +19 +[0-9.]+ +0 +19$$" $(SPARE_BAD)/used.rst
+	! $(PYTHON) checks/spare_report.py $(REPORT_TARGETS) $(SPARE_BAD)/used.def $(call spare_lefs,dlx_slice) \
+	    --revision a1 --used spare_4_inv_0,spare_4_inv_1 --out $(SPARE_BAD)/listed.rst 2> $(SPARE_BAD)/listed.log
+	grep "spare_4_inv_1 is listed as used, but its connections show it unused" $(SPARE_BAD)/listed.log
+	grep "spare_4_nand2_0 is used, but not listed" $(SPARE_BAD)/listed.log
 
 # =============================================================================
 # IR drop across the hierarchy
