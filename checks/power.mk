@@ -152,3 +152,81 @@ idle-power-bad: $(POWER)/workload/power.rpt $(POWER)/gates_open/power.rpt $(POWE
 	! $(POWER_CHECK) --full-rate $(POWER)/workload --idle $(POWER)/idle_nets --summary $(POWER)/bad_nets.txt
 	grep -q "of pins annotated, at least" $(POWER)/bad_nets.txt
 	@echo "idle-power-bad: every bad input failed the check"
+
+# =============================================================================
+# Power of each slice at the top
+# =============================================================================
+
+# The top's drop check charges every slice one figure, taken from the busiest
+# slice on the window of sign-off's own power check (the whole workload run)
+# with sign-off's extraction at TT. The idle-power check's full-rate window
+# and the flow's extraction are analysed beside it, to show what each
+# changes.
+SLICE_POWER             := $(POWER)/slice
+SLICE_POWER_SIGNOFF     ?= $(BUILD)/signoff
+SLICE_POWER_TOP_REPORT  ?= $(SLICE_POWER_SIGNOFF)/dlx_top.signoff/report.json
+SLICE_POWER_ANALYSES    := run_signoff run_flow steady_signoff steady_flow
+
+$(eval $(call power_copy,signoff_dlx_top.spef,$(SLICE_POWER_SIGNOFF)/dlx_top.signoff/parasitics/TT.spef))
+$(eval $(call power_copy,signoff_dlx_slice.spef,$(SLICE_POWER_SIGNOFF)/dlx_slice.signoff/parasitics/TT.spef))
+
+# The whole workload run, with the activity from time 0 to its end
+$(SLICE_POWER)/run/activity.saif: $(POWER_INPUTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(POWER_SIM) $(call POWER_SIM_TOPS,dlx_tb dlx_power_window) -f $(POWER)/gate.f \
+	    +test=workload +power_run=workload +period_ns=$(POWER_PERIOD_NS) \
+	    $(call POWER_SIM_ACTIVITY,$(@D)/nets.saif,0) > $(@D)/bench.log 2> $(@D)/bench.err
+	grep -E "^(POWER|BENCH|FIGURE)" $(@D)/bench.log
+	$(PYTHON3) checks/power_pins.py $(@D)/nets.saif $@.new --scope dlx_tb/dut \
+	    --top dlx_top --netlist $(POWER_DESIGN)/dlx_slice.v --netlist $(POWER_DESIGN)/dlx_top.v
+	mv $@.new $@
+
+# $(1): analysis, $(2): activity, $(3): its run, $(4): top parasitics, $(5): slice parasitics
+define slice_power_run
+
+$(SLICE_POWER)/$(1)/power.rpt: $(3) $(4) $(5) $(POWER_LEVEL_FILES) checks/slice_power.tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(POWER_CORNER) \
+	MACRO_LEFS="$(POWER_MACRO_LEFS)" MACRO_LIBS="$(POWER_MACRO_LIBS)" \
+	POWER_TOP_NETLIST=$(POWER_DESIGN)/dlx_top.v POWER_SLICE_NETLIST=$(POWER_DESIGN)/dlx_slice.v \
+	POWER_TOP_SPEF=$(4) POWER_SLICE_SPEF=$(5) POWER_SDC=$(POWER_DESIGN)/dlx_top.sdc \
+	POWER_SLICES="$(POWER_SLICES)" POWER_SCOPE=dlx_tb/dut POWER_ACTIVITY=$(2) POWER_REPORT=$$@.new \
+	$(POWER_TIMER) checks/slice_power.tcl > $$(@D)/power.log 2>&1 || (tail -20 $$(@D)/power.log; exit 1)
+	mv $$@.new $$@
+
+endef
+
+# Each window's activity and the run that writes it. The full-rate window is
+# the idle-power check's own run.
+SLICE_POWER_RUN    := $(SLICE_POWER)/run/activity.saif $(SLICE_POWER)/run/activity.saif
+SLICE_POWER_STEADY := $(POWER)/workload/activity.saif $(POWER)/workload/power.rpt
+SLICE_POWER_SIGNOFF_SPEF := $(POWER_DESIGN)/signoff_dlx_top.spef $(POWER_DESIGN)/signoff_dlx_slice.spef
+SLICE_POWER_FLOW_SPEF    := $(POWER_DESIGN)/dlx_top.spef $(POWER_DESIGN)/dlx_slice.spef
+
+# $(1): analysis, $(2): activity and its run, $(3): parasitics of both levels
+slice_power_analysis = $(eval $(call slice_power_run,$(1),$(word 1,$(2)),$(word 2,$(2)),$(word 1,$(3)),$(word 2,$(3))))
+
+$(call slice_power_analysis,run_signoff,$(SLICE_POWER_RUN),$(SLICE_POWER_SIGNOFF_SPEF))
+$(call slice_power_analysis,run_flow,$(SLICE_POWER_RUN),$(SLICE_POWER_FLOW_SPEF))
+$(call slice_power_analysis,steady_signoff,$(SLICE_POWER_STEADY),$(SLICE_POWER_SIGNOFF_SPEF))
+$(call slice_power_analysis,steady_flow,$(SLICE_POWER_STEADY),$(SLICE_POWER_FLOW_SPEF))
+
+# $(1): the folder of the whole run
+SLICE_POWER_CHECK = $(PYTHON3) checks/slice_power.py --window run=$(1) --window steady=$(POWER)/workload \
+                    $(foreach analysis,$(SLICE_POWER_ANALYSES),--power $(analysis)=$(SLICE_POWER)/$(analysis)) \
+                    --charged run_signoff --top-config signoff/dlx_top.toml \
+                    --slice-limits signoff/dlx_slice.limits.toml --signoff-report $(SLICE_POWER_TOP_REPORT)
+
+.PHONY: slice-power slice-power-bad
+
+slice-power: $(foreach analysis,$(SLICE_POWER_ANALYSES),$(SLICE_POWER)/$(analysis)/power.rpt) checks/slice_power.py
+	$(call SLICE_POWER_CHECK,$(SLICE_POWER)/run) --summary $(POWER)/slice_power.txt
+
+# Two bad inputs: a charge below the busiest slice, and the full-rate window
+# given as sign-off's whole run
+slice-power-bad: $(foreach analysis,$(SLICE_POWER_ANALYSES),$(SLICE_POWER)/$(analysis)/power.rpt) checks/slice_power.py
+	! $(call SLICE_POWER_CHECK,$(SLICE_POWER)/run) --charge-mw 30 --summary $(POWER)/bad_slice_charge.txt
+	grep -q "is below the" $(POWER)/bad_slice_charge.txt
+	! $(call SLICE_POWER_CHECK,$(POWER)/workload) --summary $(POWER)/bad_slice_window.txt
+	grep -q "but sign-off's workload run lasted" $(POWER)/bad_slice_window.txt
+	@echo "slice-power-bad: every bad input failed the check"

@@ -1171,14 +1171,22 @@ the nominal 0.7 V that is 4.9 mV in the slice and 16.1 mV at the top. The top
 carries the current of all four slices as well as that of its cells, which is
 why it takes the larger share. The split was set at RTL freeze from the built
 grids: the slice reads 0.35% on VDD and 0.39% on VSS at 37.1 mW (run R12),
-about 0.54% when scaled to the 51 mW that the top charges it, so 0.7% leaves
+about 0.54% if it drew 51 mW, its steady full-rate figure, so 0.7% leaves
 it margin and the rest goes to the top. The first split (1% and 2%) was set
-before either level existed. Macro power is 3 mW per 64x64 macro (6 mW per slice) and 4 mW
-per 128x64 macro (32 mW at the top). In the top's analysis each slice draws
-51 mW at its supply pins: the most that a slice draws on the top's workload
-(44.9 mW of cells and macros at TT) with 3 mW for each of its two macros,
-rounded up. The slice's own estimate on the slice bench is 37.1 mW, which
-the top's analysis had taken before, as 40 mW.
+before either level existed. Macro power is 3 mW per 64x64 macro and 4 mW per 128x64 macro, which
+sign-off adds to each macro's own Liberty power at both levels. In the top's
+analysis each slice draws 38 mW at its supply pins. This is the figure of the
+busiest slice (``u_slice2``, 36.9 mW) over the window of sign-off's own power
+check, which is the whole ``workload`` run of the testbench (4,856 ns), with
+the slice's extracted parasitics at TT (run R16). It covers the slice's cells
+and clock tree (19.4 mW) and its two frame-buffer macros (11.5 mW of Liberty
+power and 6 mW added), rounded up above the slice's own sign-off figure of
+37.1 mW on the same run. The top's own cells and macros are taken over the
+same window, so the two levels add on one basis. Over the steady full-rate
+part of that run (frames 300 to 1,100) the busiest slice draws 50.5 mW, which
+set the 51 mW charged in run R12. That figure is not used, because the top's
+own cells are not taken at full rate either. The macro figures rest on the
+kit's register-file models and are estimates.
 
 The top is fed from a bump array. Each rail has a bump every 50 um along
 every other M9 strap of that rail, so that its bump straps are 25 um apart,
