@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_tree.tcl: core_clk insertion and skew across the hierarchy
+# clock_tree.tcl: core_clk skew, port register spread and insertion
 # =============================================================================
 
 set started     [clock milliseconds]
@@ -15,6 +15,20 @@ proc arrival {pin} {
 }
 
 # =============================================================================
+# Limits
+# =============================================================================
+
+# Port registers are held within 5% of the period of the mean, as sign-off
+# holds them. The four slices' leaves get what the port registers leave of
+# the skew limit, and the slice's own tree takes a fixed share of that.
+set period             [get_property [get_clocks core_clk] period]
+set skew_limit         120.0
+set port_limit         [expr {0.05 * $period}]
+set slice_window_limit [expr {$skew_limit - 2 * $port_limit}]
+set slice_limit        35.0
+set pin_limit          [expr {$slice_window_limit - $slice_limit}]
+
+# =============================================================================
 # Sinks
 # =============================================================================
 
@@ -25,22 +39,34 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
         dict set sinks [get_full_name $pin] $pin
     }
 }
+set macro_pins {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
     foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
             dict set sinks [get_full_name $pin] $pin
+            lappend macro_pins [get_full_name $pin]
         }
     }
+}
+
+proc clock_pin_of {cell} {
+    global sinks
+    foreach pin [get_pins -of_objects $cell] {
+        if {[dict exists $sinks [get_full_name $pin]]} {
+            return [get_full_name $pin]
+        }
+    }
+    return ""
 }
 
 # =============================================================================
 # Port registers of the top
 # =============================================================================
 
-# A port register takes its D from a data input through buffers and inverters
-# alone, or drives a data output through them. Clocks, resets, scan and the
-# register port (reg_clk) are left out.
-set skipped {core_clk reg_clk core_rst_n reg_rst_n scan_en scan_in* scan_out* reg_*}
+# A port register is a register of the top at the far end of a timed path
+# from a data input or to a data output, which is how sign-off counts them.
+# Clocks, resets, scan enable and the register port (reg_clk) are left out.
+set skipped {core_clk reg_clk core_rst_n reg_rst_n scan_en reg_*}
 proc data_ports {ports} {
     global skipped
     lmap port $ports {
@@ -54,79 +80,37 @@ proc data_ports {ports} {
     }
 }
 
-proc is_repeater {cell} {
-    set master [get_lib_cells -quiet -of_objects $cell]
-    expr {$master ne "" && ([get_property $master is_buffer] || [get_property $master is_inverter])}
-}
-
-proc net_pins {pin direction} {
-    set found {}
-    foreach net [get_nets -quiet -of_objects $pin] {
-        foreach other [get_pins -quiet -of_objects $net] {
-            if {![get_property $other is_hierarchical] && [get_property $other direction] eq $direction} {
-                lappend found $other
-            }
-        }
-    }
-    return $found
-}
-
-proc cell_pin {cell direction} {
-    lindex [get_pins -of_objects $cell -filter "direction == $direction"] 0
-}
-
-proc clock_pin_of {cell} {
-    global sinks
-    foreach pin [get_pins -of_objects $cell] {
-        if {[dict exists $sinks [get_full_name $pin]]} {
-            return [get_full_name $pin]
-        }
-    }
-    return ""
-}
-
+set inputs  [data_ports [all_inputs]]
+set outputs [data_ports [all_outputs]]
 set port_registers {}
-set data_port_names [lmap port [data_ports [concat [all_inputs] [all_outputs]]] { get_full_name $port }]
-foreach port [data_ports [all_inputs]] {
-    set frontier [list $port]
-    while {[llength $frontier]} {
-        set next {}
-        foreach driver $frontier {
-            foreach load [net_pins $driver input] {
-                set cell [get_cells -of_objects $load]
-                if {[string match u_slice*/* [get_full_name $cell]]} continue
-                if {[is_repeater $cell]} {
-                    lappend next [cell_pin $cell output]
-                } elseif {[get_property $load name] eq "D" && [set clock [clock_pin_of $cell]] ne ""} {
-                    dict set port_registers $clock [get_full_name $port]
-                }
-            }
-        }
-        set frontier $next
+set served {}
+foreach {ports far near} [list $inputs endpoint startpoint $outputs startpoint endpoint] {
+    if {![llength $ports]} {
+        error "no data ports among the inputs or outputs"
+    }
+    set option [expr {$far eq "endpoint" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $option $ports -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 16 -unique_paths_to_endpoint] {
+        set pin [get_property $path $far]
+        if {[get_property $pin is_port]} continue
+        set clock [clock_pin_of [get_cells -of_objects $pin]]
+        if {$clock eq "" || [string match u_slice*/* $clock] || $clock in $macro_pins} continue
+        dict set port_registers $clock 1
+        dict set served [get_full_name [get_property $path $near]] 1
     }
 }
-foreach port [data_ports [all_outputs]] {
-    set load $port
-    while {1} {
-        set driver [lindex [net_pins $load output] 0]
-        if {$driver eq ""} break
-        set cell [get_cells -of_objects $driver]
-        if {[is_repeater $cell]} {
-            set load [cell_pin $cell input]
-            continue
-        }
-        if {[set clock [clock_pin_of $cell]] ne ""} {
-            dict set port_registers $clock [get_full_name $port]
-        }
-        break
-    }
-}
+set unserved [lmap port [concat $inputs $outputs] {
+    set name [get_full_name $port]
+    if {[dict exists $served $name]} continue
+    set name
+}]
 
 # =============================================================================
 # Groups
 # =============================================================================
 
-set groups [dict create port_registers {} trunk {} slice_from_pin {} slice_from_port {} top_other {} all {}]
+set groups [dict create port_registers {} trunk {} slice_from_pin {} slice_from_port {} top_other {} \
+    all {} top_registers {}]
 set slice_pin_arrival {}
 foreach slice $slices {
     set at [arrival [get_pins $slice/core_clk]]
@@ -138,14 +122,41 @@ dict for {name pin} $sinks {
     set at [arrival $pin]
     dict lappend groups all [list $at $name]
     if {[regexp {^(u_slice[0-9]+)/} $name -> slice]} {
+        set below [expr {$at - [dict get $slice_pin_arrival $slice]}]
         dict lappend groups slice_from_port [list $at $name]
-        dict lappend groups slice_from_pin [list [expr {$at - [dict get $slice_pin_arrival $slice]}] $name]
-        dict lappend groups $slice [list [expr {$at - [dict get $slice_pin_arrival $slice]}] $name]
-    } elseif {[dict exists $port_registers $name]} {
+        dict lappend groups slice_from_pin [list $below $name]
+        dict lappend groups $slice [list $below $name]
+        continue
+    }
+    if {$name ni $macro_pins} {
+        dict lappend groups top_registers [list $at $name]
+    }
+    if {[dict exists $port_registers $name]} {
         dict lappend groups port_registers [list $at $name]
     } else {
         dict lappend groups top_other [list $at $name]
     }
+}
+
+proc mean_of {members} {
+    if {![llength $members]} {
+        error "mean of an empty group"
+    }
+    set sum 0.0
+    foreach member $members {
+        set sum [expr {$sum + [lindex $member 0]}]
+    }
+    expr {$sum / [llength $members]}
+}
+
+# Port budgets count from the mean arrival at the top's own registers
+set mean [mean_of [dict get $groups top_registers]]
+dict set groups port_from_mean [lmap member [dict get $groups port_registers] {
+    list [expr {[lindex $member 0] - $mean}] [lindex $member 1]
+}]
+set reference [lindex $::core_side [lsearch $::core_side -reference_pin]+1]
+if {$reference eq ""} {
+    error "the core_clk port budgets name no reference register"
 }
 
 # The timer puts the wire from the top's last trunk buffer to the slice's
@@ -163,11 +174,11 @@ foreach slice $slices {
 }
 
 # =============================================================================
-# Limits and report
+# Report
 # =============================================================================
 
 set report [open $report_file w]
-puts $report "# core_clk insertion and skew of dlx_top with every dlx_slice instance"
+puts $report "# core_clk skew, port register spread and insertion of dlx_top with every dlx_slice instance"
 puts $report [format "%-22s %s" mode func]
 puts $report [format "%-22s %s" corner $corner]
 puts $report [format "%-22s %s" top_netlist $::env(TOP_NETLIST)]
@@ -176,63 +187,115 @@ puts $report [format "%-22s %s" top_spef $::env(TOP_SPEF)]
 puts $report [format "%-22s %s" slice_spef $::env(SLICE_SPEF)]
 puts $report [format "%-22s %d" sinks [dict size $sinks]]
 puts $report [format "%-22s %d" port_registers [dict size $port_registers]]
-set unregistered [lmap name $data_port_names {
-    if {$name in [dict values $port_registers]} continue
-    set name
-}]
-puts $report [format "%-22s %d %s" ports_without_register [llength $unregistered] $unregistered]
+puts $report [format "%-22s %d %s" ports_without_register [llength $unserved] [lrange $unserved 0 7]]
+puts $report [format "%-22s %.3f" mean_arrival_ps $mean]
+puts $report [format "%-22s %s %.3f" budget_reference [get_full_name $reference] [arrival $reference]]
 puts $report [format "%-22s %.3f to %.3f" boundary_wire_ps [tcl::mathfunc::min {*}$boundary] [tcl::mathfunc::max {*}$boundary]]
 
-# The limits bind at SS. The other corners are reported, and only the skew
-# is judged there.
-set judged [expr {$corner eq "SS"}]
 set failures {}
-proc group_line {name low high {judge_here 0}} {
+proc extremes {name} {
     global groups report failures
     set members [lsort -real -index 0 [dict get $groups $name]]
     if {![llength $members]} {
         puts $report [format "group %-16s %6d  %9s %9s  %s" $name 0 - - "FAIL no sinks"]
         lappend failures "$name empty"
-        return
+        return {}
     }
-    lassign [lindex $members 0] min earliest
-    lassign [lindex $members end] max latest
-    set passed [expr {$min >= $low && $max <= $high}]
-    set state [expr {!$judge_here ? "INFO" : $passed ? "PASS" : "FAIL"}]
-    puts $report [format "group %-16s %6d  %9.3f %9.3f  %-4s limit %s to %s  earliest %s  latest %s" \
-        $name [llength $members] $min $max $state $low $high $earliest $latest]
+    return [list [lindex $members 0] [lindex $members end] [llength $members]]
+}
+
+# Insertion is published at every corner and judged nowhere
+proc insertion_line {name} {
+    global groups report
+    set ends [extremes $name]
+    if {![llength $ends]} return
+    lassign $ends first last count
+    puts $report [format "group %-16s %6d  %9.3f %9.3f  INFO mean %.3f  earliest %s  latest %s" \
+        $name $count [lindex $first 0] [lindex $last 0] [mean_of [dict get $groups $name]] \
+        [lindex $first 1] [lindex $last 1]]
+}
+
+proc window_line {name low high} {
+    global report failures
+    set ends [extremes $name]
+    if {![llength $ends]} return
+    lassign $ends first last count
+    set state [expr {[lindex $first 0] >= $low && [lindex $last 0] <= $high ? "PASS" : "FAIL"}]
+    puts $report [format "group %-16s %6d  %9.3f %9.3f  %-4s limit %.1f to %.1f  earliest %s  latest %s" \
+        $name $count [lindex $first 0] [lindex $last 0] $state $low $high [lindex $first 1] [lindex $last 1]]
     if {$state eq "FAIL"} {
-        lappend failures [format "%s %.1f to %.1f ps" $name $min $max]
+        lappend failures [format "%s %.1f to %.1f ps" $name [lindex $first 0] [lindex $last 0]]
     }
+}
+
+proc spread_line {name spread limit detail} {
+    global report failures
+    set state [expr {$spread <= $limit ? "PASS" : "FAIL"}]
+    puts $report [format "skew %-17s %9.3f  %-4s limit %.1f  %s" $name $spread $state $limit $detail]
+    if {$state eq "FAIL"} {
+        lappend failures [format "%s %.1f ps" $name $spread]
+    }
+}
+
+proc spread_of {name} {
+    set ends [extremes $name]
+    if {![llength $ends]} {
+        return [list 1e9 "no sinks"]
+    }
+    lassign $ends first last
+    list [expr {[lindex $last 0] - [lindex $first 0]}] \
+        "earliest [lindex $first 1]  latest [lindex $last 1]"
 }
 
 puts $report ""
 puts $report "\[insertion\]"
-group_line port_registers  150 180 $judged
-group_line trunk           0   90  $judged
-group_line slice_from_pin  0   180 $judged
-group_line slice_from_port 0   270 $judged
-group_line top_other       150 270 $judged
-foreach slice $slices {
-    group_line $slice 0 180
+foreach name [concat port_registers trunk slice_from_pin slice_from_port top_other $slices] {
+    insertion_line $name
 }
 
 puts $report ""
 puts $report "\[skew\]"
-set trunk [lsort -real -index 0 [dict get $groups trunk]]
-set spread [expr {[lindex $trunk end 0] - [lindex $trunk 0 0]}]
-set spread_state [expr {!$judged ? "INFO" : $spread <= 10 ? "PASS" : "FAIL"}]
-puts $report [format "skew %-17s %9.3f  %-4s limit 10" trunk_spread $spread $spread_state]
-if {$spread_state eq "FAIL"} {
-    lappend failures [format "trunk spread %.1f ps" $spread]
+window_line port_from_mean [expr {-$port_limit}] $port_limit
+
+set widest {0 none}
+foreach slice $slices {
+    set spread [lindex [spread_of $slice] 0]
+    if {$spread > [lindex $widest 0]} {
+        set widest [list $spread $slice]
+    }
 }
-set all [lsort -real -index 0 [dict get $groups all]]
-set skew [expr {[lindex $all end 0] - [lindex $all 0 0]}]
-set skew_state [expr {$skew <= 120 ? "PASS" : "FAIL"}]
-puts $report [format "skew %-17s %9.3f  %-4s limit 120  earliest %s  latest %s" \
-    core_clk $skew $skew_state [lindex $all 0 1] [lindex $all end 1]]
-if {$skew_state eq "FAIL"} {
-    lappend failures [format "skew %.1f ps" $skew]
+spread_line slice_spread [lindex $widest 0] $slice_limit "widest [lindex $widest 1]"
+foreach {name group limit} [list slice_window slice_from_port $slice_window_limit trunk_spread trunk $pin_limit \
+                                core_clk all $skew_limit] {
+    lassign [spread_of $group] spread detail
+    spread_line $name $spread $limit $detail
+}
+
+# =============================================================================
+# Insertion for chip integration
+# =============================================================================
+
+# Without the on-chip variation derates, which chip integration applies on
+# its own side
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late  1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late  1.0 -net_delay
+
+puts $report ""
+puts $report "\[integration\]"
+foreach {label name} {top_registers top_registers port_registers port_registers slice_pins trunk \
+                          slice_leaves slice_from_port all_sinks all} {
+    set values [lmap member [dict get $groups $name] {
+        set pin_name [lindex $member 1]
+        arrival [expr {[dict exists $sinks $pin_name] ? [dict get $sinks $pin_name] : [get_pins $pin_name]}]
+    }]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    puts $report [format "insertion %-14s %9.3f %9.3f %9.3f" $label [tcl::mathfunc::min {*}$values] \
+        [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
 puts $report ""

@@ -51,8 +51,14 @@ flat-timing:
 	$(foreach report,$(FLAT_REPORTS),$(call timing_session,checks/flat_timing.tcl,$(word 2,$(subst _, ,$(notdir $(basename $(report))))),$(word 3,$(subst _, ,$(notdir $(basename $(report))))),$(report),$(FLAT_SLICE_SPEF)))
 	$(PYTHON) checks/timing_judge.py flat $(FLAT_REPORTS) | tee $(TIMING)/flat_timing.txt
 
+# The insertion table, without derates, is what chip integration balances
+# against. It is printed before the verdicts, which end the target on a miss.
 clock-skew:
 	$(foreach report,$(SKEW_REPORTS),$(call timing_session,checks/clock_tree.tcl,func,$(word 2,$(subst _, ,$(notdir $(basename $(report))))),$(report),$(FLAT_SLICE_SPEF)))
+	awk 'BEGIN { printf "%-3s %-14s %9s %9s %9s\n", "", "insertion (ps)", "earliest", "mean", "latest" } \
+	    $$1 == "corner" { corner = $$2 } $$1 == "insertion" { printf "%-3s %-14s %9s %9s %9s\n", corner, $$2, $$3, $$4, $$5; found++ } \
+	    END { expected = 5 * $(words $(SKEW_REPORTS)); if (found != expected) { print "clock-skew: " found + 0 " insertion lines, expected " expected; exit 1 } }' \
+	    $(SKEW_REPORTS) | tee $(TIMING)/clock_insertion.txt
 	$(PYTHON) checks/timing_judge.py clock $(SKEW_REPORTS) | tee $(TIMING)/clock_skew.txt
 
 # =============================================================================
@@ -61,9 +67,9 @@ clock-skew:
 
 # Three clock leaf nets of the slice get ten times their wire capacitance, so
 # their registers are clocked late in every instance. Flat timing must then
-# miss hold inside the slices at FF, and the clock check must fail the slice
-# leaves against their pin. The judge must fail on the figures (exit 1), not
-# on a report it can't read (exit 2).
+# miss hold inside the slices at FF, and the clock check must fail the spread
+# of the slice leaves below their pin. The judge must fail on the figures
+# (exit 1), not on a report it can't read (exit 2).
 BAD_TIMING     := $(TIMING)/bad
 BAD_SLICE_SPEF := $(BAD_TIMING)/dlx_slice.clock_cap.spef
 
@@ -83,6 +89,6 @@ clock-skew-bad: $(BAD_SLICE_SPEF)
 	$(call timing_session,checks/clock_tree.tcl,func,SS,$(BAD_TIMING)/clock_SS.rpt,$(BAD_SLICE_SPEF))
 	status=0; $(PYTHON) checks/timing_judge.py clock $(BAD_TIMING)/clock_SS.rpt > $(BAD_TIMING)/clock_skew.txt || status=$$?; \
 	    cat $(BAD_TIMING)/clock_skew.txt; test $$status -eq 1
-	grep -Eq '^group slice_from_pin +[0-9]+ +[-0-9.]+ +[-0-9.]+ +FAIL' $(BAD_TIMING)/clock_SS.rpt \
-	    || { echo "clock-skew-bad: the slice leaves did not fail"; exit 1; }
+	grep -Eq '^skew slice_spread +[0-9.]+ +FAIL' $(BAD_TIMING)/clock_SS.rpt \
+	    || { echo "clock-skew-bad: the spread of the slice leaves did not fail"; exit 1; }
 	@echo "clock-skew-bad: the planted clock load was caught"

@@ -187,16 +187,23 @@ model.
        ps of insertion at the top, and the outputs miss by 32 ps. This shows
        only after the slices are hardened.
      - High
-     - Open for the insertion limits. Port budgets count from the mean
-       arrival at the port registers, which sign-off holds within 33.9 ps of
-       each other, so the link outputs have 288 ps after that mean and the
-       planned early branch was removed (it broke the port register spread).
-       Slice leaves are 133 to 166 ps below the slice pin and skew is 105 ps,
-       but the top's tree puts its registers at 279 to 378 ps and the slice
-       pins at 140 to 153 ps (specification, section 8.3).
-     - Flat timing check (``lnk_*`` outputs met at SS and FF), clock tree
-       check at every corner and the top's sign-off clocks and slack checks,
-       run R12. The insertion misses are listed in ``signoff/pending``.
+     - Port budgets count from the mean arrival at the top's registers, and
+       sign-off holds every port register within 33.9 ps of it, so the link
+       outputs have 288 ps after that mean and the planned early branch was
+       removed (it broke the port register spread). The absolute insertion
+       limits had counted that budget from the clock port. They are replaced
+       by what timing needs (specification, section 8.3): skew within 120 ps
+       at every corner, port registers within 33.9 ps of the mean, and the
+       52.2 ps that leaves for the four slices' leaves, of which 35 ps is the
+       slice's own tree and 17.2 ps the match of the slice pins. Insertion
+       delay is published for chip integration and not limited.
+     - Clock tree check at every corner on the R12 layouts, run R14: skew
+       104.9, 82.4 and 74.9 ps at SS, TT and FF, port registers 19.9 ps
+       before to 16.6 ps after the mean at SS, one slice's leaves within
+       32.3 ps and the slice pins 12.7 ps apart. The check fails on a
+       planted slow clock leaf in the slice. Flat timing check (``lnk_*``
+       outputs met at SS and FF) and the top's sign-off clocks and slack
+       checks, run R12.
    * - 15
      - Frame 0 is sent and replayed, and both copies fail with headers that
        read 1. At full size, four such failures charge number 1, which was

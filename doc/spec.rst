@@ -920,58 +920,84 @@ from the period. Every top output is driven from a flop, and every input
 lands in a flop next to its pin, except the two ready inputs, which also drive
 their stream's output register enable (section 4.5).
 
-8.3 Clock insertion and skew
+8.3 Clock skew and insertion
 ----------------------------
 
-Skew must stay within 120 ps across the hierarchy. Port budgets count from
-the mean clock arrival at the top's port registers, and sign-off holds every
-port register within 5% of the period (33.9 ps) of that mean. The ``lnk_*``
-outputs therefore leave 677.9 - 370 - 20 = 287.9 ps after the mean arrival
-for their flop's clock-to-output and the output buffer and wire, and the
-port registers stay on the main tree with the rest. An SLVT flop with a BUFx4
-into the 5 fF port load takes about 74 ps at the slow corner, against about
-130 ps for RVT cells, so the link output flops and their buffers are SLVT.
-An early branch for the link flops alone, as first planned, would break the
-port register spread.
+Skew must stay within 120 ps across the hierarchy at every corner. Port
+budgets count from the mean clock arrival at the top's registers, and
+sign-off holds every port register within 5% of the period (33.9 ps) of that
+mean. A port register is a register of the top at the far end of a timed path
+from a data input or to a data output, and sign-off counts 583 in R12. The
+``lnk_*`` outputs therefore leave 677.9 - 370 - 20 = 287.9 ps after the mean
+arrival for their flop's clock-to-output and the output buffer and wire, and
+the port registers stay on the main tree with the rest. An SLVT flop with a
+BUFx4 into the 5 fF port load takes about 74 ps at the slow corner, against
+about 130 ps for RVT cells, so the link output flops and their buffers are
+SLVT. An early branch for the link flops alone, as first planned, would break
+the port register spread.
 
 Every clock gate of the RTL is an ICGx1 in RVT. The slice root gate is swapped
 for ICGx8DC and every other gate for ICGx2, both SLVT, before the tree is
 built. The tree uses SLVT BUFx12f, BUFx16f and BUFx24 cells, leaves of up to
 64 registers and hops of up to 120 um. On the slice this took the tree from
-six levels below the root gate to four. The limits below are the insertion
-targets at the slow corner.
+six levels below the root gate to four. The ungated registers of a slice are
+balanced to its gated leaves.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 52 20 28
+The limits below follow from what timing needs. A port register clocked some
+time after the mean moves its port path by that time. An output loses it from
+its setup slack and gains it in hold, and an input the other way round. On the
+R12 layouts (run R14) the port paths keep at least 47.0 ps of setup slack at
+SS, at ``lnk_up``, whose flop is clocked 16.6 ps after the mean, so setup
+alone would let a port register stand about 63 ps from the mean. Hold is
+tightest at FF, where the port paths keep at least 17.0 ps (the first flop of
+a scan chain) and the PCS input flops 21.3 ps. Hold buffers are placed against
+the arrivals that the tree gives, so a flop clocked later needs that much more
+delay in front of it, and hold follows the spread without bounding it.
+Sign-off's 33.9 ps is therefore the binding figure, and it gives the port
+registers a window of at most 67.8 ps. Sign-off read 17.0, 16.6 and 19.0 ps at
+SS, TT and FF on the R12 layout.
 
-   * - Branch
-     - Measured from
-     - Insertion delay
-   * - Port registers of ``dlx_top``: PCS and ready pin flops, stream output
-       registers, link output flops
-     - ``core_clk`` port
-     - 150 to 180 ps
-   * - Trunk to the ``core_clk`` pin of each slice
-     - ``core_clk`` port
-     - At most 90 ps, the four pins within 10 ps
-   * - Slice leaves, inside the slice
-     - slice ``core_clk`` pin
-     - At most 180 ps
-   * - Slice leaves, total
-     - ``core_clk`` port
-     - At most 270 ps
-   * - Other registers and macros of ``dlx_top``
-     - ``core_clk`` port
-     - 150 to 270 ps
+The 120 ps must hold the port registers and the leaves of all four slices
+together. With the two windows side by side, the slices' leaves get
+120 - 67.8 = 52.2 ps. The slice's own tree, from its clock pin through the
+root gate, unit gates and leaf buffers, was fixed when the slice was hardened
+and is given 35 ps of that (it spans 32.3 ps at SS in run R14). The four slice
+clock pins, which the top's trunk drives, must then match within the
+remaining 17.2 ps. The top's other registers and its macros are held by the
+skew limit alone. No insertion delay is limited, because no budget counts from
+the clock port.
 
-The spread from the earliest port register (150 ps) to the latest slice leaf
-(270 ps) is the 120 ps skew limit. The slice insertion limit of 180 ps is set
-before the slice is hardened, and covers its root gate, unit gates and leaf
-buffers. The ungated registers of a slice are balanced to its gated leaves.
-These limits are checked at every corner on the flat routed design, top and
-four slices with their parasitics, by the project's clock tree check, and the
-timing across the hierarchy by its flat timing check.
+The limits are listed below. They hold at every corner, on late arrivals with
+the 5% derate.
+
+=================================================  ===================================  ===================
+Sinks                                              Measured against                     Limit
+=================================================  ===================================  ===================
+Every register and macro clock pin, both levels    Each other                           120 ps
+Port registers of ``dlx_top``                      Mean arrival at the top's registers  33.9 ps either side
+Leaves of the four slices together                 Each other                           52.2 ps
+Leaves of one slice                                Each other                           35 ps
+``core_clk`` pins of the four slices               Each other                           17.2 ps
+=================================================  ===================================  ===================
+
+Chip integration balances its clock against the mean arrival at the top's
+registers, from which the port budgets count. The insertion delays from the
+``core_clk`` port are published below without on-chip variation, as the
+clock tree check measured them on the R12 layouts (run R14), in ps.
+
+======  =======================  ===============  ===============  ===============
+Corner  Top registers, mean      Port registers   Slice pins       Every sink
+        (earliest to latest)
+======  =======================  ===============  ===============  ===============
+SS      301.4 (265.5 to 323.1)   282.5 to 317.2   133.2 to 145.3   259.9 to 359.7
+TT      239.8 (212.7 to 259.7)   223.8 to 258.0   106.4 to 116.8   209.6 to 288.1
+FF      208.5 (185.9 to 230.9)   193.5 to 229.0    92.9 to 102.5   181.2 to 252.6
+======  =======================  ===============  ===============  ===============
+
+The limits are checked at every corner on the flat routed design, top and four
+slices with their parasitics, by the project's clock tree check, which also
+prints the insertion delays. The timing across the hierarchy is checked by its
+flat timing check.
 
 8.4 Slice port budgets
 ----------------------
