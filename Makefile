@@ -11,6 +11,7 @@ include checks/scan.mk
 include checks/timing.mk
 include checks/reports.mk
 include checks/power.mk
+include checks/ir.mk
 
 LEVELS  := dlx_slice dlx_top
 SIGNOFF := signoff
