@@ -12,6 +12,7 @@ include checks/timing.mk
 include checks/reports.mk
 include checks/power.mk
 include checks/ir.mk
+include eco/eco.mk
 
 LEVELS  := dlx_slice dlx_top
 SIGNOFF := signoff

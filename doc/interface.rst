@@ -615,8 +615,8 @@ QUIET           31:16  reserved       RO      0
 STALL_TIMEOUT   15:0   STALL_TIMEOUT  RW      1024      Cycles before the head stall timer expires
 STALL_TIMEOUT   31:16  reserved       RO      0
 STATUS          0      LNK_UP         RO      0         Value of ``lnk_up``
-STATUS          1      reserved       RO      0         Kept for the sticky poisoned-line flag of
-                                                        a later revision
+STATUS          1      POISONED       RW1C    0         Sticky poisoned-line flag of revision A1
+                                                        (section 12.1). Reads 0 in A0
 STATUS          7:2    reserved       RO      0
 STATUS          15:8   HEAD           RO      0         Next sequence number to release
 STATUS          23:16  ACK_SEQ        RO      255       Value of ``lnk_ack_seq``
@@ -907,3 +907,109 @@ below.
      - Each frame keeps the value sampled with its last input word.
    * - A counter increment at 2^32 - 1
      - The counter stays at 2^32 - 1.
+
+
+12 Revision A1
+==============
+
+Revision A1 changes the block in metal only and keeps every port, pin and
+timing budget of A0. It adds the sticky poisoned-line flag POISONED to the
+status register. Where the host vendor approves it, A1 also lowers the number
+of bit errors that a frame may carry and still pass from ten to nine. That
+change is built separately, so an A1 block may carry the flag with the
+decoding of section 2.3. Every other rule of this document holds in A1, and
+ID reads 0x444C_5800 in A1 as in A0.
+
+12.1 Poisoned-line flag
+-----------------------
+
+POISONED is bit 1 of STATUS and is RW1C: it reads as a status bit, a write of
+STATUS with bit 1 at 1 clears it, and a write with bit 1 at 0 leaves it. The
+other fields of STATUS stay read only, so a write changes nothing else, and
+STATUS still reads 0x00FF_0000 after a core reset.
+
+Every release of a poisoned number (Walleyen-DLX Specification, section 5.5)
+sets POISONED, at the same ``core_clk`` edge at which CNT_POISON counts it
+and before the first beat of the poisoned line is offered on the line
+stream. The flag then stays at 1 through later lines, good or poisoned, until
+firmware clears it or a core reset. A read returns it with the rest of STATUS
+as it stood in the access cycle (section 6.1). A read whose ``reg_req`` rises
+after the first beat of a poisoned line was offered therefore returns 1,
+unless a clear came between.
+
+A clearing write takes effect in its access cycle, before ``reg_ack`` rises.
+Firmware reads STATUS and, if POISONED is 1, writes STATUS with bit 1 at 1.
+A poisoned number released between that read and the write's access cycle is
+cleared with the flag and shows only in CNT_POISON.
+
+The flag lives in the ``core_clk`` domain and is reset by the core reset
+alone. Each reset acts on it as listed below.
+
+===========================  ====================================  ==========================================
+Reset                        POISONED                              First read of STATUS after the reset
+===========================  ====================================  ==========================================
+Core reset alone             Cleared, whatever else happens in     0x00FF_0000, so POISONED reads 0. A
+                             the cycle                             clearing write that waited through the
+                                                                   reset then finds the flag at 0
+Register reset alone         Kept, and still set by poisoned       POISONED as it stands in the access
+                             releases, since the core runs on      cycle: 1 if a poisoned number was released
+                                                                   since the last clear or core reset
+===========================  ====================================  ==========================================
+
+A clearing write cut short by a register reset may or may not have cleared
+the flag (section 10.2), so firmware reads STATUS again after such a reset.
+Where two requests meet on the flag, the outcome is as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A poisoned release counted in the access cycle of a clearing write
+     - The release wins and POISONED is 1 afterwards, so that no poisoned
+       line goes unreported. The counters follow the opposite rule
+       (section 11).
+   * - A poisoned release counted in the access cycle of a read of STATUS
+     - The read returns POISONED as it was before the release.
+   * - A clearing write and a core reset
+     - The write waits and is performed after the reset, on a flag at 0
+       (section 10.2).
+   * - A clearing write of a flag at 0
+     - No effect.
+
+12.2 Decoding with nine errors
+------------------------------
+
+With the slice's change a frame passes or fails by the rules below, which
+replace those of section 2.3. L is the degree of the error locator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Condition
+     - Result
+     - Corrected bits
+   * - All syndromes are zero
+     - pass
+     - 0
+   * - L is at most 9 and exactly L roots lie at frame positions
+       (extended bits 0 to 1023)
+     - pass
+     - L
+   * - L is 10 or more
+     - fail
+     - none
+   * - The number of roots at frame positions differs from L
+     - fail
+     - none
+
+A frame with ten bit errors therefore fails, and no bit of it is changed. It
+is counted in CNT_FAILED and handled like every failed frame by the rules of
+the Walleyen-DLX Specification, section 5.3. A ten-error copy of a number in
+the window with a passing sequence check thus draws a NAK and a replay, and
+the fourth failure charged to the number poisons it once a later number is
+PRESENT or POISONED. A frame with nine errors or fewer is corrected as in A0.
+``out_err_count`` then ranges from 0 to 9, and CNT_BITS advances by 1 to 9
+for each passing frame, so by up to 36 in one cycle.

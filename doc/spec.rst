@@ -1286,3 +1286,179 @@ it. After legalization the groups are fixed in place, so that later stages
 move logic round them. The extra groups stand by the Chien root counter and
 by the status register, where revision A1 changes logic. The reserved bit of
 the status register takes the sticky poisoned-line flag in A1.
+
+
+11 Revision A1
+==============
+
+Revision A1 is the routed A0 layout of both levels changed in metal only. No
+cell is added, moved or resized, and every change is made of the spare cells
+of section 10.2, at most 30 gates each. A1 carries the two changes listed
+below. The slice's change waits on the host vendor's approval, so it has its
+own RTL patch and its own ECO step, and the top's change is built without it,
+on the A0 slice, when make is given ``A1_SLICE=a0``. What A1 changes at the
+ports and registers is specified in the Walleyen-DLX Interface, section 12.
+
+===========  =====  ================================  =====  ============
+Change       Level  RTL patch                         Gates  Spare groups
+===========  =====  ================================  =====  ============
+Ten errors   slice  ``a1_slice_root_count.patch``     4      18
+Poison flag  top    ``a1_top_poison_status.patch``    9      75 and 74
+===========  =====  ================================  =====  ============
+
+``make a1-rtl`` applies the patches to a copy of the frozen RTL, so that make
+still rebuilds A0, and the A1 netlists must be equivalent to the patched
+copy. Instance and net names below are those of the R12 databases. Generated
+names change from one A0 build to the next, so the ECO step finds every cell
+and net from the registers named here.
+
+11.1 Ten-error frames
+---------------------
+
+A frame passes only when its root count equals the locator degree L
+(Walleyen-DLX Interface, section 2.3). A frame in which the Chien search finds
+more than nine roots can therefore pass only with L of 10, so failing every
+frame with L of 10 or more fails every frame with more than nine roots and
+changes nothing else. The limit is applied in the count stage of
+``dlx_chien``, where a frame whose ``root_degree`` is 10 or more gets
+``count_correct_en`` at 0, as if CORRECT_EN had been 0 for it. The frame then
+fails on its nonzero degree, reports no corrected bits and leaves the slice
+with no bit flipped. Nine errors are still corrected.
+
+A ten-error frame then fails like any other failed frame. Its first word
+claims a slot by its uncorrected number (section 5.2), the claim is released
+at its last word, and the failure is charged to its tagged number (section
+5.3). Its fourth failure poisons the line once a later number proves that it
+was sent.
+
+The root count itself is the slice's tight path. From the group counts
+through the adder, the comparison with the degree and the output registers
+``out_fail`` and ``out_err_count``, it had 44.8 to 49.9 ps of setup slack at
+SS in R12, through SLVT cells, while every spare is an RVT cell of the
+smallest drive. The input of ``count_correct_en`` had 407.8 ps. Trial edits
+put the change at the four places listed below, and each row gives the
+setup slack at SS of the worst path through the changed logic.
+
+========================================================  =====  =========
+Place of the change                                       Group  Slack, ps
+========================================================  =====  =========
+Fail flag forced before ``out_fail``, error count masked  15     -4.8
+Root mismatch widened before its driver, NAND2 and INV    18     -9.6
+Root mismatch widened before its driver, AO22             18     -17.1
+``count_correct_en`` cleared for a degree of 10 or more   18     304.3
+========================================================  =====  =========
+
+With the last, the root-count paths keep their A0 slack.
+
+11.2 Poisoned-line flag
+-----------------------
+
+``dlx_regs`` holds the flag as a ``core_clk`` register. It is set by
+``count_poison``, the registered release pulse of replay control that also
+advances CNT_POISON, and cleared by a write of STATUS with bit 1 at 1. A set
+wins over a clear in the same cycle, and a core reset clears the flag. STATUS
+reads it as bit 1.
+
+A poisoned record reaches the drain three cycles after its release (section
+4.3), so the release pulse announces the line before the drain offers it.
+The drain's own poison input (``record_poison`` with ``record_take``) is not
+used, because it sits in the east strip over 200 um from the register block,
+and a set from there would need a long wire with repeaters made of spares.
+The spare flop nearest to it is also clocked from a gated leaf.
+``count_poison`` is a register about 30 um from the extra group at the
+status register.
+
+In the A0 netlist the reserved bit has neither a tie cell nor a register
+removed as constant. ``read_hold[1]`` and ``reg_rdata[1]`` are live
+registers, because bit 1 also carries CORRECT_EN, QUIET[1], STALL_TIMEOUT[1]
+and bit 1 of every counter, and the read multiplexer of bit 1 simply has no
+term for the STATUS address. The flag's term is therefore added to that
+multiplexer at the OR that collects the configuration registers' terms (input
+B of the AO21 ``_42122_``), which had 153.7 ps of setup slack, rather than on
+the counters' branch, which is the bit's critical path with 51.9 ps.
+
+11.3 Spare cells and nets
+-------------------------
+
+The slice's change uses the extra group at the Chien root counter. Its gates
+are listed below with the lower-left corner of each cell, where dk is bit k of
+``root_degree`` as the inverters that feed ``count_degree`` drive it
+(``_03529_`` to ``_03532_``).
+
+=====================  ====  ===============  ======================================
+Spare                  Kind  Place, um        Function and inputs
+=====================  ====  ===============  ======================================
+``spare_18_ao22_0``    AO22  (176.15, 5.13)   d3 and (d2 or d1): A1 and B1 on d3, A2
+                                              on d2, B2 on d1
+``spare_18_nor2_0``    NOR2  (174.42, 5.13)   degree below 10: d4 and the AO22
+``spare_18_inv_0``     INV   (175.50, 5.40)   degree of 10 or more
+``spare_18_nor2_1``    NOR2  (174.58, 5.40)   next ``count_correct_en``: the QN of
+                                              ``root_correct_en`` and the INV
+=====================  ====  ===============  ======================================
+
+The D input of ``u_chien.count_correct_en`` is cut from the inverter of
+``root_correct_en`` (``_67480_``, which is left without a load) and joined
+to ``spare_18_nor2_1``. The nets joined are d1 to d4 and the QN of
+``root_correct_en``.
+
+The top's change uses the extra group at the status register and the group
+beside it, as listed below.
+
+=====================  ======  ================  ===================================
+Spare                  Kind    Place, um         Function and inputs
+=====================  ======  ================  ===================================
+``spare_75_inv_0``     INV     (263.57, 207.63)  ``count_poison``, from its buffered
+                                                 QN (``net1884``)
+``spare_75_nand2_0``   NAND2   (262.22, 207.90)  write strobe (``_17775_``) and
+                                                 STATUS select (``_17453_``)
+``spare_75_nor2_0``    NOR2    (263.03, 208.17)  clear: the NAND2 and the QN of
+                                                 ``access_data[1]``
+``spare_75_nor2_1``    NOR2    (263.36, 208.17)  hold: the flag's QN and the clear
+``spare_75_ao22_0``    AO22    (264.71, 208.17)  next state: the core reset level
+                                                 (``net3910``, 1 outside reset)
+                                                 with the set and with the hold
+``spare_75_flop_0``    SDFHx1  (264.92, 207.90)  the flag, clocked as placed from
+                                                 ``clknet_leaf_49_core_clk``, SE
+                                                 and SI left tied
+``spare_75_inv_1``     INV     (263.90, 207.90)  the flag, from its QN
+``spare_74_inv_0``     INV     (264.28, 206.82)  constant 1, from its tied input
+``spare_74_ao22_0``    AO22    (265.68, 206.82)  bit 1 read term: STATUS select with
+                                                 the flag, and the configuration
+                                                 terms (``_17510_``) with the 1
+=====================  ======  ================  ===================================
+
+Input B of ``_42122_`` is cut from ``_17510_`` and joined to
+``spare_74_ao22_0``. The nets joined are ``net1884``, ``_17775_``,
+``_17453_``, the QN of ``access_data[1]``, ``net3910`` and ``_17510_``. The
+flag's flop is on no scan chain, so scan test does not cover its logic.
+
+11.4 Timing of the changes
+--------------------------
+
+The figures below come from trial edits on copies of the R12 databases. The
+edits above were made, the touched nets were routed again by the router's
+incremental routing, and each level was extracted and timed with the
+constraints of each mode and 5% OCV, setup at SS and hold at FF. They are
+estimates until A1 is signed off.
+
+===========================================  =====  =====  ======  ======
+Path                                         Mode   Check  A0, ps  A1, ps
+===========================================  =====  =====  ======  ======
+Slice, into ``count_correct_en``             func   setup  407.8   304.3
+Slice, into ``count_correct_en``             func   hold   56.7    77.9
+Slice, into ``count_correct_en``             shift  setup  4729.9  4630.9
+Slice, into ``count_correct_en``             shift  hold   56.7    77.8
+Slice, into ``out_fail``                     func   setup  46.8    46.7
+Top, into the flag                           func   setup  none    222.2
+Top, into the flag                           func   hold   none    20.3
+Top, into the flag                           shift  setup  none    4543.6
+Top, into the flag                           shift  hold   none    20.4
+Top, bit 1 configuration term of STATUS      func   setup  153.7   62.7
+Top, bit 1 configuration term of STATUS      shift  setup  4475.8  4384.8
+Top, into ``read_hold[1]``                   func   setup  51.9    51.8
+===========================================  =====  =====  ======  ======
+
+The flag's hold path runs from ``count_poison``, whose leaf is 55 ps earlier
+than the flag's at FF. The worst setup and hold slack of each level is
+unchanged (slice 16.5 and 9.4 ps, top 0.6 and 7.6 ps), and no slew,
+capacitance or fanout limit is broken at either level.

@@ -1,0 +1,93 @@
+# =============================================================================
+# eco.mk: revision A1 sources patched from the frozen RTL
+# =============================================================================
+
+A1 := $(BUILD)/a1
+
+# The slice's change waits on the host vendor's approval. With A1_SLICE = a0
+# the copy takes the top's change alone, and the slices stay as in A0.
+A1_SLICE ?= a1
+ifeq ($(filter a0 a1,$(A1_SLICE)),)
+$(error A1_SLICE is $(A1_SLICE), and must be a1 or a0)
+endif
+
+A1_TOP_PATCH   := eco/a1_top_poison_status.patch
+A1_SLICE_PATCH := eco/a1_slice_root_count.patch
+A1_PATCHES     := $(A1_TOP_PATCH) $(if $(filter a1,$(A1_SLICE)),$(A1_SLICE_PATCH))
+
+A1_RTL       := $(A1)/rtl
+A1_RTL_FILES := $(addprefix $(A1)/,$(RTL_FILES))
+A1_MODELS    := $(addprefix $(A1)/,$(wildcard rtl/models/*.sv))
+
+# =============================================================================
+# Patched copy
+# =============================================================================
+
+# The copy is made again when the frozen RTL, a patch or the choice of
+# patches changes. A hunk that does not apply stops the build.
+$(A1)/rtl.md5: content_stamps
+	$(call content_stamp,$(RTL_FILES) $(wildcard rtl/models/*.sv) $(A1_PATCHES))
+
+$(A1)/rtl.patches: $(A1)/rtl.md5
+	rm -rf $@ $(A1_RTL)
+	cp -r rtl $(A1_RTL)
+	$(foreach patch,$(A1_PATCHES),patch -d $(A1) -p1 -s -N --no-backup-if-mismatch -r - < $(patch) && ) true
+	printf '%s\n' $(A1_PATCHES) > $@
+
+.PHONY: a1-rtl
+a1-rtl: $(A1)/rtl.patches
+	cat $<
+
+# =============================================================================
+# Lint
+# =============================================================================
+
+# Both levels, with every warning fatal, since the frozen RTL lints clean.
+# The clock-gate wrapper needs the kit's model of its cell, whose timing
+# blocks the linter does not read.
+A1_LINT := verilator --lint-only -Wno-SPECIFYIGN
+
+# $(1): level
+define a1_lint
+
+.PHONY: $(1)-a1-lint
+$(1)-a1-lint: $(A1)/rtl.patches
+	$(A1_LINT) --top-module $(1) $(SIM_CELL_MODEL) $(A1_RTL_FILES) $(A1_MODELS)
+
+endef
+
+$(eval $(call a1_lint,dlx_slice))
+$(eval $(call a1_lint,dlx_top))
+
+.PHONY: a1-lint
+a1-lint: dlx_slice-a1-lint dlx_top-a1-lint
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# The A1 layout is the routed A0 database changed in metal, so this netlist
+# serves only the equivalence hints and the cell count of the changes. The
+# top reads the slice's A0 views, whose pins A1 keeps.
+# $(1): level
+define a1_synthesis
+
+$(A1)/$(1)/synth.md5: content_stamps $(A1)/rtl.patches $$($(1)_MACRO_LEFS) $$(call $(1)_MACRO_LIBS,SS)
+	$$(call content_stamp,$(A1_RTL_FILES) $$($(1)_SDC_FILES) $$($(1)_MACRO_LEFS) $$(call $(1)_MACRO_LIBS,SS) tools/synth.tcl)
+
+$(A1)/$(1)/synth/$(1).v: $(A1)/$(1)/synth.md5
+	@mkdir -p $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$(call $(1)_MACRO_LIBS,SS)" \
+	$$(SYNTH_RUN) $(1) constraints/$(1).func.sdc $$(@D) $(A1_RTL_FILES) > $$(@D)/synth.log 2>&1 \
+	    || (tail -20 $$(@D)/synth.log; exit 1)
+
+.PHONY: $(1)-a1-synth
+$(1)-a1-synth: $(A1)/$(1)/synth/$(1).v
+
+endef
+
+$(eval $(call a1_synthesis,dlx_slice))
+$(eval $(call a1_synthesis,dlx_top))
+
+.PHONY: a1-synth
+a1-synth: $(if $(filter a1,$(A1_SLICE)),dlx_slice-a1-synth) dlx_top-a1-synth
