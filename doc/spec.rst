@@ -1169,19 +1169,21 @@ Slice, west            ``in_*``                  92      40.2 um   0.44 um
 Slice, east            ``out_*``, ``cfg_*``      98      40.2 um   0.41 um
 Slice, south           Clock, reset, scan        19      249.5 um  13.1 um
 Top, west              ``pcs_*``                 258     213.0 um  0.83 um
+Top, west, channels    Scan chains 8 to 39       64      4 x 9.99  0.62 um
 Top, east              ``mem_*``                 293     213.0 um  0.73 um
 Top, north, east end   ``lnk_*``, ``reg_*``      103     48 um     0.47 um
-Top, north, band 0     Scan chains 8 to 15       16      249.5 um  15.6 um
-Top, south             Clock, reset, scan        67      339.7 um  5.1 um
+Top, south             Clock, reset, scan        19      339.7 um  17.9 um
 =====================  ========================  ======  ========  ========
 
 ``reg_clk`` and ``reg_rst_n`` are with the register port on the north edge.
-``core_clk``, ``core_rst_n``, ``scan_en`` and the other scan ports are on
-the south edge. The chains of ``u_slice0`` (bits 15 to 8) leave by the north
-edge above it, which is the nearest edge to that slice's chain ends, so the
-shift wires stay short. The scan ports carry no functional transfer, so they
-have no outside budget in ``func`` and the tester's budget binds them in
-``shift``. The top's
+``core_clk``, ``core_rst_n``, ``scan_en`` and the top's own scan ports
+(chains 0 to 7) are on the south edge. Each slice has its scan pins on its
+south edge, so its eight chains leave by the west edge beside the channel
+below it and reach the slice along that channel. From the north and south
+edges they crossed up to three slices on M7, the only layer that the top has
+over a slice, which its grid needs too (run R15). The scan ports carry no
+functional transfer, so they have no outside budget in ``func`` and the
+tester's budget binds them in ``shift``. The top's
 ``core_clk`` pin stands below the slices' clock pins, so that the trunk to
 them runs straight up.
 

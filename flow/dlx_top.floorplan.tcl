@@ -127,22 +127,26 @@ set_io_pin_constraint -region right:*     -pin_names [get_ports {mem_*}]
 set_io_pin_constraint -region $north_east -pin_names [get_ports {lnk_* reg_*}]
 set_io_pin_constraint -region $clock_pin  -pin_names [get_ports core_clk]
 
-# The chains of u_slice0, the northern band, leave by the north edge above
-# it. From the south edge its scan_out paths crossed three bands and missed
-# the functional port budget that binds every port.
-set north_band [format "top:%.2f-%.2f" $slice_left [expr {$slice_left + $slice_width}]]
-set north_scan {}
+# Each slice has its scan pins on its south edge, so its eight chains leave
+# by the west edge beside the channel below it and reach the slice along
+# that channel. From the north and south edges they crossed up to three
+# slices on M7, the only layer that the top has over a slice, which the
+# grid needs too. The top's own chains stay on the south edge.
 set south_scan {core_rst_n scan_en}
-for {set chain 0} {$chain < 40} {incr chain} {
-    set names [list [format {scan_in[%d]} $chain] [format {scan_out[%d]} $chain]]
-    if {$chain >= 8 && $chain < 16} {
-        lappend north_scan {*}$names
-    } else {
-        lappend south_scan {*}$names
-    }
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend south_scan [format {scan_in[%d]} $chain] [format {scan_out[%d]} $chain]
 }
-set_io_pin_constraint -region $north_band -pin_names [get_ports $north_scan]
-set_io_pin_constraint -region bottom:*    -pin_names [get_ports $south_scan]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports $south_scan]
+foreach slice $slices {
+    set band [string index $slice end]
+    set slice_bottom [expr {$core_top - ($band + 1) * ($slice_height + $channel)}]
+    set names {}
+    for {set chain [expr {8 * ($band + 1)}]} {$chain < 8 * ($band + 2)} {incr chain} {
+        lappend names [format {scan_in[%d]} $chain] [format {scan_out[%d]} $chain]
+    }
+    set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$slice_bottom - $channel}] $slice_bottom] \
+        -pin_names [get_ports $names]
+}
 set_io_pin_constraint -group -order       -pin_names [get_ports {pcs_data[*]}]
 set_io_pin_constraint -group -order       -pin_names [get_ports {mem_line_data[*]}]
 set_io_pin_constraint -group -order       -pin_names [get_ports {mem_cmd_data[*]}]

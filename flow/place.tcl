@@ -55,7 +55,39 @@ puts "scan flops: $swapped"
 # logic inside the east strip. At the slice's 0.68 the placer spread it
 # along the channels and placed timing lost 150 ps.
 set density [dict get {dlx_slice 0.68 dlx_top 0.80} $level]
+
+# The channels along the slice bands are closed while the cells spread. A
+# cell in a channel has only the channel's horizontal tracks, because the
+# slices close M2 to M6 on either side and M7 runs north to south, and the
+# reorder assembly, drawn west by the slices' result pins, had filled the
+# east 30 um of the middle channels and overflowed them. Each channel is
+# left 5% for the placer's own buffers. The blockages are removed before
+# legalization, so that spares, repeaters and hold buffers can still use
+# the channels and the taps in them stay legal.
+set slices [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "dlx_slice" ? [$inst getBBox] : [continue]}
+}]
+set channels {}
+if {[llength $slices]} {
+    set core  [$block getCoreArea]
+    set edges [list [$core yMin] [$core yMax]]
+    foreach box $slices {
+        lappend edges [$box yMin] [$box yMax]
+    }
+    set band [lindex $slices 0]
+    foreach {bottom top} [lsort -integer $edges] {
+        if {$top <= $bottom} continue
+        set channel [odb::dbBlockage_create $block [$band xMin] $bottom [$band xMax] $top]
+        $channel setMaxDensity 5
+        lappend channels $channel
+    }
+}
+
 global_placement -timing_driven -density $density
+
+foreach channel $channels {
+    odb::dbBlockage_destroy $channel
+}
 
 # =============================================================================
 # Spare groups
