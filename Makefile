@@ -13,6 +13,7 @@ include checks/reports.mk
 include checks/power.mk
 include checks/ir.mk
 include eco/eco.mk
+include eco/layout.mk
 
 LEVELS  := dlx_slice dlx_top
 SIGNOFF := signoff

@@ -1,0 +1,56 @@
+# =============================================================================
+# a1_dlx_top.tcl: revision A1 of the top, poisoned-line flag
+# =============================================================================
+
+source eco/a1_start.tcl
+
+# =============================================================================
+# Poisoned-line flag
+# =============================================================================
+
+# The flag is set by the release pulse count_poison, cleared by a write of
+# STATUS with bit 1 at 1 and by the core reset, and read as STATUS bit 1.
+# The gates come from the group at the register block's access address.
+eco_change poison_flag
+set site    [eco_registers {u_regs.access_address*}]
+set address [eco_bus u_regs.access_address 2 15]
+
+set set_gate [eco_spare inv $site]
+set poison_n [eco_find_net {poison u_replay.count_poison} {!$poison} $set_gate]
+set poison   [eco_gate $set_gate [list A $poison_n] poisoned_release]
+
+# Clearing write
+set select_gate [eco_spare nand2 $site]
+set strobe [eco_find_net {pending u_regs.access_pending write u_regs.access_write} {$pending && $write} $select_gate]
+set status [eco_find_net [list address $address] {$address == 4} $select_gate]
+set status_write_n [eco_gate $select_gate [list A $strobe B $status] status_write_n]
+set data_n [eco_net [eco_register {u_regs.access_data[1]}] QN]
+set clear  [eco_gate [eco_spare nor2 $site] [list A $status_write_n B $data_n] poisoned_clear]
+
+# Flag register, on the clock leaf of its group. The D input of core_running
+# is the core reset level, 1 outside reset.
+set flag_gate [eco_spare flop $site]
+set flag_n  [eco_gate $flag_gate {} poisoned_line_n]
+set hold    [eco_gate [eco_spare nor2 $site] [list A $flag_n B $clear] poisoned_hold]
+set running [eco_net [eco_register u_regs.core_running] D]
+set next    [eco_gate [eco_spare ao22 $site] [list A1 $running A2 $poison B1 $running B2 $hold] poisoned_next]
+eco_join $flag_gate D $next
+set flag    [eco_gate [eco_spare inv $site] [list A $flag_n] poisoned_line]
+
+# Read term of bit 1. It joins the read multiplexer where the terms of the
+# configuration registers meet, which has more slack than the counters'
+# branch. The tied input of a spare inverter gives the constant 1.
+set one  [eco_gate [eco_spare inv $site] {} one]
+set term_gate [eco_spare ao22 $site]
+set config [eco_find_net [list address $address \
+    enable u_regs.correct_enable quiet {u_regs.quiet_cycles[1]} stall {u_regs.stall_timeout[1]}] \
+    {($address == 1 && $enable) || ($address == 2 && $quiet) || ($address == 3 && $stall)} $term_gate]
+set loads [eco_loads $config]
+if {[llength $loads] != 1} {
+    error "the configuration terms of bit 1 have [llength $loads] loads, not one"
+}
+lassign [lindex $loads 0] config_or config_pin
+set term [eco_gate $term_gate [list A1 $status A2 $flag B1 $config B2 $one] status_bit_1]
+eco_join $config_or $config_pin $term
+
+source eco/a1_finish.tcl
