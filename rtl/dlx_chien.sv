@@ -103,6 +103,15 @@ module dlx_chien
     end
   end
 
+  // The terms hold between frames, which no port shows (survivor 99 of the
+  // slice's mutant check, run R12). They are unknown before the first frame
+  // of a four-state run, hence the case equality.
+  always_ff @(posedge clk) begin
+    if ($past(!start & !active)) begin
+      assert (term === $past(term));
+    end
+  end
+
   // ===========================================================================
   // Evaluation
   // ===========================================================================

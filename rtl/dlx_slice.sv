@@ -54,6 +54,16 @@ module dlx_slice
 
   assign clock_enable = in_wake | keep_awake;
 
+  // The root gate stays open through reset, which no port shows while the
+  // slice is idle (survivor 108 of the top's mutant check, run R12). The
+  // condition comes through $past, which holds no value before the first
+  // edge, so a random start of a gate-level run cannot trip the check.
+  always_ff @(posedge core_clk) begin
+    if ($past(!core_rst_n)) begin
+      assert (keep_awake);
+    end
+  end
+
   dlx_clock_gate u_root_gate (
     .clk         (core_clk),
     .enable      (clock_enable),

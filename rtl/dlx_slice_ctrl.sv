@@ -108,6 +108,18 @@ module dlx_slice_ctrl
   // gate's enable is registered, so it stays open for that edge.
   assign busy = in_valid | receiving | (pending != '0);
 
+  // The receive flag falls with the last word, and an empty slice drops busy
+  // so that its root gate closes. No port shows either, and sign-off's mutant
+  // check kept both as survivors (110 and 93 of the slice, run R12).
+  always_ff @(posedge clk) begin
+    if ($past(word_last)) begin
+      assert (!receiving);
+    end
+    if (rst_n & !in_valid & !receiving & (pending == '0)) begin
+      assert (!busy);
+    end
+  end
+
   // ===========================================================================
   // Output status
   // ===========================================================================
