@@ -1074,9 +1074,9 @@ module dlx_tb;
     add_frames(5, 2);
     wait_drained(DEFAULT_STALL * 3 + 3000, "miscorrected tag in window");
     check(nak_count[target] - earlier_naks == 1, $sformatf("miscorrected tag %0d drew %0d NAKs, expected 1", target, nak_count[target]));
-    check(nak_count[8'(first)] == 1,
+    check(nak_count[session_frames[first].number] == 1,
           $sformatf("frame %0d behind a miscorrected tag drew %0d NAKs, expected 1 from the stall timer", first,
-                    nak_count[8'(first)]));
+                    nak_count[session_frames[first].number]));
     add_frames(40, 2);
     wait_drained(3000, "frames after miscorrected tag");
     check_counters("miscorrected tag in window");
@@ -1105,7 +1105,8 @@ module dlx_tb;
     first = frame.index;
     add_frames(6, 3);
     wait_drained(3000, "fourth failure");
-    check(nak_count[8'(first)] == 3, $sformatf("poisoned frame %0d drew %0d NAKs, expected 3", first, nak_count[8'(first)]));
+    check(nak_count[session_frames[first].number] == 3,
+          $sformatf("poisoned frame %0d drew %0d NAKs, expected 3", first, nak_count[session_frames[first].number]));
     check(poisoned_lines == 1, $sformatf("%0d poisoned lines, expected 1", poisoned_lines));
 
     // Poison waits for a later number
@@ -1188,8 +1189,9 @@ module dlx_tb;
     first = frame.index;
     add_frames(6, 3);
     wait_drained(DEFAULT_STALL * 6 + 3000, "unidentified failures");
-    check(nak_count[8'(first)] == 3,
-          $sformatf("unidentified frame %0d drew %0d NAKs from the stall timer, expected 3", first, nak_count[8'(first)]));
+    check(nak_count[session_frames[first].number] == 3,
+          $sformatf("unidentified frame %0d drew %0d NAKs from the stall timer, expected 3", first,
+                    nak_count[session_frames[first].number]));
     check(session_frames[first].sends == 4,
           $sformatf("unidentified frame %0d sent %0d times, expected 4", first, session_frames[first].sends));
 
@@ -1360,6 +1362,67 @@ module dlx_tb;
     check_counters("register reset");
   endtask
 
+  // Word of a slice's feed from which the slice is free again: the largest,
+  // over the beats b, of the last word that reads beat b, less b
+  function automatic int free_word();
+    int result;
+    result = 0;
+    for (int b = 0; b < BEATS; b++) begin
+      if ((256 * (b + 1) - 1) / WIDTH - b > result) begin
+        result = (256 * (b + 1) - 1) / WIDTH - b;
+      end
+    end
+    return result;
+  endfunction
+
+  // Copies of an acknowledged frame at one beat a cycle, from idle slices.
+  // Below W = 64 this outruns the slices, so that all four are busy between
+  // starts of frame, and a copy whose beat 0 finds no free slice is dropped
+  // at the door and counted in CNT_DROP only. The taken copies are discarded.
+  task automatic door_burst(dlx_tb_frame frame);
+    localparam int COPIES = 6;
+    int            free_at [SLICES];
+    int            next_feed [SLICES];
+    int            slice;
+    int            feed;
+    int            dropped;
+
+    foreach (free_at[s]) begin
+      free_at[s]   = 0;
+      next_feed[s] = 0;
+    end
+
+    // A slice feeds a frame from its last beat, or once its previous frame is
+    // fed, and is free from word FREE_WORD of that feed on
+    dropped = 0;
+    for (int k = 0; k < COPIES; k++) begin
+      slice = -1;
+      for (int s = SLICES - 1; s >= 0; s--) begin
+        if (BEATS * k >= free_at[s]) begin
+          slice = s;
+        end
+      end
+      if (slice < 0) begin
+        dropped += 1;
+      end else begin
+        feed             = (BEATS * k + BEATS - 1 > next_feed[slice]) ? BEATS * k + BEATS - 1 : next_feed[slice];
+        next_feed[slice] = feed + WORDS;
+        free_at[slice]   = feed + free_word();
+      end
+      for (int b = 0; b < BEATS; b++) begin
+        raw_queue.push_back('{sof: (b == 0), data: frame.codeword[256*b +: 256], spaced: 1'b0});
+      end
+    end
+    while (!(raw_queue.size() == 0)) @(posedge core_clk);
+    core_cycles(200);
+
+    $display("door burst: %0d copies, %0d dropped at the door", COPIES, dropped);
+    check(WIDTH < 64 || dropped == 0, $sformatf("model drops %0d copies at W = %0d", dropped, WIDTH));
+    expected[CNT_FRAMES]  += COPIES - dropped;
+    expected[CNT_DISCARD] += COPIES - dropped;
+    expected[CNT_DROP]    += dropped;
+  endtask
+
   // Register map, reset values, access rules and counters
   task automatic test_registers();
     logic [31:0] data;
@@ -1439,6 +1502,10 @@ module dlx_tb;
     wait_drained(3000, "counting frames");
     check_counters("counting frames");
     check_status("counting frames");
+
+    // Frames dropped at the door
+    door_burst(session_frames[tx_base - 1]);
+    check_counters("door burst");
 
     // Detect only: one error fails the frame
     reg_write(ADDR_CTRL, 32'h1);
