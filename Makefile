@@ -76,6 +76,42 @@ width32:
 	! grep -q "BENCH FAIL" $(WIDTH32)/workload.log
 	grep -qx "BENCH PASS" $(WIDTH32)/workload.log
 
+# Proofs that two branches are never taken: the stall refusal of a head with
+# three replays and no later number done, and a start of frame that finds no
+# free slice at the built width. No test can reach them, so the mutant check
+# keeps their mutants. Each proof must also fail where its branch can be
+# reached: with a stall timer that runs without a later number, and at W = 32.
+PROOF       := $(BUILD)/proof
+PROOF_FILES := rtl/dlx_pkg.sv rtl/dlx_dispatch.sv rtl/dlx_reorder.sv rtl/dlx_replay.sv $(wildcard checks/formal/*)
+PROOF_RUN   := timeout 1200 sby -f
+
+.PHONY: proof
+proof:
+	rm -rf $(PROOF) && mkdir -p $(PROOF)/built $(PROOF)/timer $(PROOF)/width32
+	cp $(PROOF_FILES) $(PROOF)/built/
+	cp $(PROOF_FILES) $(PROOF)/timer/
+	cp $(PROOF_FILES) $(PROOF)/width32/
+	sed -i 's/stall_running <= lnk_up && !head_done && |(done & ~head_select);/stall_running <= lnk_up \&\& !head_done;/' \
+	    $(PROOF)/timer/dlx_replay.sv
+	sed -i 's/localparam int DECODE_WIDTH = [0-9]*;/localparam int DECODE_WIDTH = 32;/' $(PROOF)/width32/dlx_pkg.sv
+	! cmp -s rtl/dlx_replay.sv $(PROOF)/timer/dlx_replay.sv
+	grep -q "DECODE_WIDTH = 32;" $(PROOF)/width32/dlx_pkg.sv
+	cd $(PROOF)/built && $(PROOF_RUN) replay_refusal.sby prove > replay_prove.log 2>&1 \
+	    || { tail -5 replay_prove.log; exit 1; }
+	cd $(PROOF)/built && $(PROOF_RUN) replay_refusal.sby cover > replay_cover.log 2>&1 \
+	    || { tail -5 replay_cover.log; exit 1; }
+	cd $(PROOF)/built && $(PROOF_RUN) dispatch_free.sby prove > dispatch_prove.log 2>&1 \
+	    || { tail -5 dispatch_prove.log; exit 1; }
+	cd $(PROOF)/built && $(PROOF_RUN) dispatch_free.sby cover > dispatch_cover.log 2>&1 \
+	    || { tail -5 dispatch_cover.log; exit 1; }
+	cd $(PROOF)/timer && { $(PROOF_RUN) replay_refusal.sby prove > replay_prove.log 2>&1; test $$? -eq 2; } \
+	    || { echo "proof: no refusal without a later number found with the planted timer"; exit 1; }
+	grep -q "failed assertion .*replay_refusal.sv:$$(grep -n 'assert (u_replay.later_done' checks/formal/replay_refusal.sv | cut -d: -f1)\." \
+	    $(PROOF)/timer/replay_prove.log
+	cd $(PROOF)/width32 && { $(PROOF_RUN) dispatch_free.sby prove > dispatch_prove.log 2>&1; test $$? -eq 2; } \
+	    || { echo "proof: no start of frame without a free slice found at W = 32"; exit 1; }
+	grep "DONE" $(PROOF)/*/*.log
+
 # =============================================================================
 # Sign-off
 # =============================================================================
