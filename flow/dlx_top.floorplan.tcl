@@ -160,27 +160,33 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -halo_width_x 1.0 -halo
 
 source flow/pdn.tcl
 
-# The bumps sit on every other M9 strap of each rail, so that each rail has a
-# strap with bumps every 25 um, one bump every 50 um along such a strap and
-# the two rails staggered by 25 um. A bump's pad is 8 um across and lands on
-# 8 um of its strap, so it is written as three supply sources 4 um apart for
-# the IR-drop analysis.
+# The bump array stands for the chip's and keeps the places it was first
+# built with: a column of each rail every 25 um, on the M9 straps of the
+# grid's first pair and every second pair after it, one bump every 50 um
+# along a column from 20.82 um (VDD) and 41.50 um (VSS) above the core's
+# lower edge. The straps that the grid adds between them carry no bump. A
+# bump's pad is 8 um across and lands on 8 um of its strap, so it is written
+# as three supply sources 4 um apart for the IR-drop analysis.
+set first_column [expr {$core_left + 5.0}]
 set bumps [open $build_dir/bumps.toml w]
 foreach net_name {VDD VSS} {
+    set column [expr {$first_column + ($net_name eq "VDD" ? 6.25 : 0.0)}]
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend straps [list [expr {[$box xCenter] / double($dbu)}] \
-                                 [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            set x [expr {[$box xCenter] / double($dbu)}]
+            set phase [expr {fmod($x - $column + 1000.0, 25.0)}]
+            if {$phase > 0.01 && $phase < 24.99} continue
+            lappend straps [list $x [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
         }
     }
     set straps [lsort -real -index 0 -unique $straps]
-    set offset [expr {$net_name eq "VDD" ? 0.0 : 25.0}]
+    set first_row [expr {$core_bottom + ($net_name eq "VDD" ? 20.82 : 41.50)}]
     set points {}
-    foreach {strap skipped} $straps {
+    foreach strap $straps {
         lassign $strap x bottom top
-        for {set y [expr {$bottom + 12.5 + $offset}]} {$y < $top} {set y [expr {$y + 50.0}]} {
+        for {set y $first_row} {$y + 4.0 < $top} {set y [expr {$y + 50.0}]} {
             foreach dy {-4.0 0.0 4.0} {
                 lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
             }

@@ -38,25 +38,39 @@ if {$::env(LEVEL) eq "dlx_slice"} {
 # Top: M8 and M9 mesh from the bump array
 # =============================================================================
 
-# The top owns 2% of the drop and carries the four slices' 160 mW as well as
-# its own. The bumps sit on every other M9 strap of each rail, so M9 and M8
-# straps at the layers' widest 2 um, every 12.5 and 8.64 um, spread each
-# bump's current, and M7 pairs
-# every 6.25 um (17% of the layer) carry it down to the slices' M6 pins. With
-# M7 every 12.5 um and M8 and M9 at 1.6 um every 25 um the drop was 11.9% on
-# VDD, most of it over the slices. The cut pitches keep the V6 and V8 arrays
-# inside the deck's spacing, which the grid generator's own arrays break. The
-# reorder macros draw 4 mW each through their M4 rails and get the slice
-# macros' dense M5 grid.
+# The top owns 2.3% of the drop and carries the four slices' current as well
+# as its own. Sign-off's drop check feeds a slice's current into the middle
+# of each of its M6 pins, and in R12 the M6 pin from there to the nearest M7
+# strap of its rail, 0.7 um on VDD and 1.8 um on VSS, took 38% of the drop
+# at the slice (run R13). The two straps of an M7 pair therefore stand at the
+# layer's 0.072 um spacing, and the pairs are set so that one straddles the
+# slices' centre line, each strap's centre 0.308 um from it. M8 and M9
+# carry no signals: M8 straps stand at the deck's wide-metal spacing, and M9
+# gets a second strap of each rail between the bump straps, whose places the
+# bump array fixes. The cut pitches keep the V6 and V8 arrays inside the
+# deck's spacing, which the grid generator's own arrays break. The reorder
+# macros draw 4 mW each through their M4 rails and get the slice macros'
+# dense M5 grid.
 if {$::env(LEVEL) eq "dlx_top"} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set slice_boxes [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "dlx_slice" ? [$inst getBBox] : [continue]}
+    }]
+    set slice_middle [expr {[[lindex $slice_boxes 0] xCenter] / double($dbu)}]
+    set core_left    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set m7_offset    [expr {fmod($slice_middle - 0.308 - $core_left, 6.25)}]
+
     define_pdn_grid -name core
     add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
     add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
     add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32  -offset 1.0
     add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.0
-    add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 6.25  -offset 3.0
-    add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 2.320 -pitch 8.64  -offset 5.0
+    add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 6.25  -offset [format %.3f $m7_offset]
+    add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 5.0
     add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 4.250 -pitch 12.5  -offset 5.0
+    add_pdn_stripe  -grid core -layer M9 -width 2.000 -pitch 12.5 -offset 8.125  -nets VDD
+    add_pdn_stripe  -grid core -layer M9 -width 2.000 -pitch 12.5 -offset 14.375 -nets VSS
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
