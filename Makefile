@@ -59,6 +59,27 @@ xcheck:
 	@grep -q "control output unknown after reset" $(BUILD)/xcheck/fault.log \
 	    || { echo "xcheck: the planted fault $(XCHECK_FAULT) was not caught"; exit 1; }
 
+# Survivors of sign-off's mutant check that change only power or idle state.
+# That check builds its mutants without the RTL's assertions, so each one is
+# applied here by hand to a copy of the RTL and must fail the workload run on
+# an assertion.
+SURVIVOR_FAULTS := $(sort $(wildcard tests/faults/survivor_*.patch))
+
+.PHONY: survivors
+survivors:
+	@test -n "$(SURVIVOR_FAULTS)" || { echo "survivors: no fault patch"; exit 1; }
+	@for fault in $(SURVIVOR_FAULTS); do \
+	    name=$$(basename $$fault .patch); \
+	    rm -rf $(BUILD)/survivors/$$name && mkdir -p $(BUILD)/survivors/$$name; \
+	    cp -r rtl tb $(BUILD)/survivors/$$name/; \
+	    patch -d $(BUILD)/survivors/$$name -p1 -s < $$fault || exit 1; \
+	    (cd $(BUILD)/survivors/$$name && $(SIM_XCHECK) tb/dlx_tb.f +test=workload > run.log 2>&1; echo "exit $$?" >> run.log); \
+	    if grep -qx "exit 0" $(BUILD)/survivors/$$name/run.log || ! grep -qi "assert" $(BUILD)/survivors/$$name/run.log; then \
+	        echo "survivors: $$name was not caught"; exit 1; \
+	    fi; \
+	    echo "survivors: $$name caught: $$(grep -i -m1 "assert" $(BUILD)/survivors/$$name/run.log)"; \
+	done
+
 # Width-32 build: the bench's workload at 32 bits per cycle, where the slice
 # latency limit is 60 cycles and the block takes a frame every 8 cycles
 WIDTH32 := $(BUILD)/width32
