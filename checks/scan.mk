@@ -89,3 +89,17 @@ scan-shift-bad:
 	    && grep -Eq "^ +$(SCAN_BAD_CHAIN) .* FAIL " $(SCAN_BAD_DIR)/sim.log \
 	    || { echo "scan: the broken chain $(SCAN_BAD_CHAIN) was not caught"; exit 1; }
 	@echo "scan: broken chain $(SCAN_BAD_CHAIN) caught"
+
+# =============================================================================
+# Revision A1
+# =============================================================================
+
+# The same runs on the A1 netlists, each against the chain report of its own
+# database, which the ECO stage writes for an A1 level from its trace of
+# every chain. The top's chains run through the slices that A1_SLICE chooses.
+.PHONY: a1-scan-shift
+
+a1-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_DIR)/a1 \
+	    dlx_slice_SCAN_NETLIST=$(A1_SLICE_DIR)/final.v dlx_slice_SCAN_REPORT=$(A1_SLICE_DIR)/scan.chains.rpt \
+	    dlx_top_SCAN_NETLIST=$(A1)/dlx_top/final.v dlx_top_SCAN_REPORT=$(A1)/dlx_top/scan.chains.rpt

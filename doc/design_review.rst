@@ -215,3 +215,155 @@ model.
        later number in the window is present or poisoned. Otherwise the count
        stays at 3 and the number is NAKed again (section 5.3).
      - The message model. ``errors`` run.
+
+
+2 Revision A1
+=============
+
+Section 11 of the specification, which plans revision A1, was reviewed in the
+same way, against the requirements alone. Its findings are listed below,
+numbered on from section 1, with the failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. ECO runs named below
+are the ECO steps of both levels run on copies of the R12 databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - A build from a clean checkout rebuilds A0, whose generated names, and
+       so its placement, can differ from the released A0, and the ECO step
+       then runs on the rebuild. Its layer comparison is made against that
+       rebuild, so it passes although the layers below M1 differ from the
+       released masks, and the spare places and figures of R12 no longer
+       hold.
+     - High
+     - A1 is built on the released A0 database. The layers below M1 of each
+       level's released GDS are recorded as the shape count and digest of
+       every layer, and a rebuilt A0 and each A1 layout are compared with
+       that record (section 11). No second A0 build was made to show that
+       the flow repeats itself, so a rebuild that does not match the record
+       is not a start for A1.
+     - ``make a0-base-layers`` and ``make a1-base-layers``. The slice's rows
+       come from its R12 GDS, and the top's rows are written from the
+       released top GDS by ``make dlx_top-a0-base-layers-record``. In the
+       ECO runs both A1 layouts and the A1 top on the A0 slice matched all
+       15 layers, the top against rows written from its R12 GDS in the run's
+       own folder. ``make base-layers-bad`` fails on one gate shape moved by
+       one database unit.
+   * - 17
+     - The flag's spare flop is on no scan chain, so a capture leaves it
+       unknown, faults on the flag's gates cannot be detected, and captures
+       into ``read_hold[1]`` with STATUS selected must be masked. A die whose
+       flag is stuck at 0 passes test.
+     - Medium
+     - The flop is linked in metal into top chain 3, between ``read_hold[1]``
+       and ``read_hold[2]`` of its own clock leaf. Its SE takes their scan
+       enable, its SI the QN of ``read_hold[1]``, and the SI of
+       ``read_hold[2]`` takes the flag's QN. No cell is added, and the chain
+       grows from 1,893 to 1,894 flops (section 11.3).
+     - The ECO step's trace of every chain, which fails unless each holds its
+       A0 count plus the linked spare, and its hold check of both new hops,
+       22.9 and 31.7 ps at FF. ``make a1-scan-shift`` in the ECO runs: all 40
+       chains shift, chain 3 with 1,894 flops, and the A0 chain report fails
+       on chain 3. Shift timing in section 11.4.
+   * - 18
+     - ID reads 0x444C_5800 in A0 and in both A1 builds. On A0, POISONED
+       reads 0 while CNT_POISON advances, and a write cannot probe the bit,
+       so firmware that polls POISONED misses every poisoned line on an A0
+       module, and the host cannot learn whether ten-error frames pass.
+     - Medium
+     - No revision field is added, because it would be a third change that
+       needs the customer's agreement. The Walleyen-DLX Interface, section
+       12, states that the revision cannot be told from this block's
+       registers and must be learned outside it, and that CNT_POISON counts
+       poisoned lines in every revision.
+     - ``registers`` run, which reads ID. The counter checks of the
+       ``errors`` and ``poison_race`` runs, which hold CNT_POISON to the
+       poisoned lines seen on the line stream.
+   * - 19
+     - With ``A1_SLICE=a0`` the slice netlist is A0's, which keeps
+       ``count_correct_en`` for a degree of 10 or more. Equivalence against
+       the RTL with both patches then fails, and no sign-off is named for the
+       revision that ships if the host vendor refuses the slice's change.
+     - Low
+     - ``make a1-rtl`` applies only the top's patch with ``A1_SLICE=a0`` and
+       records the patches that it applied, and ``make a1-equiv`` then proves
+       the top alone, with the slices compared at their pins. Section 11
+       names the variant's build, proof and sign-off, ``signoff run
+       signoff/dlx_top_a1.toml -D slice=dlx_slice`` with its own output
+       folder, and its layer comparison is that of the full A1 top.
+     - ``make A1_SLICE=a0 a1-rtl a1 a1-equiv a1-scan-shift a1-base-layers``
+       in the ECO runs: one patch applied, the top equivalent, 40 chains
+       shifted, 15 layers matched. The variant's sign-off run has not been
+       made.
+   * - 20
+     - After a core reset in mid-traffic, firmware's first read of STATUS
+       comes after a poisoned release, and returns POISONED at 1, while the
+       reset table gave 0x00FF_0000 without condition.
+     - Low
+     - Walleyen-DLX Interface, section 12.1: POISONED reads 0 after a core
+       reset unless a poisoned number was released after the reset ended. A
+       read that is the first access after the reset returns 0x00FF_0000,
+       because no number is released before LINK_EN is set again, and a
+       later read also shows ``head``, ``lnk_ack_seq`` and ``lnk_up`` as
+       they then stand.
+     - A1 testbench patch (pending): ``core_reset`` run, with STATUS read as
+       the first access after a core reset that follows a poisoned line.
+   * - 21
+     - A frame whose syndromes are all zero passes with no corrected bit,
+       but the interface had CNT_BITS advance by 1 to 9 for each passing
+       frame, so a check written from it fails on every clean frame.
+     - Low
+     - Walleyen-DLX Interface, section 12.2: CNT_BITS advances by L, 0 to 9,
+       for each passing frame.
+     - The counter checks of every run, which add each passing frame's
+       corrected bits, clean frames included.
+   * - 22
+     - ``spare_74_inv_0`` gave B2 of ``spare_74_ao22_0`` a constant 1 only if
+       its input tie is low, which the plan did not state, and a stuck-at-1
+       fault on B2 could not be tested.
+     - Low
+     - B1 and B2 of ``spare_74_ao22_0`` both take ``_17510_``, and
+       ``spare_74_inv_0`` stays unused, so the change uses 8 gates. The
+       extra pin and the pair switching as one slow the configuration term
+       of bit 1 by about 18 ps at SS against the ECO step with the constant
+       (its AO332 driver 81.6 to 86.8 ps, the AO22 73.3 to 86.5 ps), which
+       leaves 29.7 ps and makes it the worst path into ``read_hold[1]``
+       (section 11.4).
+     - ``make a1-equiv`` on the A1 top and the timing of section 11.4, ECO
+       runs.
+   * - 23
+     - If the flag's clock leaf were gated on register-port activity, a
+       ``count_poison`` pulse with the port idle would be lost and a core
+       reset with the gate closed would leave the flag set. The spare flop
+       has no reset pin, so an asynchronous reset in the patch would fail
+       equivalence.
+     - Low
+     - None needed. In the A0 database the flag's leaf
+       ``clknet_leaf_49_core_clk`` is driven from ``core_clk`` through eight
+       buffers and no clock gate, and the flag is cleared through D by
+       ``net3910``, the top's registered core reset, like every register of
+       the block, none of which has a reset pin. The patch resets the flag
+       synchronously. Both stand in section 11.2.
+     - A1 testbench patch (pending). ``make a1-equiv`` on the A1 top, ECO
+       runs.
+   * - 24
+     - The flag follows ``count_poison``, not the drain's ``record_poison``.
+       A record poisoned by anything but a release, or a counter control
+       that gates ``count_poison``, would send a poisoned line that never
+       sets POISONED.
+     - Low
+     - None needed. ``count_poison`` is registered from the release of a
+       poisoned ``head`` with no enable or control in its way, that release
+       latches ``record_poison``, the reorder buffer takes no other release
+       until the drain has taken the record, and a line leaves poisoned only
+       as such a record. Pulses and poisoned lines match one to one, except
+       across a core reset, which clears the flag and CNT_POISON as well
+       (section 11.2, and Walleyen-DLX Interface, section 12.1).
+     - A1 testbench patch (pending).

@@ -917,8 +917,18 @@ timing budget of A0. It adds the sticky poisoned-line flag POISONED to the
 status register. Where the host vendor approves it, A1 also lowers the number
 of bit errors that a frame may carry and still pass from ten to nine. That
 change is built separately, so an A1 block may carry the flag with the
-decoding of section 2.3. Every other rule of this document holds in A1, and
-ID reads 0x444C_5800 in A1 as in A0.
+decoding of section 2.3. Every other rule of this document holds in A1.
+
+ID reads 0x444C_5800 in A0 and in both builds of A1, so the revision cannot
+be told from this block's registers, and firmware must learn it from outside
+the block. It cannot be probed through POISONED either, because A0 reads bit
+1 of STATUS as 0 and ignores writes to it, and so does an A1 block that has
+sent no poisoned line since the flag was last cleared. CNT_POISON counts
+poisoned lines in every revision, so firmware that must also run on A0 takes
+poisoned lines from CNT_POISON.
+
+The flag's register is on top scan chain 3, which holds one flop more in A1
+than in A0 (Walleyen-DLX Specification, section 11.3).
 
 12.1 Poisoned-line flag
 -----------------------
@@ -926,16 +936,19 @@ ID reads 0x444C_5800 in A1 as in A0.
 POISONED is bit 1 of STATUS and is RW1C: it reads as a status bit, a write of
 STATUS with bit 1 at 1 clears it, and a write with bit 1 at 0 leaves it. The
 other fields of STATUS stay read only, so a write changes nothing else, and
-STATUS still reads 0x00FF_0000 after a core reset.
+the reset value of STATUS is still 0x00FF_0000.
 
 Every release of a poisoned number (Walleyen-DLX Specification, section 5.5)
-sets POISONED, at the same ``core_clk`` edge at which CNT_POISON counts it
-and before the first beat of the poisoned line is offered on the line
-stream. The flag then stays at 1 through later lines, good or poisoned, until
-firmware clears it or a core reset. A read returns it with the rest of STATUS
-as it stood in the access cycle (section 6.1). A read whose ``reg_req`` rises
-after the first beat of a poisoned line was offered therefore returns 1,
-unless a clear came between.
+sets POISONED, whether or not the register port is in use, at the same
+``core_clk`` edge at which CNT_POISON counts it and before the first beat of
+the poisoned line is offered on the line stream. Each poisoned line follows
+exactly one such release, and each such release sends exactly one poisoned
+line, so POISONED is set before every poisoned line and CNT_POISON counts the
+poisoned lines. The flag then stays at 1 through later lines, good or
+poisoned, until firmware clears it or a core reset. A read returns it with the
+rest of STATUS as it stood in the access cycle (section 6.1). A read whose
+``reg_req`` rises after the first beat of a poisoned line was offered
+therefore returns 1, unless a clear came between.
 
 A clearing write takes effect in its access cycle, before ``reg_ack`` rises.
 Firmware reads STATUS and, if POISONED is 1, writes STATUS with bit 1 at 1.
@@ -948,9 +961,13 @@ alone. Each reset acts on it as listed below.
 ===========================  ====================================  ==========================================
 Reset                        POISONED                              First read of STATUS after the reset
 ===========================  ====================================  ==========================================
-Core reset alone             Cleared, whatever else happens in     0x00FF_0000, so POISONED reads 0. A
-                             the cycle                             clearing write that waited through the
-                                                                   reset then finds the flag at 0
+Core reset alone             Cleared, whatever else happens in     POISONED reads 0 unless a poisoned number
+                             the cycle                             was released after the reset ended. A
+                                                                   read that is the first access after the
+                                                                   reset returns 0x00FF_0000, because no
+                                                                   number is released before LINK_EN is set
+                                                                   again. A clearing write that waited
+                                                                   through the reset finds the flag at 0
 Register reset alone         Kept, and still set by poisoned       POISONED as it stands in the access
                              releases, since the core runs on      cycle: 1 if a poisoned number was released
                                                                    since the last clear or core reset
@@ -1011,5 +1028,5 @@ the Walleyen-DLX Specification, section 5.3. A ten-error copy of a number in
 the window with a passing sequence check thus draws a NAK and a replay, and
 the fourth failure charged to the number poisons it once a later number is
 PRESENT or POISONED. A frame with nine errors or fewer is corrected as in A0.
-``out_err_count`` then ranges from 0 to 9, and CNT_BITS advances by 1 to 9
-for each passing frame, so by up to 36 in one cycle.
+``out_err_count`` then ranges from 0 to 9, and CNT_BITS advances by L, 0 to
+9, for each passing frame, so by up to 36 in one cycle.

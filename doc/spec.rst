@@ -1293,26 +1293,70 @@ the status register takes the sticky poisoned-line flag in A1.
 11 Revision A1
 ==============
 
-Revision A1 is the routed A0 layout of both levels changed in metal only. No
-cell is added, moved or resized, and every change is made of the spare cells
-of section 10.2, at most 30 gates each. A1 carries the two changes listed
-below. The slice's change waits on the host vendor's approval, so it has its
-own RTL patch and its own ECO step, and the top's change is built without it,
-on the A0 slice, when make is given ``A1_SLICE=a0``. What A1 changes at the
-ports and registers is specified in the Walleyen-DLX Interface, section 12.
+Revision A1 is the released A0 layout of both levels changed in metal only.
+No cell is added, moved or resized, and every change is made of the spare
+cells of section 10.2, at most 30 gates each. A1 carries the two changes
+listed below. The slice's change waits on the host vendor's approval, so it
+has its own RTL patch and its own ECO step, and the top's change is built
+without it, on the A0 slice, when make is given ``A1_SLICE=a0``. What A1
+changes at the ports and registers is specified in the Walleyen-DLX
+Interface, section 12.
 
 ===========  =====  ================================  =====  ============
 Change       Level  RTL patch                         Gates  Spare groups
 ===========  =====  ================================  =====  ============
 Ten errors   slice  ``a1_slice_root_count.patch``     4      18
-Poison flag  top    ``a1_top_poison_status.patch``    9      75 and 74
+Poison flag  top    ``a1_top_poison_status.patch``    8      75 and 74
 ===========  =====  ================================  =====  ============
 
 ``make a1-rtl`` applies the patches to a copy of the frozen RTL, so that make
 still rebuilds A0, and the A1 netlists must be equivalent to the patched
-copy. Instance and net names below are those of the R12 databases. Generated
-names change from one A0 build to the next, so the ECO step finds every cell
-and net from the registers named here.
+copy. The ECO step of each level starts from its routed A0 database. Generated
+names change from one A0 build to the next, so the step finds every cell and
+net by query from the registers named here. Instance and net names, places
+and figures below are those of the R12 databases.
+
+A rebuild of A0 need not place every cell where the released A0 stands, and
+the masks below M1 of the released A0 must be used again unchanged. A1 is
+therefore built on the released A0 database, and the layers below M1 of the
+released GDS of each level are recorded in ``runs/a0_base_layers.txt``: for
+every layer from the well to V0, the count of its shapes and a digest of all
+of them, flattened into the level's coordinates and sorted. A level's rows
+are written once, from its released GDS, by
+``make dlx_slice-a0-base-layers-record`` or
+``make dlx_top-a0-base-layers-record``. The checks listed below compare a
+layout with the record and fail on any added, removed or moved shape.
+
+===========================  ==================================================
+Command                      Layout compared with the record
+===========================  ==================================================
+``make a0-base-layers``      The A0 GDS of both levels in the build folder, which
+                             must match before A1 is built on it
+``make a1-base-layers``      The A1 GDS of each level that ``A1_SLICE`` builds
+``make base-layers-bad``     A copy of the slice's A0 GDS with one gate shape
+                             moved by one database unit, which must fail
+===========================  ==================================================
+
+With ``A1_SLICE=a0``, ``make a1-rtl`` applies the top's patch alone, so the
+copy keeps the A0 slice RTL, and ``make a1`` builds the top's change on the
+views and GDS of the A0 slice. This is the revision that ships if the host
+vendor refuses the slice's change. Its equivalence proves the A1 top netlist
+equal to the copy with the top's patch, with the slices compared at their
+pins, and its layer comparison is that of the full A1 top, because the A0
+slice keeps its layers. It is built, proved and signed off by the commands
+below.
+
+============  ==========================================================================================
+Step          Command
+============  ==========================================================================================
+Build         ``make A1_SLICE=a0 a1 a1-synth a1-designs``
+Proof         ``make A1_SLICE=a0 a1-equiv a1-scan-shift a1-base-layers``
+Sign-off      ``signoff run signoff/dlx_top_a1.toml -D slice=dlx_slice --out build/signoff/dlx_top_a1.a0_slice``
+============  ==========================================================================================
+
+The A1 folder of the build is shared by both choices, so its stages run again
+when ``A1_SLICE`` changes, and a sign-off run must follow the build of the
+same choice.
 
 11.1 Ten-error frames
 ---------------------
@@ -1361,6 +1405,19 @@ advances CNT_POISON, and cleared by a write of STATUS with bit 1 at 1. A set
 wins over a clear in the same cycle, and a core reset clears the flag. STATUS
 reads it as bit 1.
 
+Replay control registers ``count_poison`` from a release of ``head`` while
+its slot is poisoned, with no enable, counter control or QUIET setting in its
+way. The same release moves the reorder buffer out of its idle state and
+latches ``record_poison`` from the same slot state, and the reorder buffer
+accepts no other release until the drain has taken that record with
+``record_take``. A slot is poisoned only by replay control (section 5.5), and
+a line leaves poisoned only as the record of its release. Each
+``count_poison`` pulse is therefore followed by exactly one record taken with
+``record_poison`` at 1, and each such record is preceded by exactly one
+pulse, unless a core reset falls between them, which clears the flag and
+CNT_POISON as well. The flag and CNT_POISON thus follow the poisoned lines,
+not only the releases.
+
 A poisoned record reaches the drain three cycles after its release (section
 4.3), so the release pulse announces the line before the drain offers it.
 The drain's own poison input (``record_poison`` with ``record_take``) is not
@@ -1369,6 +1426,19 @@ and a set from there would need a long wire with repeaters made of spares.
 The spare flop nearest to it is also clocked from a gated leaf.
 ``count_poison`` is a register about 30 um from the extra group at the
 status register.
+
+The flag is the scan flop of that group, on the clock leaf
+``clknet_leaf_49_core_clk`` with ``read_hold``, ``access_pending`` and
+``core_running``. In the A0 database this leaf is driven from the
+``core_clk`` port through eight clock buffers and no clock gate, since the
+register block is not gated (section 7.4), so the flag takes every
+``core_clk`` edge, with the register port idle and in reset alike. The ASAP7
+scan flop has no reset pin, and no register of the block has one (section
+7.2). The flag is cleared through its D input like its neighbours. Its next
+state is gated by ``net3910``, the top's registered core reset level, which
+the A0 database drives through buffers from ``core_rst_q`` and which also
+feeds the D input of ``u_regs.core_running``. It is 0 throughout a core
+reset. The RTL patch codes the flag with the same synchronous reset.
 
 In the A0 netlist the reserved bit has neither a tie cell nor a register
 removed as constant. ``read_hold[1]`` and ``reg_rdata[1]`` are live
@@ -1420,47 +1490,70 @@ Spare                  Kind    Place, um         Function and inputs
                                                  (``net3910``, 1 outside reset)
                                                  with the set and with the hold
 ``spare_75_flop_0``    SDFHx1  (264.92, 207.90)  the flag, clocked as placed from
-                                                 ``clknet_leaf_49_core_clk``, SE
-                                                 and SI left tied
+                                                 ``clknet_leaf_49_core_clk``, SE on
+                                                 the scan enable of its neighbours
+                                                 (``net13842``), SI from the QN of
+                                                 ``read_hold[1]`` (``_00058_``)
 ``spare_75_inv_1``     INV     (263.90, 207.90)  the flag, from its QN
-``spare_74_inv_0``     INV     (264.28, 206.82)  constant 1, from its tied input
 ``spare_74_ao22_0``    AO22    (265.68, 206.82)  bit 1 read term: STATUS select with
                                                  the flag, and the configuration
-                                                 terms (``_17510_``) with the 1
+                                                 terms (``_17510_``) on both B1
+                                                 and B2
 =====================  ======  ================  ===================================
 
 Input B of ``_42122_`` is cut from ``_17510_`` and joined to
-``spare_74_ao22_0``. The nets joined are ``net1884``, ``_17775_``,
-``_17453_``, the QN of ``access_data[1]``, ``net3910`` and ``_17510_``. The
-flag's flop is on no scan chain, so scan test does not cover its logic.
+``spare_74_ao22_0``, whose second pair then passes the configuration terms
+unchanged, so no constant is needed. The SI input of ``read_hold[2]`` is cut
+from the QN of ``read_hold[1]`` and joined to the flag's QN. The flag's flop
+then stands between these two flops of its own clock leaf in top chain 3,
+which grows from 1,893 to 1,894 flops, so the chains of the top still differ
+by one flop at most. Scan patterns load and unload the flag like any other
+flop, and its gates are tested through it. The nets joined are ``net1884``,
+``_17775_``, ``_17453_``, the QN of ``access_data[1]``, ``net3910``,
+``_17510_``, ``net13842`` and ``_00058_``.
+
+The ECO step traces every chain of each level back from its ``scan_out`` pin
+and fails unless each holds its A0 count of flops plus the spare flops linked
+into it. It writes the chain report of the A1 level from that trace, and
+``make a1-scan-shift`` shifts through every chain of the A1 netlists against
+it.
 
 11.4 Timing of the changes
 --------------------------
 
-The figures below come from trial edits on copies of the R12 databases. The
-edits above were made, the touched nets were routed again by the router's
-incremental routing, and each level was extracted and timed with the
-constraints of each mode and 5% OCV, setup at SS and hold at FF. They are
-estimates until A1 is signed off.
+The figures below come from the ECO steps of both levels run on copies of the
+R12 databases. Each A1 database, with the parasitics that its ECO step
+extracted, was timed with the constraints of each mode and 5% OCV, setup at
+SS and hold at FF, and the A0 figures come from the R12 databases timed the
+same way. They are estimates until A1 is signed off.
 
-===========================================  =====  =====  ======  ======
-Path                                         Mode   Check  A0, ps  A1, ps
-===========================================  =====  =====  ======  ======
-Slice, into ``count_correct_en``             func   setup  407.8   304.3
-Slice, into ``count_correct_en``             func   hold   56.7    77.9
-Slice, into ``count_correct_en``             shift  setup  4729.9  4630.9
-Slice, into ``count_correct_en``             shift  hold   56.7    77.8
-Slice, into ``out_fail``                     func   setup  46.8    46.7
-Top, into the flag                           func   setup  none    222.2
-Top, into the flag                           func   hold   none    20.3
-Top, into the flag                           shift  setup  none    4543.6
-Top, into the flag                           shift  hold   none    20.4
-Top, bit 1 configuration term of STATUS      func   setup  153.7   62.7
-Top, bit 1 configuration term of STATUS      shift  setup  4475.8  4384.8
-Top, into ``read_hold[1]``                   func   setup  51.9    51.8
-===========================================  =====  =====  ======  ======
+=============================================  =====  =====  ======  ======
+Path                                           Mode   Check  A0, ps  A1, ps
+=============================================  =====  =====  ======  ======
+Slice, into ``count_correct_en``               func   setup  407.8   305.5
+Slice, into ``count_correct_en``               func   hold   56.7    76.0
+Slice, into ``count_correct_en``               shift  setup  4729.9  4627.6
+Slice, into ``count_correct_en``               shift  hold   56.7    76.0
+Slice, into ``out_fail``                       func   setup  46.8    46.7
+Top, into the flag                             func   setup  none    212.0
+Top, into the flag                             func   hold   none    19.0
+Top, into the flag                             shift  setup  none    4534.1
+Top, into the flag                             shift  hold   none    19.0
+Top, bit 1 configuration term of STATUS        func   setup  153.7   29.7
+Top, bit 1 configuration term of STATUS        shift  setup  4475.8  4351.8
+Top, into ``read_hold[1]``                     func   setup  51.9    29.7
+Top, scan hop into the flag's SI               shift  setup  none    4852.6
+Top, scan hop into the flag's SI               shift  hold   none    22.9
+Top, scan hop into the SI of ``read_hold[2]``  shift  setup  4853.1  4835.2
+Top, scan hop into the SI of ``read_hold[2]``  shift  hold   25.9    31.7
+=============================================  =====  =====  ======  ======
 
 The flag's hold path runs from ``count_poison``, whose leaf is 55 ps earlier
-than the flag's at FF. The worst setup and hold slack of each level is
-unchanged (slice 16.5 and 9.4 ps, top 0.6 and 7.6 ps), and no slew,
-capacitance or fanout limit is broken at either level.
+than the flag's at FF. Both scan hops of the flag stay on its own leaf, and
+in A0 the hop into ``read_hold[2]`` came from ``read_hold[1]``. Because
+``_17510_`` drives both inputs of the AO22's second pair, its driver carries
+one more pin and the pair switches as one. The configuration term of bit 1
+then becomes the worst path into ``read_hold[1]``, still with 29.7 ps of
+setup slack. The worst setup and hold slack of each level is unchanged (slice
+16.5 and 9.4 ps, top 0.6 and 7.6 ps), and no slew, capacitance or fanout
+limit is broken at either level.

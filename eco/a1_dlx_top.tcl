@@ -39,8 +39,8 @@ set flag    [eco_gate [eco_spare inv $site] [list A $flag_n] poisoned_line]
 
 # Read term of bit 1. It joins the read multiplexer where the terms of the
 # configuration registers meet, which has more slack than the counters'
-# branch. The tied input of a spare inverter gives the constant 1.
-set one  [eco_gate [eco_spare inv $site] {} one]
+# branch. Both inputs of the AO22's second pair take those terms, so no
+# constant is needed.
 set term_gate [eco_spare ao22 $site]
 set config [eco_find_net [list address $address \
     enable u_regs.correct_enable quiet {u_regs.quiet_cycles[1]} stall {u_regs.stall_timeout[1]}] \
@@ -50,7 +50,40 @@ if {[llength $loads] != 1} {
     error "the configuration terms of bit 1 have [llength $loads] loads, not one"
 }
 lassign [lindex $loads 0] config_or config_pin
-set term [eco_gate $term_gate [list A1 $status A2 $flag B1 $config B2 $one] status_bit_1]
+set term [eco_gate $term_gate [list A1 $status A2 $flag B1 $config B2 $config] status_bit_1]
 eco_join $config_or $config_pin $term
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+# The flag's flop goes into a chain between two flops of its own clock leaf
+# that are joined directly, the pair nearest to it, so that both new hops
+# have the skew of one leaf. Every stage of a chain inverts, and the next
+# flop takes the flag's QN.
+set leaf [eco_net $flag_gate CLK]
+lassign [centre_of [list $flag_gate]] flag_x flag_y
+set pairs {}
+foreach iterm [$leaf getITerms] {
+    set flop [$iterm getInst]
+    set output [$flop findITerm QN]
+    if {![string match SDFH* [[$flop getMaster] getName]] || [string match spare_* [$flop getName]]} continue
+    if {[$output getNet] eq "NULL"} continue
+    foreach load [eco_loads [$output getNet]] {
+        lassign $load load_inst load_pin
+        if {$load_pin ne "SI" || [[$load_inst findITerm CLK] getNet] ne $leaf} continue
+        lassign [centre_of [list $flop]] x y
+        lappend pairs [list [expr {abs($x - $flag_x) + abs($y - $flag_y)}] [$flop getName] $flop $load_inst]
+    }
+}
+if {![llength $pairs]} {
+    error "no two chained flops on [$leaf getName]"
+}
+lassign [lindex [lsort -real -index 0 [lsort -index 1 $pairs]] 0] distance name scan_previous scan_next
+puts [format "  scan: between %s and %s, %.1f um away" [$scan_previous getName] [$scan_next getName] $distance]
+eco_join $flag_gate SE [eco_net $scan_previous SE]
+eco_join $flag_gate SI [eco_net $scan_previous QN]
+eco_join $scan_next SI $flag_n
+lappend scan_links [list $scan_previous $flag_gate $scan_next]
 
 source eco/a1_finish.tcl

@@ -318,6 +318,9 @@ set change_gates [dict create]
 set touched_nets [dict create]
 set gate_limit   30
 
+# Spare flops put on a scan chain, each as {previous spare next}
+set scan_links   {}
+
 proc eco_change {name} {
     global changes change_gates
     lappend changes $name

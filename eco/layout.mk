@@ -37,7 +37,7 @@ dlx_top_A1_CHECK    = cmp $(BUILD)/dlx_slice/views/dlx_slice.lef $(A1_SLICE_DIR)
 define a1_stages
 
 $(A1)/$(1)/eco.md5: content_stamps $(BUILD)/$(1)/final.odb $$($(1)_A1_MACRO_LEFS)
-	$$(call content_stamp,$(BUILD)/$(1)/final.odb $$($(1)_SDC_FILES) $$($(1)_A1_MACRO_LEFS) \
+	$$(call content_stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/scan.chains.rpt $$($(1)_SDC_FILES) $$($(1)_A1_MACRO_LEFS) \
 	    $$(foreach corner,$(REPAIR_CORNERS),$$(call $(1)_A1_MACRO_LIBS,$$(corner))) $(A1_SCRIPTS) eco/a1_$(1).tcl)
 
 $(A1)/$(1)/final.odb: $(A1)/$(1)/eco.md5
@@ -46,6 +46,9 @@ $(A1)/$(1)/final.odb: $(A1)/$(1)/eco.md5
 	SDC=constraints/$(1).func.sdc MACRO_LEFS="$$($(1)_A1_MACRO_LEFS)" MACRO_LIBS="$$(call $(1)_A1_MACRO_LIBS,SS)" \
 	$$(foreach corner,$(VIEW_CORNERS),MACRO_LIBS_$$(corner)="$$(call $(1)_A1_MACRO_LIBS,$$(corner))") \
 	$(ECO_RUN) eco/a1_$(1).tcl > $(A1)/$(1)/eco.log 2>&1 || (tail -20 $(A1)/$(1)/eco.log; exit 1)
+
+# The ECO stage traces every chain of the level and writes its report.
+$(A1)/$(1)/scan.chains.rpt: $(A1)/$(1)/final.odb
 
 $(A1)/$(1)/final.gds: $(A1)/$(1)/final.odb flow/gds.py $$($(1)_A1_MACRO_GDS)
 	$(PYTHON) flow/gds.py $(A1)/$(1)/final.def $$@ --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -86,6 +89,51 @@ endef
 
 $(eval $(call a1_stages,dlx_slice))
 $(eval $(call a1_stages,dlx_top))
+
+# =============================================================================
+# Base layers of the released A0 layout
+# =============================================================================
+
+# A1 starts from the routed A0 database that was released, so the digests of
+# its layers below M1 are kept in runs/. A level's rows are written once, from
+# the released GDS, and a rebuilt A0 layout or an A1 layout must match them.
+BASE_LAYERS     := runs/a0_base_layers.txt
+BASE_LAYERS_BAD  = $(BUILD)/base_layers_bad
+LAYER_DIGEST     = $(PYTHON) checks/layer_digest.py
+
+# $(1): level
+define base_layers
+
+.PHONY: $(1)-a0-base-layers-record $(1)-a0-base-layers $(1)-a1-base-layers
+$(1)-a0-base-layers-record:
+	$(LAYER_DIGEST) record $(BUILD)/$(1)/final.gds --level $(1) --record $(BASE_LAYERS)
+
+$(1)-a0-base-layers:
+	$(LAYER_DIGEST) compare $(BUILD)/$(1)/final.gds --level $(1) --record $(BASE_LAYERS)
+
+$(1)-a1-base-layers:
+	$(LAYER_DIGEST) compare $(A1)/$(1)/final.gds --level $(1) --record $(BASE_LAYERS)
+
+endef
+
+$(eval $(call base_layers,dlx_slice))
+$(eval $(call base_layers,dlx_top))
+
+.PHONY: a0-base-layers a1-base-layers base-layers-bad
+a0-base-layers: dlx_slice-a0-base-layers dlx_top-a0-base-layers
+a1-base-layers: $(addsuffix -a1-base-layers,$(A1_LEVELS))
+
+# One gate shape of one cell instance moved by one database unit in a copy
+# of the slice's GDS. The comparison must fail on that layer alone.
+base-layers-bad:
+	rm -rf $(BASE_LAYERS_BAD) && mkdir -p $(BASE_LAYERS_BAD)
+	$(LAYER_DIGEST) move $(BUILD)/dlx_slice/final.gds $(BASE_LAYERS_BAD)/dlx_slice.gds --layer 7/0
+	! $(LAYER_DIGEST) compare $(BASE_LAYERS_BAD)/dlx_slice.gds --level dlx_slice --record $(BASE_LAYERS) \
+	    > $(BASE_LAYERS_BAD)/compare.log 2>&1
+	@grep -q "^BASE LAYERS DIFFER dlx_slice: 1 of " $(BASE_LAYERS_BAD)/compare.log \
+	    && grep -q "^differs  7/0 " $(BASE_LAYERS_BAD)/compare.log \
+	    || { echo "base layers: the moved gate shape was not caught"; cat $(BASE_LAYERS_BAD)/compare.log; exit 1; }
+	@echo "base layers: moved gate shape caught"
 
 # =============================================================================
 # Sign-off inputs
