@@ -549,8 +549,12 @@ sent and whenever ``head`` changes. It expires between STALL_TIMEOUT and
 STALL_TIMEOUT + 4 cycles after it last started. The refusal takes effect in
 the cycle after the expiry and is dropped if ``head`` moved in that cycle. If
 slot ``head`` is then FREE, ``head`` is refused as if a frame tagged ``head``
-had failed (section 5.3), including the proof needed for a fourth failure. If
-the slot is CLAIMED, a frame is still arriving, nothing is charged and the
+had failed (section 5.3), including the proof needed for a fourth failure.
+For a refusal that proof always holds, because the timer runs only while a
+later number is PRESENT or POISONED and that number keeps its state until it
+is released after ``head``. The branch of replay control that NAKs a refused
+``head`` without the proof is therefore never taken, which ``make proof``
+shows by induction, and it is kept in the frozen RTL. If the slot is CLAIMED, a frame is still arriving, nothing is charged and the
 timer restarts. A refusal is not counted in CNT_FAILED. An idle link never
 causes a refusal.
 
