@@ -1220,14 +1220,18 @@ set the 51 mW charged in run R12. That figure is not used, because the top's
 own cells are not taken at full rate either. The macro figures rest on the
 kit's register-file models and are estimates.
 
-The top is fed from a bump array. Each rail has a bump every 50 um along
-every other M9 strap of that rail, so that its bump straps are 25 um apart,
-and the two rails are staggered by 25 um along the straps. A bump's pad is
-8 um across, and sign-off takes it as three supply sources 4 um apart on the
-strap. The M9 and M8 straps are 2 um wide, the widest the layers allow, at
-pitches of 12.5 and 8.64 um, and M7 pairs every 6.25 um carry the current
-down to the slices' M6 pins. With M7 every 12.5 um, M8 and M9 at 1.6 um every
-25 um and one source a bump, the top's drop was 11.9% on VDD and 15.9% on VSS.
+The top is fed from a bump array, which stands for the chip's and keeps the
+places it was first built with. Each rail has a column of bumps every 25 um,
+the VSS columns 6.25 um west of the VDD columns, and a bump every 50 um along
+a column, the VSS rows 20.68 um above the VDD rows. A bump's pad is 8 um
+across, and sign-off takes it as three supply sources 4 um apart on its M9
+strap. The M8 and M9 straps are 2 um wide, the widest the layers allow. M8
+pairs stand every 6.0 um at the deck's wide-metal spacing, and M9 pairs every
+12.5 um, with a second strap of each rail between the bump straps. M7 pairs
+every 6.25 um, their straps 0.072 um apart, carry the current down to the
+slices' M6 pins, and one pair straddles the slices' centre line (run R17). In
+the first grids, with M7 every 12.5 um, M8 and M9 at 1.6 um every 25 um and
+one source a bump, the top's drop was 11.9% on VDD and 15.9% on VSS.
 
 Each macro takes its current through M4 rails 1.536 um apart. With only the
 core's M5 straps over it (two pairs on a macro 8.36 um wide), the slice's

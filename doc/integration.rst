@@ -1,0 +1,661 @@
+==============================
+Walleyen-DLX Integration Notes
+==============================
+
+``dlx_top``, the link decoder and memory ECC transcoder, is taken into the
+chip as one hard block of 339.7 x 213.0 um in ASAP7, closed for 1.475 GHz at
+SS, 0.63 V, 100 C. It holds four hardened decoder slices (``dlx_slice``, placed
+as ``u_slice0`` to ``u_slice3`` from north to south), the dispatcher in a
+west strip, and the reorder buffer, replay control, drain and register block
+in an east strip, with 16 register-file macros in all. The block has no
+supply pins and is fed from the chip's bumps on its M9 straps. Its ports and
+registers are specified in the Walleyen-DLX Interface, and the design behind
+them in the Walleyen-DLX Specification.
+
+Two revisions are handed off. A0 is the layout that closure ends with, and A1
+changes it in metal only (section 8). Outline, pins, bumps, clock tree and
+port budgets are the same in both, so the figures of A0 below hold for A1
+unless section 8 says otherwise. Each figure names the run that made it.
+
+
+1 Outline and layers
+====================
+
+The outline of both levels is given below. The top's figures are those of the
+floorplan report of run R17, at an aspect of 1.59:1 with a core space of
+1.08 um on each side. The slice was not rebuilt after run R12.
+
+=============  ================  =============  ==================  ============
+Level          Die               Die area       Core                Run
+=============  ================  =============  ==================  ============
+``dlx_top``    339.7 x 213.0 um  72,369 um2     337.6 x 210.9 um    R17
+``dlx_slice``  249.5 x 40.2 um   10,039 um2     247.4 x 38.07 um    R12
+=============  ================  =============  ==================  ============
+
+The use of each metal layer over the block is listed below. The block's wires
+and grid cover its whole area, so the chip routes no wire across it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layers
+     - Use
+   * - M1
+     - Cell rails of both levels
+   * - M2 to M6
+     - Signals of both levels, with cell rails on M2 and grid straps on M5
+       and M6 every 4.32 um. The top's pins are on M4 and M5, and the
+       slices' supply pins on M6
+   * - M7
+     - Signals of the top, which cross the slices from north to south, and
+       grid pairs of 0.544 um straps every 6.25 um
+   * - M8
+     - Grid only, 2.0 um straps in a pair every 6.0 um
+   * - M9
+     - Grid only, 2.0 um straps in a pair every 12.5 um with a second strap
+       of each rail between the bump straps. The bumps land on M9
+       (section 4.2)
+
+
+2 Pins
+======
+
+Pins are placed on M4 on the east and west edges and on M5 on the north and
+south edges. They are listed below by edge, with the counts of the floorplan
+report of run R17, 737 in all. The place of each pin is given in the
+abstract (section 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 70 12
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+   * - West
+     - M4
+     - ``pcs_valid``, ``pcs_sof`` and ``pcs_data``
+     - 258
+   * - West
+     - M4
+     - Bits 8 to 39 of ``scan_in`` and ``scan_out``. The 16 bits of slice s
+       (8s+8 to 8s+15) stand beside the channel under ``u_slice<s>``
+     - 64
+   * - East
+     - M4
+     - ``mem_line_*`` and ``mem_cmd_*``
+     - 293
+   * - North
+     - M5
+     - ``lnk_*`` and ``reg_*``, ``reg_clk`` and ``reg_rst_n`` among them,
+       over the east strip at the north-east corner
+     - 103
+   * - South
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, and bits 0 to 7 of
+       ``scan_in`` and ``scan_out``
+     - 19
+
+Each slice has its scan pins on its south edge, so its eight chains leave the
+block by the west edge beside the channel below that slice. Chains from the
+north or south edge would cross up to three slices on M7, which the top's
+signals and grid share (run R15). The top's chains 0 to 7 stay on the south
+edge.
+
+
+3 Clocks and port budgets
+=========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, listed below. They are asynchronous to each other
+and meet only in the register block through synchronizers.
+
+=============  ======  ==============================  ===============
+Clock          Edge    ``func``                        ``shift``
+=============  ======  ==============================  ===============
+``core_clk``   south   677.9 ps (1.475 GHz)            5 ns (200 MHz)
+``reg_clk``    north   10 ns (100 MHz), asynchronous   5 ns (200 MHz)
+=============  ======  ==============================  ===============
+
+The constraints give both clocks 20 ps of setup and 8 ps of hold uncertainty,
+and 5% early and late variation on cells and nets. They drive all inputs from
+a BUFx4 cell of the kit and load all outputs with 5 fF. The ``core_clk`` pin
+stands below the slices' clock pins (x = 168.3 um in run R17), so that
+the trunk runs straight north to them. The tree is built inside the block
+from the pin to the leaves of both levels.
+
+3.2 Insertion delay
+-------------------
+
+Port budgets count from the mean arrival of ``core_clk`` at the top's
+registers (Walleyen-DLX Specification, section 8.3). Chip integration
+therefore balances its clock against that mean. The chip's registers at the
+far end of a port path are taken to see their clock edge at the same time as
+that mean, and any difference between the two comes out of the budget outside
+the block.
+
+The insertion delays from the ``core_clk`` pin are given below in ps, as the
+mean with the earliest and latest arrival in parentheses. They were measured
+without on-chip variation by the clock tree check on the flat routed design
+of run R17 (top and four slices with their parasitics, functional mode). The
+first row is the figure that the chip balances against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - Registers of the top (port budget reference)
+     - 312.2 (276.9 to 328.6)
+     - 245.2 (218.2 to 262.8)
+     - 210.7 (188.5 to 229.9)
+   * - Port registers of the top (583)
+     - 307.4 (281.4 to 324.3)
+     - 242.1 (222.5 to 255.4)
+     - 208.4 (192.6 to 220.1)
+   * - ``core_clk`` pins of the four slices
+     - 153.6 (152.2 to 155.2)
+     - 119.9 (118.3 to 121.4)
+     - 102.8 (101.1 to 104.3)
+   * - Registers and macros of the four slices
+     - 296.4 (279.5 to 313.1)
+     - 231.4 (221.9 to 248.4)
+     - 198.4 (189.6 to 216.2)
+   * - All register and macro clock pins of both levels
+     - 305.2 (276.9 to 339.4)
+     - 239.1 (218.2 to 271.1)
+     - 205.2 (188.5 to 236.7)
+
+Insertion delay is not limited. The same check holds the skew limits of the
+Walleyen-DLX Specification, section 8.3, on late arrivals with the 5% derate,
+and met all of them at each corner in run R17. Its figures are given
+below in ps.
+
+===========================================  ================  =============  =============  ============
+Figure                                       Limit             SS             TT             FF
+===========================================  ================  =============  =============  ============
+Skew over all sinks of both levels           120               65.6           55.5           50.6
+Port registers from the mean                 33.9 either side  -32.4 to 12.7  -23.9 to 10.7  -19.0 to 9.9
+Spread of the four slice ``core_clk`` pins   17.2              3.1            3.3            3.4
+===========================================  ================  =============  =============  ============
+
+No insertion delay is published for ``reg_clk``. The register port's budgets
+count from the mean arrival of ``reg_clk`` at its registers, and leave
+5.98 ns inside the block at SS (Walleyen-DLX Specification, section 8.2).
+
+3.3 Port budgets
+----------------
+
+The budgets outside the block are listed below. Each counts from the mean
+arrival of the port's clock at the top's registers. The minimum outside delay
+is 0 on all ports, so the block meets hold with no delay outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - Ports
+     - Direction
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``pcs_*``
+     - in
+     - ``core_clk``
+     - 270 ps
+     - 2 ns
+   * - ``mem_line_ready``, ``mem_cmd_ready``
+     - in
+     - ``core_clk``
+     - 340 ps
+     - 2 ns
+   * - ``mem_*`` data, valid and last
+     - out
+     - ``core_clk``
+     - 305 ps
+     - 2 ns
+   * - ``lnk_*``
+     - out
+     - ``core_clk``
+     - 370 ps
+     - 2 ns
+   * - ``reg_*``
+     - in and out
+     - ``reg_clk``
+     - 4 ns
+     - 2 ns
+   * - ``scan_*``
+     - in and out
+     - both
+     - none
+     - 2 ns
+
+The scan ports carry no functional transfer, so they have no budget in
+``func`` and the tester's budget binds them in ``shift``. All outputs are
+driven from flops, and each input lands in a flop next to its pin, except
+the two ready inputs, which also enable their stream's output register in the
+same cycle (Walleyen-DLX Interface, section 1). Sign-off met all budgets in
+both modes at each corner in run R12. The flat timing of run R17, top and
+slices together, met setup with +15.89 ps at SS and hold with +8.18 ps at FF.
+
+
+4 Power and supply
+==================
+
+4.1 Power
+---------
+
+Power is taken at TT from the testbench's ``workload`` run on the routed
+netlists of both levels. The simulation has no cell delays, so glitch power is
+left out. The register-file figures rest on the kit's register-file models and
+are estimates.
+
+The idle-power check of run R17 compares a full-rate window of 3,200 cycles,
+in which 800 frames enter at one every four cycles, with an idle window of
+600 cycles with both clocks running and no frames. Its figures are given below
+in mW.
+
+=======================================  ===========  =======
+Part                                     Full rate    Idle
+=======================================  ===========  =======
+Top, cells outside the slices            32.59        7.76
+``u_slice0``, cells                      28.02        0.26
+``u_slice1``, cells                      28.59        0.26
+``u_slice2``, cells                      28.42        0.26
+``u_slice3``, cells                      18.20        0.26
+Standard cells in all                    135.83       8.79
+Register-file macros, Liberty power      109.88       2.06
+=======================================  ===========  =======
+
+Idle standard-cell power is 6.47% of full-rate standard-cell power, against
+a limit of 15%. A slice's root clock gate closes when it holds no frame, and
+``u_slice3`` draws less at full rate because it takes fewer frames from the
+dispatcher.
+
+Sign-off's power check averages the whole ``workload`` run (4,856 ns), in
+which frames enter during about two thirds of the cycles (run R16). It adds
+3 mW for each 64x64 macro and 4 mW for each 128x64 macro to the macro's
+Liberty power, so a slice's two frame-buffer macros count 17.5 mW on that run
+(run R16). The sign-off figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 66 14 20
+
+   * - Figure
+     - mW
+     - Run
+   * - Top with its four slices, each slice counted at 51 mW
+     - 296.1
+     - R12
+   * - Top with its four slices, each slice counted at 38 mW
+     - See the README
+     - R17
+   * - Slice, its own sign-off run
+     - 37.1
+     - R12, slice run of R17
+   * - Busiest slice over sign-off's window (``u_slice2``)
+     - 36.9
+     - R16
+   * - Busiest slice at steady full rate, frames 300 to 1,100
+       (``u_slice1``)
+     - 50.5
+     - R16
+
+The steady full-rate figure is the one to plan a slice's share of the chip's
+supply with. Sign-off's window includes the reset, the register writes and the
+drain at the ends of the run, which lower its average.
+
+4.2 Supply and bumps
+--------------------
+
+The block has two supply nets, VDD and VSS, at 0.7 V nominal and 0.63 V at
+SS. It has no supply pins. Its analysis assumed the bump array below, in the
+block's coordinates with the origin at the lower-left corner of the die. Each
+rail has a column of bumps on an M9 strap every 25 um across the die, with a
+bump every 50 um along the column, and the two rails are staggered.
+
+=====  ======================================  ================================  =====
+Rail   Columns, x (um)                         Bumps along a column, y (um)      Bumps
+=====  ======================================  ================================  =====
+VDD    12.33 + 25k, k = 0 to 13 (to 337.33)    21.90, 71.90, 121.90, 171.90      56
+VSS    6.08 + 25k, k = 0 to 13 (to 331.08)     42.58, 92.58, 142.58, 192.58      56
+=====  ======================================  ================================  =====
+
+The places are those that the floorplan wrote in runs R12 to R17, unchanged
+between them. A bump's pad is 8 um across and lands on 8 um of its 2.0 um M9
+strap, and the drop analysis takes each bump as three supply sources 4 um
+apart along the strap. The chip's bump array must keep these places and this
+pitch for both rails. A bump that moves or is left out invalidates the
+figures of section 4.3, and the block's drop must then be analyzed again with
+the chip's array.
+
+4.3 IR drop
+-----------
+
+Static IR drop must stay within 3% on each rail across both levels, and the
+drops of the two levels add. The budget is split as listed below, with the
+drops that sign-off's ir check measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 12 10 10 22
+
+   * - Level and path
+     - Share
+     - At 0.7 V
+     - VDD
+     - VSS
+     - Run
+   * - ``dlx_slice``, M6 supply pins to cells
+     - 0.7%
+     - 4.9 mV
+     - 0.35%
+     - 0.39%
+     - slice run of R17
+   * - ``dlx_top``, bumps to top cells and slice pins
+     - 2.3%
+     - 16.1 mV
+     - 1.75%
+     - 1.21%
+     - R17
+   * - Both levels
+     - 3%
+     - 21 mV
+     - 2.10%
+     - 1.60%
+     - R17
+
+In the top's analysis each slice draws 38 mW at its supply pins (run R16),
+and each reorder macro draws 4 mW over its Liberty power. The analysis takes
+each bump as an ideal source, so the drop in the package and the bumps is
+not in these figures. The project's drop check, which spreads each
+slice's current along its pins, reads 1.92% on VDD and 1.79% on VSS at the top
+(run R17), worst at a reorder macro.
+
+
+5 Reset and link start
+======================
+
+5.1 Resets
+----------
+
+Each clock domain has an asynchronous, active-low reset pin, ``core_rst_n``
+on the south edge and ``reg_rst_n`` on the north edge. Each is synchronized to
+its own clock through two flops, and all logic resets synchronously from it,
+so both clocks must run throughout a reset (Walleyen-DLX Specification,
+section 7.2). The timing of each pin is listed below (Walleyen-DLX Interface,
+section 10).
+
+==============  ======================  =============================  ============================
+Pin             Held low at least       Outputs at reset values        Logic out of reset
+==============  ======================  =============================  ============================
+``core_rst_n``  16 ``core_clk`` cycles  within 6 cycles of the fall    3 to 6 cycles after the rise
+``reg_rst_n``   8 ``reg_clk`` cycles    within 6 cycles of the fall    3 to 6 cycles after the rise
+==============  ======================  =============================  ============================
+
+At power-up the block is started in the steps below.
+
+1. Run both clocks, then hold both resets low for at least their minimum
+   time. They may be released in either order.
+2. Start register accesses. An access may start in the first ``reg_clk``
+   cycle after ``core_rst_n`` rises and is acknowledged once the core is out
+   of reset. After ``reg_rst_n`` rises, ``reg_req`` may be raised in the
+   first ``reg_clk`` cycle, and no access starts until 3 ``reg_clk``
+   cycles after the reset ends.
+3. Where the reset values of QUIET (512) and STALL_TIMEOUT (1024) do not
+   suit the link, write QUIET with at least the link round trip in
+   ``core_clk`` cycles and STALL_TIMEOUT with more than the round trip.
+4. Write CTRL with LINK_EN (bit 0) at 1, and CORRECT_EN (bit 1) at 1 to
+   keep correction on.
+5. ``lnk_up`` rises exactly QUIET + 1 ``core_clk`` cycles after the cycle in
+   which LINK_EN reads 1. The far transmitter restarts at sequence number 0
+   when it sees ``lnk_up`` rise and may send a frame in that first cycle.
+
+Until ``lnk_up`` rises, PCS beats are dropped, and each dropped beat with
+``pcs_sof`` is counted in CNT_DOWN.
+
+5.2 Reset of one domain and link restart
+----------------------------------------
+
+A core reset alone is a link restart, because the far transmitter is not
+reset with the core. It clears all core state, the slices included, with the
+configuration, the counters and LINK_EN. Frames that were not released before
+the reset are lost and are counted by the far end, and lines and commands of
+released frames that the memory side had not yet taken are lost, since the
+streams stop at the reset. The link then starts again with steps 3 to 5 above.
+Firmware must not write CTRL with LINK_EN set while a core reset can begin,
+because the write can land after the reset with QUIET at its reset value
+(Walleyen-DLX Specification, section 5.9).
+
+A register reset alone clears only the handshake state of the ``reg_clk``
+side. The core, its configuration and counters, and the link keep running.
+The host holds ``reg_req`` at 0 during the reset, and an access that the reset
+cut short may or may not have taken effect, so firmware reads the register
+again. What each port does during and after each reset is given in the
+Walleyen-DLX Interface, section 10.
+
+
+6 Scan and test mode
+====================
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. ``scan_en``
+opens all clock gates through their test enable, so the scan flops take each
+shift edge. In ``func`` mode the chip must hold ``scan_en`` at 0. The block has
+40 chains, mapped to the ports as below.
+
+=========================  =================================================
+Port bits                  Chains
+=========================  =================================================
+``scan_in[7:0]``           Top chains 0 to 7
+``scan_in[8s+15:8s+8]``    Chains 0 to 7 of ``u_slice<s>``, s = 0 to 3
+``scan_out``               Same mapping as ``scan_in``
+=========================  =================================================
+
+The chain lengths of A0 are listed below, as the scan-shift check measured them
+on the netlists of run R17. It shifted 2,150 cycles through all 40 chains and
+compared each chain's output with its polarity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 14 16
+
+   * - Chains
+     - Port bits
+     - Clock
+     - Flops
+     - Inverts
+   * - Top chains 0 to 5
+     - 0 to 5
+     - ``core_clk``
+     - 1,893 each
+     - yes
+   * - Top chain 6
+     - 6
+     - ``core_clk``
+     - 1,894
+     - no
+   * - Top chain 7
+     - 7
+     - ``reg_clk``
+     - 102
+     - no
+   * - Chains 0 and 4 of each slice
+     - 8s+8, 8s+12
+     - ``core_clk``
+     - 330
+     - no
+   * - Chains 1 to 3 and 5 to 7 of each slice
+     - the others
+     - ``core_clk``
+     - 331
+     - yes
+
+The kit's scan flop has only an inverting output, so a chain with an odd
+number of flops inverts its data. No chain mixes clock domains, which is why
+the ``reg_clk`` registers form top chain 7, and synchronizer flops are not
+scanned. In A1 top chain 3 holds one flop more (section 8). The chains exist
+only in the layout netlists. In the RTL ``scan_out`` is tied to 0.
+
+
+7 Registers
+===========
+
+The register port is a four-phase request and acknowledge on ``reg_clk``,
+with a 16-bit byte address and 32-bit data. The register map, its fields and
+its counters are specified in the Walleyen-DLX Interface, section 7, and the
+handshake and its timing in section 6 of the same document. Revision A1 adds
+the POISONED bit of STATUS (Walleyen-DLX Interface, section 12.1).
+
+
+8 Revision A1
+=============
+
+A1 is the A0 layout of both levels changed in metal only. No cell is added,
+moved or resized, and each change is made of spare cells, at most 30 gates.
+The two changes are listed below (Walleyen-DLX Specification, section 11, and
+Walleyen-DLX Interface, section 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 50 8 12
+
+   * - Change
+     - Level
+     - Seen at the ports and registers
+     - Gates
+     - Spare groups
+   * - Ten-error frames
+     - ``dlx_slice``
+     - A frame with ten bit errors fails and is replayed like any failed
+       frame, and its fourth failure poisons its line. Nine errors are still
+       corrected
+     - 4
+     - 18
+   * - Poisoned-line flag
+     - ``dlx_top``
+     - STATUS bit 1 (POISONED, RW1C) is set by each release of a poisoned
+       number and held until firmware clears it or a core reset
+     - 8
+     - 75 and 74
+
+Pins, outline, bumps, clock tree and port budgets are those of A0, and the
+layers below M1 of both levels are unchanged. Sign-off's frozen check compared
+the A1 layouts built on the R12 databases with their start and found no cell
+added, removed, resized or moved and no change below M1 at either level. The
+chip therefore takes A1 without a change to its layers below M1.
+
+The slice's change waits on the host vendor's approval and is built
+separately. If it is refused, A1 ships with the top's change on the A0 slice,
+built with ``A1_SLICE=a0``, and carries the flag with the A0 decoding. ID reads
+0x444C_5800 in A0 and in both builds of A1, so the chip must make the revision
+known to firmware by other means.
+
+The flag's flop is linked into top chain 3, which then holds 1,894 flops and,
+with an even count, no longer inverts. The other chains keep their A0 length.
+The timing of the changed paths at SS is given in the Walleyen-DLX
+Specification, section 11.4, and stays an estimate until A1 is signed off.
+
+
+9 Hand-off views
+================
+
+``make handoff`` writes the views of both levels and both revisions into
+``build/handoff/``, A0 into a folder for each level (``dlx_top/`` and
+``dlx_slice/``) and A1 into the same folders under ``a1/``. The files of a
+level are listed below, with ``<level>`` standing for ``dlx_top`` or
+``dlx_slice``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - Layout of the level on all layers. The top's holds the slices'
+       layout. The register-file macros stand as empty cells under their
+       names (``fakeregfile_64x64``, ``fakeregfile_128x64``), because the kit
+       gives them no layout, and the chip's memory layout takes their place
+   * - ``<level>.lef``
+     - Abstract with the outline, the pins with their layers and places, and
+       blockages over the layers that the level uses
+   * - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - Timing of the level at each corner, from the routed level and its
+       parasitics with the functional constraints
+   * - ``<level>.v``
+     - Routed netlist with the scan chains, spares and clock tree. The top's
+       netlist instantiates ``dlx_slice``, whose netlist is in the slice's
+       folder
+   * - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - Parasitics. The kit has one set of extraction rules, so the three
+       files hold the same extraction under each corner's name
+   * - ``<level>.sdc`` (A0)
+     - Functional constraints, as written from the routed database, with
+       ``scan_en`` left free
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc`` (A1)
+     - Constraints of the functional and the scan shift mode
+
+The A1 top is built on the A1 slice's views, or on the A0 slice's where
+``A1_SLICE=a0``.
+
+
+10 Open items
+=============
+
+The items below were open when these notes were written. Each gives its
+latest figure and the run that made it, and the README gives the state of the
+project at each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Item
+     - Figure
+     - Run
+   * - Whole sign-off of the top on the R17 layout
+     - In progress. Its verdict and power figure are given in the README. The
+       last whole run was SIGNOFF OPEN on the static drop alone (4.14% on VDD,
+       4.80% on VSS), which the R17 grid brought to 1.75% and 1.21%
+     - R17, R12
+   * - Sign-off of A1 at both levels
+     - Only the frozen check has run. It found no cell added, removed,
+       resized or moved and no change below M1, with 11 nets rerouted in the
+       slice and 17 at the top
+     - A1 on the R12 databases
+   * - Slice change of A1
+     - Waits on the host vendor's approval
+     - none
+   * - Mutants that survive
+     - Slice 30 of 30 caught overall and 17 of 20 in control logic, top 28
+       of 30 and 18 of 20. A better test is owed for each survivor
+     - R12
+   * - Global-route overflow of the top
+     - 6 tracks on 6 gcell edges in the east strip, each one track over.
+       Detailed routing left no violation
+     - R17
+   * - Grid of the abutting reorder macros
+     - One to three of each macro's 44 M4 rails have no via where two macros
+       abut
+     - R13
+   * - DRC of the top
+     - Sign-off's deck ran on 150 of the die's 748 windows
+     - R12
+   * - Register-file macros
+     - Their timing, power and drop rest on the kit's register-file models,
+       with a typical timing view only, and are estimates
+     - all runs
+
+No miss stands in the sign-off pending list since run R17. The top's static
+drop and the clock insertion limits, open after run R12, are closed. The R17
+grid brought the drop within the top's share (section 4.3), and the insertion
+limits were replaced by the limits of section 3.2, derived from timing in run
+R14, which the R17 layout meets.
