@@ -72,11 +72,11 @@ $$(addprefix $(A1)/$(1)/views/$(1)_,$$(addsuffix .lib,$(VIEW_CORNERS))): $(A1)/$
 
 # Constraints of each mode as written from the A1 database. The ECO session's
 # own final.sdc is written with scan_en free, as in A0.
-$(A1)/$(1)/final.%.sdc: $(A1)/$(1)/final.odb constraints/$(1).%.sdc eco/a1_sdc.tcl
+$(A1)/$(1)/final.%.sdc: $(A1)/$(1)/final.odb constraints/$(1).%.sdc flow/mode_sdc.tcl
 	LEVEL=$(1) BUILD_DIR=$(A1)/$(1) CORNER=SS PLATFORM_DIR=$(PLATFORM_DIR) \
 	SDC=constraints/$(1).$$*.sdc MODE=$$* \
 	MACRO_LEFS="$$($(1)_A1_MACRO_LEFS)" MACRO_LIBS="$$(call $(1)_A1_MACRO_LIBS,SS)" \
-	$(PNR_RUN) eco/a1_sdc.tcl > $(A1)/$(1)/sdc_$$*.log 2>&1 || (tail -20 $(A1)/$(1)/sdc_$$*.log; exit 1)
+	$(PNR_RUN) flow/mode_sdc.tcl > $(A1)/$(1)/sdc_$$*.log 2>&1 || (tail -20 $(A1)/$(1)/sdc_$$*.log; exit 1)
 
 .PHONY: $(1)-a1 $(1)-a1-route $(1)-a1-route-check
 $(1)-a1-route: $(A1)/$(1)/final.odb

@@ -202,13 +202,22 @@ HANDOFF := $(BUILD)/handoff
 # $(1): level
 define level_handoff
 
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef
+# Constraints of each mode as written from the routed database, with the
+# clocks propagated
+$(BUILD)/$(1)/final.%.sdc: $(BUILD)/$(1)/final.odb constraints/$(1).%.sdc flow/mode_sdc.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=SS PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC=constraints/$(1).$$*.sdc MODE=$$* \
+	MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$(call $(1)_MACRO_LIBS,SS)" \
+	$(PNR_RUN) flow/mode_sdc.tcl > $(BUILD)/$(1)/sdc_$$*.log 2>&1 || (tail -20 $(BUILD)/$(1)/sdc_$$*.log; exit 1)
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/final.func.sdc $(BUILD)/$(1)/final.shift.sdc
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/views/$(1).lef $$(@D)/$(1).lef
 	$$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/views/$(1)_$$(corner).lib $$(@D)/$(1)_$$(corner).lib;)
 	$$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/final.spef $$(@D)/$(1)_$$(corner).spef;)
 	cp $(BUILD)/$(1)/final.v   $$(@D)/$(1).v
-	cp $(BUILD)/$(1)/final.sdc $$(@D)/$(1).sdc
+	cp $(BUILD)/$(1)/final.func.sdc  $$(@D)/$(1).func.sdc
+	cp $(BUILD)/$(1)/final.shift.sdc $$(@D)/$(1).shift.sdc
 	cp $(BUILD)/$(1)/final.gds $$@
 
 .PHONY: $(1)-handoff

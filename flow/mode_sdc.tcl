@@ -1,5 +1,5 @@
 # =============================================================================
-# a1_sdc.tcl: constraints of one mode written from the A1 database
+# mode_sdc.tcl: constraints of one mode from a routed database
 # =============================================================================
 
 source flow/libraries.tcl
