@@ -91,3 +91,61 @@ $(eval $(call a1_synthesis,dlx_top))
 
 .PHONY: a1-synth
 a1-synth: $(if $(filter a1,$(A1_SLICE)),dlx_slice-a1-synth) dlx_top-a1-synth
+
+# =============================================================================
+# Bench
+# =============================================================================
+
+# Each change has its own bench patch, applied to a copy of the frozen bench
+# with the same choice as the RTL patches.
+A1_TOP_TB_PATCH   := eco/a1_top_poison_status.tb.patch
+A1_SLICE_TB_PATCH := eco/a1_slice_root_count.tb.patch
+A1_TB_PATCHES     := $(A1_TOP_TB_PATCH) $(if $(filter a1,$(A1_SLICE)),$(A1_SLICE_TB_PATCH))
+
+A1_TB       := $(A1)/tb
+A1_BENCH    := $(A1)/bench
+A1_BENCH_TOP = designs/dlx_top.json
+
+$(A1)/tb.md5: content_stamps
+	$(call content_stamp,$(wildcard tb/*) $(A1_TB_PATCHES))
+
+$(A1)/tb.patches: $(A1)/tb.md5 $(A1)/rtl.patches
+	rm -rf $@ $(A1_TB)
+	cp -r tb $(A1_TB)
+	$(foreach patch,$(A1_TB_PATCHES),patch -d $(A1) -p1 -s -N --no-backup-if-mismatch -r - < $(patch) && ) true
+	printf '%s\n' $(A1_TB_PATCHES) > $@
+
+# Built as sign-off builds the bench, from the root of the patched copy
+$(A1_BENCH)/obj/bench: $(A1)/rtl.patches $(A1)/tb.patches
+	rm -rf $(A1_BENCH) && mkdir -p $(A1_BENCH)
+	cd $(A1) && verilator --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module dlx_tb --Mdir bench/obj -o bench $(SIM_CELL_MODEL) -f tb/dlx_tb.f > bench/build.log 2>&1 \
+	    || { tail -20 $(A1_BENCH)/build.log; exit 1; }
+
+# Every run of the top's design description, with the first clock's period
+# last. The simulator exits 0 on a bench failure, so a run passes only on
+# exit 0 with BENCH PASS and no BENCH FAIL or error in its log. A run that
+# times out fails.
+.PHONY: a1-bench
+a1-bench: $(A1_BENCH)/obj/bench
+	@rm -f $(A1_BENCH)/*.log
+	@$(PYTHON3) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["clocks"][0]["period_ns"]); print("\n".join(d["bench"]["plusargs"]))' \
+	    $(A1_BENCH_TOP) > $(A1_BENCH)/runs.txt
+	@period=$$(head -1 $(A1_BENCH)/runs.txt); passed=0; failed=0; total_ms=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    log=$(A1_BENCH)/$$name.log; \
+	    start=$$(date +%s%N); \
+	    (cd $(A1) && timeout 300 ./bench/obj/bench $$plusargs +period_ns=$$period) > $$log 2>&1; \
+	    status=$$?; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total_ms=$$((total_ms + ms)); \
+	    if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+	        && ! grep -q "%Error" $$log; then \
+	        passed=$$((passed + 1)); echo "a1-bench $$name: PASS ($$ms ms)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "a1-bench $$name: FAIL ($$ms ms, exit $$status)"; \
+	        grep -m 5 -E "BENCH FAIL|%Error" $$log | sed 's/^/    /'; \
+	    fi; \
+	done < <(tail -n +2 $(A1_BENCH)/runs.txt); \
+	echo "a1-bench: A1_SLICE=$(A1_SLICE), $$passed passed, $$failed failed, $$((total_ms / 1000)).$$(printf '%03d' $$((total_ms % 1000))) s of runs"; \
+	test $$failed -eq 0 && test $$passed -gt 0

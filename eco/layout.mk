@@ -139,12 +139,13 @@ base-layers-bad:
 # Sign-off inputs
 # =============================================================================
 
-# Design descriptions for sign-off, with the patched RTL copy in place of the
-# frozen RTL
-$(A1)/designs/%.json: designs/%.json $(A1)/rtl.patches
+# Design descriptions for sign-off, with the patched RTL and bench copies in
+# place of the frozen ones
+$(A1)/designs/%.json: designs/%.json $(A1)/rtl.patches $(A1)/tb.patches
 	@mkdir -p $(@D)
-	sed 's#"rtl/\([^"/]*\.sv\)"#"$(A1)/rtl/\1"#' $< > $@
+	sed -e 's#"rtl/\([^"/]*\.sv\)"#"$(A1)/rtl/\1"#' -e 's#"tb/\([^"/]*\)"#"$(A1)/tb/\1"#' $< > $@
 	! grep -q '"rtl/[^"/]*\.sv"' $@
+	! grep -q '"tb/[^"/]*"' $@
 
 .PHONY: a1-designs
 a1-designs: $(addprefix $(A1)/designs/,$(addsuffix .json,$(A1_LEVELS)))
