@@ -137,19 +137,22 @@ proof:
 # Sign-off
 # =============================================================================
 
-# Both levels from their sources to GDS, the sign-off command on each, and
-# the project's own checks of what the command does not measure. Every step
-# runs after a failure, and the last line counts the verdicts.
-SIGNOFF_STEPS := signoff-dlx_slice signoff-dlx_top xcheck scan-shift flat-timing clock-skew \
-                 vt-share spares ir-split floorplan-report idle-power
+# Both levels of both revisions from their sources to GDS and hand-off
+# views, the sign-off command on each, and the project's own checks of what
+# the command does not measure. Every step runs after a failure, and the
+# last line counts the verdicts.
+SIGNOFF_STEPS := signoff-dlx_slice signoff-dlx_top xcheck survivors proof scan-shift flat-timing \
+                 clock-skew vt-share spares spare-report ir-split ir-spread floorplan-report idle-power \
+                 a0-base-layers a1-equiv a1-bench a1-scan-shift a1-base-layers \
+                 signoff-dlx_slice_a1 signoff-dlx_top_a1
 
-.PHONY: signoff signoff-dlx_slice signoff-dlx_top
+.PHONY: signoff signoff-dlx_slice signoff-dlx_top signoff-dlx_slice_a1 signoff-dlx_top_a1
 
-signoff-dlx_slice signoff-dlx_top: signoff-%:
+signoff-dlx_slice signoff-dlx_top signoff-dlx_slice_a1 signoff-dlx_top_a1: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$*.signoff
 
 signoff:
-	$(MAKE) --no-print-directory dlx_slice-gds dlx_slice-views dlx_top-gds
+	$(MAKE) --no-print-directory dlx_slice-gds dlx_slice-views dlx_top-gds a1 a1-designs handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
