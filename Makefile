@@ -152,7 +152,7 @@ signoff-dlx_slice signoff-dlx_top signoff-dlx_slice_a1 signoff-dlx_top_a1: signo
 	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$*.signoff
 
 signoff:
-	$(MAKE) --no-print-directory dlx_slice-gds dlx_slice-views dlx_top-gds a1 a1-designs handoff
+	$(MAKE) --no-print-directory dlx_slice-gds dlx_slice-views dlx_top-gds a1 a1-synth a1-designs handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
