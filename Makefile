@@ -166,7 +166,7 @@ signoff:
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := model-test bench xcheck width32 mutants ci-flow
+CI_STEPS := model-test bench xcheck width32 mutants proof ci-flow
 
 # Every step runs even after a failure, and the last line counts them
 ci:
