@@ -1322,7 +1322,10 @@ still rebuilds A0, and the A1 netlists must be equivalent to the patched
 copy. The ECO step of each level starts from its routed A0 database. Generated
 names change from one A0 build to the next, so the step finds every cell and
 net by query from the registers named here. Instance and net names, places
-and figures below are those of the R12 databases.
+and figures below are those of the R12 databases. On the A0 databases of
+runs R17 (slice) and R18 (top), which are released, the step found the same
+spare groups, except that the AO22 of the read term came from group 33,
+13.1 um from its anchors. Run record R19 gives the cells and figures found there.
 
 A rebuild of A0 need not place every cell where the released A0 stands, and
 the masks below M1 of the released A0 must be used again unchanged. A1 is
