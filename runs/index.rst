@@ -27,6 +27,12 @@ R10  3bd923b  dlx_top    80     routed            +4.6      0           +6.5    
 R11  8c51468  dlx_top    80     routed            -27.86    -27.86      -3.54      1,124 *   0    51,757
 R12  2cfaf9f  dlx_slice  80     sign-off          +25.1     0           +9.0       0 raw     0    5,424
 R12  2cfaf9f  dlx_top    80     ECO, sign-off     +10.7     0           +5.3       1,124 *   0    51,788
+R15  bd7de38  dlx_top    80     routed, 4 thr.    +39.81    0           +7.69      0         0
+R17  2cfaf9f  dlx_slice  80     sign-off          +25.1     0           +9.0       0 raw     0    5,424
+R17  ba87169  dlx_top    80     routed, sign-off  +20.6     0           +7.1       6 *       0    51,690
+R18  c53ed07  dlx_top    80     routed, sign-off  +18.9     0           +5.6       5 *       0    51,539
+R19  d8f5f64  dlx_slice  80     A1, sign-off      +25.1     0           +9.0       0 raw     0    5,424
+R19  d8f5f64  dlx_top    80     A1, sign-off      +18.9     0           +5.6       5 *       0    51,539
 ===  =======  =========  =====  ================  ========  ==========  =========  ========  ===  ==========
 
 Figures marked * are the synthesis tool's own estimate before buffering and
@@ -48,6 +54,15 @@ records are:
 * ``r11_top_grid.rst``: the dense top grid and the bump array.
 * ``r12_signoff.rst``: both levels through the ECO stage, and the whole sign-off
   runs at both levels.
+* ``r13_ir_breakdown.rst``: the top's drop of R12 split by layer and via level.
+* ``r14_clock_limits.rst``: clock limits derived from timing, insertion published.
+* ``r15_top_routing.rst``: the channels' overflow traced and removed.
+* ``r16_slice_power.rst``: the power charged to each slice in the top's drop check.
+* ``r17_top_grid.rst``: the top rebuilt with the new grid and placement (R17),
+  and again with the scan ports' functional delay (R18), and the whole
+  sign-off runs of both levels.
+* ``r19_revision_a1.rst``: revision A1 built on the released A0 databases and
+  signed off at both levels.
 
 The slack of R7, R8 and of the sign-off rows of R10 and R12 is sign-off's
 own, from extracted parasitics at the worst corner, and their slice area is
@@ -57,5 +72,7 @@ flow's, with the slices' abstracts. R9 ran the flow scripts that commit
 Overflow marked * is the derated global-route overflow in tracks, with no
 gcell edge short of tracks; the detailed router then left no violation.
 In R12 the top's routed misses (-27.86 ps setup, -3.54 ps hold) were
-repaired by the ECO stage. ``signoff.csv`` holds the figures that the last
+repaired by the ECO stage. R15 was placed and routed on four threads in a
+scratch build, as a trial of its two script changes. The slice of R17 is the
+layout of R12, signed off again against the limits of RTL freeze. ``signoff.csv`` holds the figures that the last
 whole sign-off runs recorded.

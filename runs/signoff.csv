@@ -12,17 +12,44 @@ dlx_slice,setup_slack_ns,0.02509
 dlx_slice,synth_cells,34040
 dlx_slice,timed_endpoints,10952
 dlx_slice,wire_length_um,262599
+dlx_slice_a1,bench_cycles_per_frame,4
+dlx_slice_a1,cell_area_um2,5424.49
+dlx_slice_a1,core_area_um2,9417.53
+dlx_slice_a1,die_area_um2,10038.8
+dlx_slice_a1,excepted_endpoints,0
+dlx_slice_a1,exceptions,2
+dlx_slice_a1,hold_slack_ns,0.009032
+dlx_slice_a1,period_ns,0.6779
+dlx_slice_a1,power_mw,36.3311
+dlx_slice_a1,setup_slack_ns,0.02509
+dlx_slice_a1,synth_cells,33411
+dlx_slice_a1,timed_endpoints,10952
+dlx_slice_a1,wire_length_um,262777
 dlx_top,bench_cycles_per_frame,4
-dlx_top,cell_area_um2,9313.84
+dlx_top,cell_area_um2,9065.19
 dlx_top,core_area_um2,71180
 dlx_top,die_area_um2,72369.3
 dlx_top,excepted_endpoints,272
 dlx_top,exceptions,8
-dlx_top,hold_slack_ns,0.005309
+dlx_top,hold_slack_ns,0.005562
 dlx_top,max_delays_ns,0.6779
 dlx_top,period_ns,0.6779
-dlx_top,power_mw,296.074
-dlx_top,setup_slack_ns,0.010747
+dlx_top,power_mw,243.399
+dlx_top,setup_slack_ns,0.018879
 dlx_top,synth_cells,37782
 dlx_top,timed_endpoints,56472
-dlx_top,wire_length_um,482114
+dlx_top,wire_length_um,455718
+dlx_top_a1,bench_cycles_per_frame,4
+dlx_top_a1,cell_area_um2,9065.19
+dlx_top_a1,core_area_um2,71180
+dlx_top_a1,die_area_um2,72369.3
+dlx_top_a1,excepted_endpoints,272
+dlx_top_a1,exceptions,8
+dlx_top_a1,hold_slack_ns,0.005562
+dlx_top_a1,max_delays_ns,0.6779
+dlx_top_a1,period_ns,0.6779
+dlx_top_a1,power_mw,243.398
+dlx_top_a1,setup_slack_ns,0.018879
+dlx_top_a1,synth_cells,37936
+dlx_top_a1,timed_endpoints,56476
+dlx_top_a1,wire_length_um,455779
