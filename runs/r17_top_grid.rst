@@ -122,6 +122,7 @@ DRC, 150 of 748 windows                0                0
 The excerpts are in ``excerpts/r17_dlx_slice_signoff.txt``,
 ``excerpts/r17_dlx_top_signoff.txt`` (the run that failed ``sdc``) and
 ``excerpts/r18_dlx_top_signoff.txt``. The deck ran on two other draws of 150
-windows each (``--seed 2`` and ``--seed 3``) on the R17 layout, with no
-marker in a judged rule (``excerpts/r17_dlx_top_drc_seed2.txt`` and
-``seed3``).
+windows each (``--seed 2`` and ``--seed 3``) on the R17 layout and again on
+the R18 layout, each with its own output folder, with no marker in a judged
+rule (``excerpts/r17_dlx_top_drc_seed2.txt``, ``r17_dlx_top_drc_seed3.txt``,
+``r18_dlx_top_drc_seed2.txt`` and ``r18_dlx_top_drc_seed3.txt``).

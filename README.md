@@ -97,7 +97,7 @@ so the runs above, made in a separate checkout, show it as not applicable;
 | Four-state start | no control output unknown after reset; fails on a planted missing reset | `make xcheck`, CI |
 | Scan shift | 8 slice chains of 330 and 331 flops; 40 chains through the top and slices; fails on a broken chain | `make scan-shift`, R18; `make a1-scan-shift` for A1 |
 | Revision A1 bench | twelve runs pass on the patched RTL and bench, with both changes and with the top's alone; each bench patch fails on the A0 RTL | `make a1-bench`, R19 |
-| DRC of the top | sign-off samples 150 of the die's 748 windows; three draws (the default and seeds 2 and 3) pass | R17, R18 |
+| DRC of the top | sign-off samples 150 of the die's 748 windows a run; the default draw and seeds 2 and 3 pass on the R18 layout, as on R17 | R17, R18 |
 | Reference model self-test | 28 passed | `make model-test`, CI |
 | Protocol models | both find no error: messages 3.5 million states, write-back 1.4 million | `make model` (outside CI) |
 
@@ -121,7 +121,8 @@ at the built width, which `make proof` proves.
 Each of the project's own checks has a bad input that it is seen to fail on
 (`make flat-timing-bad clock-skew-bad scan-shift-bad vt-share-bad spares-bad
 ir-split-bad ir-spread-bad idle-power-bad spare-report-bad base-layers-bad`,
-and `make xcheck` plants its own fault).
+and `make xcheck` plants its own fault). The first seven were last seen to
+fail in R12, the others when they were added.
 
 ## Open items
 
@@ -141,9 +142,9 @@ Nothing stands in `signoff/pending`. What remains open:
 - Where two reorder macros abut, the macro grid leaves one to three of each
   macro's 44 M4 supply rails a rail without a via (R13); the drop there is
   within the share in both drop checks.
-- Sign-off's DRC of the top samples 150 of the die's 748 windows a run. The
-  default draw passed on R18, and seeds 2 and 3 passed on R17 (the R18 draws
-  are recorded in `runs/r17_top_grid.rst` when they end).
+- Sign-off's DRC of the top samples 150 of the die's 748 windows a run, so
+  the three draws that passed on R18 (the default, seeds 2 and 3) cover at
+  most 450 windows; no full-die run was made.
 - The revision A1 top with the A0 slice (`A1_SLICE=a0`, the build if the
   host vendor declines the slice change) was built, proved equivalent and
   passed its bench in trials, but was not signed off on the released
