@@ -987,15 +987,16 @@ Leaves of one slice                                Each other                   
 Chip integration balances its clock against the mean arrival at the top's
 registers, from which the port budgets count. The insertion delays from the
 ``core_clk`` port are published below without on-chip variation, as the
-clock tree check measured them on the R12 layouts (run R14), in ps.
+clock tree check measured them on the released top (run R18), in ps. On
+the R12 layouts (run R14) the top's registers stood 13 to 18 ps later on average.
 
 ======  =======================  ===============  ===============  ===============
 Corner  Top registers, mean      Port registers   Slice pins       Every sink
         (earliest to latest)
 ======  =======================  ===============  ===============  ===============
-SS      301.4 (265.5 to 323.1)   282.5 to 317.2   133.2 to 145.3   259.9 to 359.7
-TT      239.8 (212.7 to 259.7)   223.8 to 258.0   106.4 to 116.8   209.6 to 288.1
-FF      208.5 (185.9 to 230.9)   193.5 to 229.0    92.9 to 102.5   181.2 to 252.6
+SS      283.5 (251.4 to 303.6)   263.4 to 289.4   126.4 to 131.6   251.4 to 303.6
+TT      224.9 (200.3 to 240.4)   209.0 to 232.8   100.7 to 104.6   200.3 to 240.4
+FF      195.1 (174.3 to 208.2)   180.9 to 204.9    87.6 to 91.1    174.3 to 208.2
 ======  =======================  ===============  ===============  ===============
 
 The limits are checked at every corner on the flat routed design, top and four
