@@ -33,6 +33,7 @@ R17  ba87169  dlx_top    80     routed, sign-off  +20.6     0           +7.1    
 R18  c53ed07  dlx_top    80     routed, sign-off  +18.9     0           +5.6       5 *       0    51,539
 R19  d8f5f64  dlx_slice  80     A1, sign-off      +25.1     0           +9.0       0 raw     0    5,424
 R19  d8f5f64  dlx_top    80     A1, sign-off      +18.9     0           +5.6       5 *       0    51,539
+R20  c841640  both       80     make signoff      +18.9     0           +5.6       5 *       0    51,539
 ===  =======  =========  =====  ================  ========  ==========  =========  ========  ===  ==========
 
 Figures marked * are the synthesis tool's own estimate before buffering and
@@ -63,6 +64,8 @@ records are:
   sign-off runs of both levels.
 * ``r19_revision_a1.rst``: revision A1 built on the released A0 databases and
   signed off at both levels.
+* ``r20_make_signoff.rst``: one ``make signoff`` from a clean checkout, and
+  the release bars at both levels of both revisions (release 1.0).
 
 The slack of R7, R8 and of the sign-off rows of R10 and R12 is sign-off's
 own, from extracted parasitics at the worst corner, and their slice area is

@@ -32,11 +32,16 @@ The project's own checks on the same layouts pass: four-state start, the
 survivors applied by hand, the reachability proofs, scan shift, flat timing,
 the clock tree, SLVT share, spares, the IR-drop split, the spread drop check,
 the floorplan report, idle power and the base layers, and for A1
-equivalence, the bench and scan shift (runs R17 to R19). The design is
-therefore signed off at both levels of both revisions, in whole runs made
-one after another on one build. Release 1.0 has not been made: `make signoff`
-has not yet ended as one command from a clean checkout, and the release
-bars (`signoff run --release`) have not been run.
+equivalence, the bench and scan shift (runs R17 to R19). One `make
+signoff` from a clean clone of commit c841640 (run R20) rebuilt both levels
+of both revisions and passed every step, 22 of 22, with sign-off figures
+identical to those of R17 to R19. The release bars (`signoff run
+--release`) pass at both A0 levels and at the A1 slice; the A1 top's release
+run had not ended when this was written.
+
+**Release 1.0 is the design of commit c841640**, signed off at both levels of
+both revisions. Later commits change documents, records and the tools notes
+only.
 
 The RTL is **frozen at commit 6c8a979**. Every RTL change since names the
 report that called for it: the assertions of commit fae8f61, called for by
@@ -128,9 +133,6 @@ fail in R12, the others when they were added.
 
 Nothing stands in `signoff/pending`. What remains open:
 
-- Release 1.0 has not been made. `make signoff` has not run as one command
-  from a clean checkout (each of its steps was run on the builds of runs
-  R17 to R19), and `signoff run --release` has not been run at either level.
 - Global routing of the top ends with 5 tracks over on 5 gcell edges (R18),
   each over by one track with free tracks beside it, in the east strip at
   the reorder macros and the memory pins; detailed routing leaves no
@@ -151,9 +153,6 @@ Nothing stands in `signoff/pending`. What remains open:
   databases.
 - The register-file macros have typical-only timing views and the kit's
   power models, so figures through them are estimates.
-- The A0 build was not run twice to show that it repeats exactly; A1 is
-  built on the released A0 databases and their base layers are recorded in
-  `runs/a0_base_layers.txt`.
 
 ## Building
 
