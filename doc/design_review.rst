@@ -313,8 +313,9 @@ are the ECO steps of both levels run on copies of the R12 databases.
        because no number is released before LINK_EN is set again, and a
        later read also shows ``head``, ``lnk_ack_seq`` and ``lnk_up`` as
        they then stand.
-     - A1 testbench patch (pending): ``core_reset`` run, with STATUS read as
-       the first access after a core reset that follows a poisoned line.
+     - A1 bench (``make a1-bench``, runs R19 and R20): the ``core_reset`` run
+       reads STATUS as the first access after a core reset that follows a
+       poisoned line.
    * - 21
      - A frame whose syndromes are all zero passes with no corrected bit,
        but the interface had CNT_BITS advance by 1 to 9 for each passing
@@ -351,8 +352,9 @@ are the ECO steps of both levels run on copies of the R12 databases.
        ``net3910``, the top's registered core reset, like every register of
        the block, none of which has a reset pin. The patch resets the flag
        synchronously. Both stand in section 11.2.
-     - A1 testbench patch (pending). ``make a1-equiv`` on the A1 top, ECO
-       runs.
+     - ``make a1-equiv`` on the A1 top and the ECO runs (R19). The bench
+       does not release a poisoned number with the register port idle; that
+       case is not tested.
    * - 24
      - The flag follows ``count_poison``, not the drain's ``record_poison``.
        A record poisoned by anything but a release, or a counter control
@@ -366,4 +368,7 @@ are the ECO steps of both levels run on copies of the R12 databases.
        as such a record. Pulses and poisoned lines match one to one, except
        across a core reset, which clears the flag and CNT_POISON as well
        (section 11.2, and Walleyen-DLX Interface, section 12.1).
-     - A1 testbench patch (pending).
+     - A1 bench (``make a1-bench``, runs R19 and R20): the ``errors`` and
+       ``poison_race`` runs compare POISONED and CNT_POISON with the poisoned
+       lines seen. Whether POISONED is already set at a line's first beat is
+       not checked.
