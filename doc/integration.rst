@@ -623,9 +623,6 @@ project at each release.
    * - Item
      - Figure
      - Run
-   * - Sign-off of A1 at the top
-     - A1 top: see README
-     - R19
    * - Slice change of A1
      - Waits on the host vendor's approval
      - none
@@ -639,15 +636,17 @@ project at each release.
      - R13
    * - DRC of the top
      - Sign-off's deck runs on 150 of the die's 748 windows in each draw.
-       Three draws passed on the R17 layout and one on the R18 layout, in
-       its whole sign-off run. Two more draws on the R18 layout are running
+       Three draws passed on the R17 layout and three on the R18 layout; no
+       full-die run was made
      - R17, R18
    * - Register-file macros
      - Their timing, power and drop rest on the kit's register-file models,
        with a typical timing view only, and are estimates
      - all runs
 
-The sign-off pending list is empty. The top's whole sign-off run of R17
+The sign-off pending list is empty. Both levels of both revisions pass
+their whole sign-off runs (R17 to R19), and one ``make signoff`` from a clean
+checkout passed every step (R20). The top's whole sign-off run of R17
 failed only its sdc check, because the scan ports had a maximum functional
 input delay of 0 ps. The constraints of R18 give them a maximum of 1 ps, and
 the whole run of R18 passed all 28 checks (SIGNOFF PASS). The top's static
