@@ -153,6 +153,13 @@ Nothing stands in `signoff/pending`. What remains open:
   databases.
 - The register-file macros have typical-only timing views and the kit's
   power models, so figures through them are estimates.
+- The static drop is judged on sign-off's power window, the whole workload
+  run, on which the busiest slice draws 36.9 mW (R16). Over the steady
+  full-rate part of that run a slice draws 50.5 mW, and the top's own cells
+  more than their average; the drop at steady full rate was not run.
+- Two review cases of revision A1 have no bench check: a poisoned release
+  with the register port idle, and POISONED already set at a poisoned line's
+  first beat (review table, rows 23 and 24).
 
 ## Building
 
