@@ -21,7 +21,7 @@ IR_BUMPS     := $(BUILD)/dlx_top/bumps.toml
 
 .PHONY: ir-spread ir-spread-bad
 
-$(IR_DIR)/cells.txt: $(SLICE_POWER)/run/activity.saif $(POWER_LEVEL_FILES) checks/ir_cells.tcl
+$(IR_DIR)/cells.txt: $(SLICE_POWER)/run/activity.saif $(POWER_LEVEL_FILES) checks/power_design.tcl checks/ir_cells.tcl
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(POWER_CORNER) \
 	MACRO_LEFS="$(POWER_MACRO_LEFS)" MACRO_LIBS="$(POWER_MACRO_LIBS)" \

@@ -2,23 +2,11 @@
 # ir_cells.tcl: power of each top instance on the workload, for the drop check
 # =============================================================================
 
-# The same libraries, routed netlists, parasitics and activity as the idle
-# power check's full-rate run. Each of the top's own instances gets its
-# power in watts, with its name as the layout writes it less escapes; each
+# Each of the top's own instances gets its power in watts over the whole
+# workload run, with its name as the layout writes it less escapes; each
 # slice gets the sum of its cells and macros, which the drop check reports
 # beside the slice figure that it is given.
-source flow/libraries.tcl
-read_verilog $::env(POWER_SLICE_NETLIST)
-read_verilog $::env(POWER_TOP_NETLIST)
-link_design -hier dlx_top
-read_sdc $::env(POWER_SDC)
-
-read_spef $::env(POWER_TOP_SPEF)
-set slices $::env(POWER_SLICES)
-foreach slice $slices {
-    read_spef -path $slice $::env(POWER_SLICE_SPEF)
-}
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
+source checks/power_design.tcl
 
 set corner [sta::cmd_corner]
 foreach slice $slices {

@@ -59,7 +59,7 @@ POWER_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p
 POWER_BENCH_FILES := $(shell grep -E '_pkg\.sv$$|^rtl/models/|^tb/' tb/dlx_tb.f)
 
 POWER_INPUTS := $(POWER)/cells.v $(POWER)/gate.f $(POWER_LEVEL_FILES) $(POWER_BENCH_FILES) \
-                checks/power_window.sv checks/power_pins.py checks/power.tcl checks/power.mk tools/power.mk
+                checks/power_window.sv checks/power_pins.py checks/power.tcl checks/power_design.tcl checks/power.mk tools/power.mk
 
 $(POWER)/cells.v: checks/power_cells.py $(POWER_CELL_MODELS)
 	@mkdir -p $(@D)
@@ -184,7 +184,7 @@ $(SLICE_POWER)/run/activity.saif: $(POWER_INPUTS)
 # $(1): analysis, $(2): activity, $(3): its run, $(4): top parasitics, $(5): slice parasitics
 define slice_power_run
 
-$(SLICE_POWER)/$(1)/power.rpt: $(3) $(4) $(5) $(POWER_LEVEL_FILES) checks/slice_power.tcl
+$(SLICE_POWER)/$(1)/power.rpt: $(3) $(4) $(5) $(POWER_LEVEL_FILES) checks/power_design.tcl checks/slice_power.tcl
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(POWER_CORNER) \
 	MACRO_LEFS="$(POWER_MACRO_LEFS)" MACRO_LIBS="$(POWER_MACRO_LIBS)" \

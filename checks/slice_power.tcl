@@ -2,22 +2,8 @@
 # slice_power.tcl: power of each slice by group, on one activity
 # =============================================================================
 
-# Libraries of one corner, the routed netlists and one set of parasitics
-source flow/libraries.tcl
-read_verilog $::env(POWER_SLICE_NETLIST)
-read_verilog $::env(POWER_TOP_NETLIST)
-link_design -hier dlx_top
-read_sdc $::env(POWER_SDC)
-
-read_spef $::env(POWER_TOP_SPEF)
-set slices $::env(POWER_SLICES)
-foreach slice $slices {
-    read_spef -path $slice $::env(POWER_SLICE_SPEF)
-}
+source checks/power_design.tcl
 report_parasitic_annotation
-
-# Activity of the simulated window
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 report_activity_annotation
 report_power
 
