@@ -5,7 +5,8 @@
 """Usage: check_idle_power.py --full-rate DIR --idle DIR [--limit-pct 15]
                               [--min-annotated-pct 95] [--summary FILE]
 
-Each DIR holds the files of one run: bench.log (the whole bench run),
+Each DIR holds the files of one run: bench.log (the whole bench run, whose
+full_rate_from_ns and full_rate_to_ns figures the full-rate window must equal),
 window.log (the run that wrote the activity), activity.saif (its pin
 activity), power.log and power.rpt (the timer's session and its figures by
 level). The idle standard-cell power must be at most the limit, in percent
@@ -23,6 +24,7 @@ WINDOW = re.compile(r"^POWER WINDOW (\w+) from_ps (\d+) to_ps (\d+) cycles (\d+)
 LEVEL = re.compile(r"^level (\S+)\s+cells\s+(\d+) std_cell_mw\s+(\S+) macro_mw\s+(\S+)$", re.M)
 ANNOTATED = re.compile(r"^saif\s+(\d+)$", re.M)
 UNANNOTATED = re.compile(r"^unannotated\s+(\d+)$", re.M)
+BOUND = re.compile(r"^FIGURE full_rate_(from|to)_ns (\S+)$", re.M)
 FIELDS = ("run", "from_ps", "to_ps", "cycles", "frames", "pcs_beats", "lines", "commands", "naks")
 CYCLES_PER_FRAME = 4
 
@@ -61,6 +63,24 @@ def read_run(name, directory, kind, failures):
     if window and window["run"] != kind:
         failures.append(f"{name}: the window is of a {window['run']} run, expected {kind}")
     run["window"] = window
+
+    # The full-rate window is the bench's own steady stretch, whose bounds the
+    # workload run prints as figures for sign-off's power window
+    if window and kind == "workload":
+        bounds = {}
+        for edge, value in BOUND.findall(bench):
+            if edge in bounds:
+                failures.append(f"{name}: the bench printed full_rate_{edge}_ns twice")
+            try:
+                bounds[edge] = round(float(value) * 1000.0)
+            except ValueError:
+                failures.append(f"{name}: full_rate_{edge}_ns {value} is not a time")
+        for edge in ("from", "to"):
+            if edge not in bounds:
+                failures.append(f"{name}: the bench printed no full_rate_{edge}_ns")
+            elif abs(bounds[edge] - window[f"{edge}_ps"]) > 1:
+                failures.append(f"{name}: the window {edge} {window[f'{edge}_ps']} ps is not the bench's "
+                                f"full_rate_{edge}_ns ({bounds[edge]} ps)")
 
     # The window must be what the run stands for
     if window and kind == "workload":

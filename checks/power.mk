@@ -140,9 +140,11 @@ POWER_CHECK = $(PYTHON3) checks/check_idle_power.py --limit-pct $(POWER_LIMIT_PC
 idle-power: $(POWER)/workload/power.rpt $(POWER)/idle/power.rpt checks/check_idle_power.py
 	$(POWER_CHECK) --full-rate $(POWER)/workload --idle $(POWER)/idle --summary $(POWER)/idle_power.txt
 
-# Three bad idle inputs. Two must fail on the limit: an idle run with the
-# slice root clock gates held open, and the full-rate run given as the idle
-# one. The third, activity left on the nets, must fail on annotation.
+# Four bad inputs. Two must fail on the limit: an idle run with the slice
+# root clock gates held open, and the full-rate run given as the idle one.
+# The third, activity left on the nets, must fail on annotation, and the
+# fourth, a full-rate window that is not the bench's steady stretch, on its
+# bounds.
 idle-power-bad: $(POWER)/workload/power.rpt $(POWER)/gates_open/power.rpt $(POWER)/idle_nets/power.rpt \
                 checks/check_idle_power.py
 	! $(POWER_CHECK) --full-rate $(POWER)/workload --idle $(POWER)/gates_open --summary $(POWER)/bad_gates_open.txt
@@ -151,20 +153,26 @@ idle-power-bad: $(POWER)/workload/power.rpt $(POWER)/gates_open/power.rpt $(POWE
 	grep -q "above the limit" $(POWER)/bad_full_rate.txt
 	! $(POWER_CHECK) --full-rate $(POWER)/workload --idle $(POWER)/idle_nets --summary $(POWER)/bad_nets.txt
 	grep -q "of pins annotated, at least" $(POWER)/bad_nets.txt
+	rm -rf $(POWER)/moved_bounds && cp -r $(POWER)/workload $(POWER)/moved_bounds
+	sed -i 's/^FIGURE full_rate_from_ns .*/FIGURE full_rate_from_ns 1000.000/' $(POWER)/moved_bounds/bench.log
+	! $(POWER_CHECK) --full-rate $(POWER)/moved_bounds --idle $(POWER)/idle --summary $(POWER)/bad_bounds.txt
+	grep -q "is not the bench's full_rate_from_ns" $(POWER)/bad_bounds.txt
 	@echo "idle-power-bad: every bad input failed the check"
 
 # =============================================================================
 # Power of each slice at the top
 # =============================================================================
 
-# The top's drop check charges every slice one figure, taken from the busiest
-# slice on the window of sign-off's own power check (the whole workload run)
-# with sign-off's extraction at TT. The idle-power check's full-rate window
-# and the flow's extraction are analysed beside it, to show what each
-# changes.
-SLICE_POWER             := $(POWER)/slice
-SLICE_POWER_SIGNOFF     ?= $(BUILD)/signoff
-SLICE_POWER_TOP_REPORT  ?= $(SLICE_POWER_SIGNOFF)/dlx_top.signoff/report.json
+# The top's drop check charges every slice one figure, at least the busiest
+# slice on the window of sign-off's own power check (the steady full-rate
+# stretch, which is the idle-power check's full-rate window) with sign-off's
+# extraction at TT, and at least the slice's own sign-off figure. The whole
+# workload run and the flow's extraction are analysed beside it, to show what
+# each changes.
+SLICE_POWER              := $(POWER)/slice
+SLICE_POWER_SIGNOFF      ?= $(BUILD)/signoff
+SLICE_POWER_TOP_REPORT   ?= $(SLICE_POWER_SIGNOFF)/dlx_top.signoff/report.json
+SLICE_POWER_SLICE_REPORT ?= $(SLICE_POWER_SIGNOFF)/dlx_slice.signoff/report.json
 SLICE_POWER_ANALYSES    := run_signoff run_flow steady_signoff steady_flow
 
 $(eval $(call power_copy,signoff_dlx_top.spef,$(SLICE_POWER_SIGNOFF)/dlx_top.signoff/parasitics/TT.spef))
@@ -211,22 +219,22 @@ $(call slice_power_analysis,run_flow,$(SLICE_POWER_RUN),$(SLICE_POWER_FLOW_SPEF)
 $(call slice_power_analysis,steady_signoff,$(SLICE_POWER_STEADY),$(SLICE_POWER_SIGNOFF_SPEF))
 $(call slice_power_analysis,steady_flow,$(SLICE_POWER_STEADY),$(SLICE_POWER_FLOW_SPEF))
 
-# $(1): the folder of the whole run
-SLICE_POWER_CHECK = $(PYTHON3) checks/slice_power.py --window run=$(1) --window steady=$(POWER)/workload \
+# $(1): the charged analysis
+SLICE_POWER_CHECK = $(PYTHON3) checks/slice_power.py --window run=$(SLICE_POWER)/run --window steady=$(POWER)/workload \
                     $(foreach analysis,$(SLICE_POWER_ANALYSES),--power $(analysis)=$(SLICE_POWER)/$(analysis)) \
-                    --charged run_signoff --top-config signoff/dlx_top.toml \
-                    --slice-limits signoff/dlx_slice.limits.toml --signoff-report $(SLICE_POWER_TOP_REPORT)
+                    --charged $(1) --top-config signoff/dlx_top.toml --slice-limits signoff/dlx_slice.limits.toml \
+                    --signoff-report $(SLICE_POWER_TOP_REPORT) --slice-report $(SLICE_POWER_SLICE_REPORT)
 
 .PHONY: slice-power slice-power-bad
 
 slice-power: $(foreach analysis,$(SLICE_POWER_ANALYSES),$(SLICE_POWER)/$(analysis)/power.rpt) checks/slice_power.py
-	$(call SLICE_POWER_CHECK,$(SLICE_POWER)/run) --summary $(POWER)/slice_power.txt
+	$(call SLICE_POWER_CHECK,steady_signoff) --summary $(POWER)/slice_power.txt
 
-# Two bad inputs: a charge below the busiest slice, and the full-rate window
-# given as sign-off's whole run
+# Two bad inputs: a charge below the busiest slice, and the whole workload
+# run charged in place of sign-off's window
 slice-power-bad: $(foreach analysis,$(SLICE_POWER_ANALYSES),$(SLICE_POWER)/$(analysis)/power.rpt) checks/slice_power.py
-	! $(call SLICE_POWER_CHECK,$(SLICE_POWER)/run) --charge-mw 30 --summary $(POWER)/bad_slice_charge.txt
+	! $(call SLICE_POWER_CHECK,steady_signoff) --charge-mw 30 --summary $(POWER)/bad_slice_charge.txt
 	grep -q "is below the" $(POWER)/bad_slice_charge.txt
-	! $(call SLICE_POWER_CHECK,$(POWER)/workload) --summary $(POWER)/bad_slice_window.txt
-	grep -q "but sign-off's workload run lasted" $(POWER)/bad_slice_window.txt
+	! $(call SLICE_POWER_CHECK,run_signoff) --summary $(POWER)/bad_slice_window.txt
+	grep -q "but sign-off's window runs from" $(POWER)/bad_slice_window.txt
 	@echo "slice-power-bad: every bad input failed the check"

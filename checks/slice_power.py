@@ -4,18 +4,20 @@
 # =============================================================================
 """Usage: slice_power.py --window NAME=DIR ... --power WINDOW_PARASITICS=DIR ...
                       --charged NAME --top-config TOML --slice-limits TOML
-                      --signoff-report JSON [--charge-mw MW] [--summary FILE]
+                      --signoff-report JSON --slice-report JSON
+                      [--charge-mw MW] [--summary FILE]
 
 Each window DIR holds a simulated run of the top's bench (bench.log and
 activity.saif). Each power DIR holds one timer session on a window's
 activity with one set of parasitics (power.log, power.rpt). The analysis
 named by --charged must lie on the window of sign-off's power check of the
-top, which is the whole workload run, so its activity must last as long as
-that run did in the sign-off report. A slice draws its cells, clock tree and
-macros, with the power that sign-off adds to each macro. The busiest slice
-of the charged analysis sets the figure, and the top's configured charge for
-a slice (or --charge-mw) must be at least that. Every failure is printed,
-and any of them fails the check.
+top (the steady full-rate stretch that the configuration names), as the
+top's sign-off report gives it. A slice draws its cells, clock tree and
+macros, with the power that sign-off adds to each macro. The top's
+configured charge for a slice (or --charge-mw) must be at least the busiest
+slice of the charged analysis and at least the power that the slice's own
+sign-off report reads on the same window. Every failure is printed, and any
+of them fails the check.
 """
 
 import argparse
@@ -33,6 +35,7 @@ ANNOTATED = re.compile(r"^saif\s+(\d+)$", re.M)
 UNANNOTATED = re.compile(r"^unannotated\s+(\d+)$", re.M)
 DRIVERS = re.compile(r"^Found (\d+) unannotated drivers\.$", re.M)
 WINDOW = re.compile(r"^POWER WINDOW workload from_ps (\d+) to_ps (\d+) cycles (\d+) frames (\d+) ", re.M)
+COUNTED = re.compile(r"^activity is counted from (\S+) to (\S+) ns of the run's (\S+)$")
 GROUPS = ("clock", "sequential", "combinational", "macro")
 PERIOD_NS = 0.6779
 MIN_ANNOTATED_PCT = 95.0
@@ -68,29 +71,40 @@ def fields(text):
 # Sign-off's configuration and run
 # =============================================================================
 
-def signoff_window(top_config, report_path, failures):
-    config = tomllib.loads(read(top_config))
-    power = config.get("power", {})
-
-    # The analysis takes sign-off's default: the run named after the workload,
-    # whole. A window set in the configuration would make it another one.
-    for key in ("workload", "from_ns", "to_ns"):
-        if key in power:
-            failures.append(f"{top_config}: power.{key} is set, but the analysis runs the whole workload run")
-    charge = power.get("macro_mw", {}).get("dlx_slice")
-    if charge is None:
-        failures.append(f"{top_config}: no power.macro_mw.dlx_slice")
-
+def power_window(report_path, level):
     try:
         report = json.loads(read(report_path))
     except json.JSONDecodeError as error:
         raise InputError(f"{report_path}: {error}")
-    if report.get("name") != "dlx_top":
-        raise InputError(f"{report_path} is a report of {report.get('name')}, not of dlx_top")
-    workload_ns = report.get("figures", {}).get("workload_ns")
-    if workload_ns is None:
-        raise InputError(f"{report_path}: no workload_ns, so the power check did not run")
-    return charge, float(workload_ns)
+    if report.get("name") != level:
+        raise InputError(f"{report_path} is a report of {report.get('name')}, not of {level}")
+    power = report.get("checks", {}).get("power", {})
+    if power.get("status") != "pass":
+        raise InputError(f"{report_path}: the power check did not pass")
+    counted = [COUNTED.match(note) for note in power.get("notes", [])]
+    counted = [match for match in counted if match]
+    if len(counted) != 1:
+        raise InputError(f"{report_path}: {len(counted)} notes on the activity window, expected one")
+    from_ns, to_ns, _ = (float(value) for value in counted[0].groups())
+    power_mw = report.get("figures", {}).get("power_mw")
+    if power_mw is None:
+        raise InputError(f"{report_path}: no power_mw")
+    return (from_ns, to_ns), float(power_mw)
+
+
+def signoff_window(top_config, report_path, failures):
+    config = tomllib.loads(read(top_config))
+    power = config.get("power", {})
+
+    # Sign-off's window must be the bench's steady full-rate stretch
+    for key, figure in (("from_ns", "full_rate_from_ns"), ("to_ns", "full_rate_to_ns")):
+        if power.get(key) != figure:
+            failures.append(f"{top_config}: power.{key} is {power.get(key)!r}, expected the figure {figure}")
+    charge = power.get("macro_mw", {}).get("dlx_slice")
+    if charge is None:
+        failures.append(f"{top_config}: no power.macro_mw.dlx_slice")
+    window, _ = power_window(report_path, "dlx_top")
+    return charge, window
 
 
 def macro_addition(slice_limits):
@@ -113,11 +127,17 @@ def read_window(name, directory, failures):
         raise InputError(f"{directory / 'activity.saif'}: no 1 ps time scale or no duration")
     window = {"duration_ns": int(duration.group(1)) / 1000.0}
 
-    # The idle-power check's full-rate window is cut to its frames
+    # A run cut to the steady stretch names its bounds, a whole run starts at 0
     bounds = WINDOW.findall(bench)
     if len(bounds) == 1:
         from_ps, to_ps, cycles, frames = (int(value) for value in bounds[0])
         window["frames"] = (frames, cycles, from_ps / 1000.0, to_ps / 1000.0)
+        window["bounds"] = (from_ps / 1000.0, to_ps / 1000.0)
+    else:
+        window["bounds"] = (0.0, window["duration_ns"])
+    if abs(window["bounds"][1] - window["bounds"][0] - window["duration_ns"]) > PERIOD_NS:
+        failures.append(f"window {name}: {window['duration_ns']:.2f} ns of activity between "
+                        f"{window['bounds'][0]:.2f} and {window['bounds'][1]:.2f} ns")
     return window
 
 
@@ -172,6 +192,7 @@ def main():
     parser.add_argument("--top-config", type=Path, required=True)
     parser.add_argument("--slice-limits", type=Path, required=True)
     parser.add_argument("--signoff-report", type=Path, required=True)
+    parser.add_argument("--slice-report", type=Path, required=True)
     parser.add_argument("--charge-mw", type=float)
     parser.add_argument("--summary", type=Path)
     args = parser.parse_args()
@@ -183,7 +204,11 @@ def main():
         analyses = named(args.power, "--power")
         if args.charged not in analyses:
             raise InputError(f"--charged {args.charged} is no --power analysis")
-        charge, workload_ns = signoff_window(args.top_config, args.signoff_report, failures)
+        charge, signoff_bounds = signoff_window(args.top_config, args.signoff_report, failures)
+        slice_bounds, slice_signoff_mw = power_window(args.slice_report, "dlx_slice")
+        if any(abs(a - b) > PERIOD_NS for a, b in zip(slice_bounds, signoff_bounds)):
+            failures.append(f"the slice's sign-off window {slice_bounds[0]:.2f} to {slice_bounds[1]:.2f} ns is not "
+                            f"the top's, {signoff_bounds[0]:.2f} to {signoff_bounds[1]:.2f} ns")
         if args.charge_mw is not None:
             charge = args.charge_mw
         addition = macro_addition(args.slice_limits)
@@ -197,11 +222,11 @@ def main():
         runs = {name: read_window(name, directory, failures) for name, directory in windows.items()}
         results = {name: read_power(name, directory, failures) for name, directory in analyses.items()}
 
-        # The charged analysis must cover sign-off's whole workload run
-        charged_window = runs[window_of[args.charged]]
-        if abs(charged_window["duration_ns"] - workload_ns) > PERIOD_NS:
-            failures.append(f"{args.charged}: {charged_window['duration_ns']:.2f} ns of activity, but sign-off's "
-                            f"workload run lasted {workload_ns:.2f} ns")
+        # The charged analysis must lie on sign-off's window
+        charged_window = runs[window_of[args.charged]]["bounds"]
+        if any(abs(a - b) > PERIOD_NS for a, b in zip(charged_window, signoff_bounds)):
+            failures.append(f"{args.charged}: activity from {charged_window[0]:.2f} to {charged_window[1]:.2f} ns, "
+                            f"but sign-off's window runs from {signoff_bounds[0]:.2f} to {signoff_bounds[1]:.2f} ns")
 
         # Figures by analysis and level
         lines.append(f"{'Analysis':<16} {'Level':<9} {'Clock':>7} {'Registers':>10} {'Logic':>7} {'Macros':>7} "
@@ -222,9 +247,7 @@ def main():
 
         for name, run in runs.items():
             text = f"window {name}: {run['duration_ns']:.2f} ns of activity ({run['duration_ns'] / PERIOD_NS:.0f} cycles)"
-            if name == window_of[args.charged]:
-                text += f", sign-off's workload run {workload_ns:.2f} ns"
-            elif "frames" in run:
+            if "frames" in run:
                 frames, cycles, from_ns, to_ns = run["frames"]
                 text += f", {frames} frames in {cycles} cycles from {from_ns:.2f} to {to_ns:.2f} ns"
             lines.append(text)
@@ -241,6 +264,11 @@ def main():
                          f"each slice is charged {charge} mW")
             if charge is not None and charge < total:
                 failures.append(f"the charge of {charge} mW is below the {total:.3f} mW that {level} draws")
+        lines.append(f"the slice's own sign-off reads {slice_signoff_mw:.3f} mW from {slice_bounds[0]:.2f} to "
+                     f"{slice_bounds[1]:.2f} ns, sign-off's window at the top")
+        if charge is not None and charge < slice_signoff_mw:
+            failures.append(f"the charge of {charge} mW is below the {slice_signoff_mw:.3f} mW of the slice's "
+                            "own sign-off")
     except (InputError, OSError, KeyError, ValueError) as error:
         failures.append(str(error))
 

@@ -76,3 +76,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Power and static drop over the steady full-rate stretch of the workload run,
+# whose bounds the bench prints (specification, section 9.5)
+[power]
+from_ns = "full_rate_from_ns"
+to_ns   = "full_rate_to_ns"

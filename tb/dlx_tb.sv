@@ -713,11 +713,53 @@ module dlx_tb;
   // One process in a fixed order (monitor, sinks, transmitter) avoids races on
   // the bench's own state between processes woken by the same edge.
   always @(posedge core_clk) begin
+    steady_step();
     link_monitor_step();
     sink_step();
     transmitter_step();
     cycle += 1;
   end
+
+  // ===========================================================================
+  // Steady full-rate stretch
+  // ===========================================================================
+
+  // The power checks average the workload run over the stretch in which frames
+  // enter every FRAME_INTERVAL cycles and the slices and the reorder buffer are
+  // at steady occupancy: from the edge at which the core takes the first beat
+  // of its STEADY_FIRST-th frame after reset to the edge of its STEADY_LAST-th,
+  // counted from 0. The workload run prints both times as figures.
+  localparam int STEADY_FIRST = 300;
+  localparam int STEADY_LAST  = 1100;
+
+  int  steady_sofs;
+  real steady_from_ns;
+  real steady_to_ns;
+  int  steady_sof_cycle[$];
+
+  task automatic steady_step();
+    if (core_rst_n === 1'b1 && pcs_valid === 1'b1 && pcs_sof === 1'b1) begin
+      if (steady_sofs == STEADY_FIRST) begin
+        steady_from_ns = $realtime;
+      end
+      if (steady_sofs == STEADY_LAST) begin
+        steady_to_ns = $realtime;
+      end
+      if (steady_sofs >= STEADY_FIRST && steady_sofs <= STEADY_LAST) begin
+        steady_sof_cycle.push_back(cycle);
+      end
+      steady_sofs += 1;
+    end
+  endtask
+
+  // Frames sent and not yet delivered as a line at a given cycle
+  function automatic int frames_in_flight(int at_cycle);
+    int count = 0;
+    foreach (session_frames[k]) begin
+      count += int'(session_frames[k].last_send_cycle < at_cycle && session_frames[k].line_done_cycle >= at_cycle);
+    end
+    return count;
+  endfunction
 
   // ===========================================================================
   // Register port
@@ -998,7 +1040,40 @@ module dlx_tb;
     check(cycles_per_frame <= real'(FRAME_INTERVAL),
           $sformatf("%.3f cycles per frame, limit %0d", cycles_per_frame, FRAME_INTERVAL));
     check(tx_window_stalls == 0, $sformatf("transmitter waited on the window %0d times", tx_window_stalls));
+    check_steady_stretch();
     check_counters("workload");
+  endtask
+
+  // The stretch must hold what the power checks take it for: every frame in it
+  // entered FRAME_INTERVAL cycles after the one before and was sent once, and
+  // as many frames were in flight when it closed as when it opened.
+  task automatic check_steady_stretch();
+    int gaps = 0;
+    int resent = 0;
+    int open_flight;
+    int close_flight;
+
+    check(steady_sof_cycle.size() == STEADY_LAST - STEADY_FIRST + 1,
+          $sformatf("steady stretch: %0d first beats seen, expected %0d", steady_sof_cycle.size(),
+                    STEADY_LAST - STEADY_FIRST + 1));
+    for (int k = 1; k < steady_sof_cycle.size(); k++) begin
+      gaps += int'(steady_sof_cycle[k] - steady_sof_cycle[k - 1] != FRAME_INTERVAL);
+    end
+    for (int k = STEADY_FIRST; k <= STEADY_LAST && k < session_frames.size(); k++) begin
+      resent += int'(session_frames[k].sends != 1);
+    end
+    open_flight  = frames_in_flight(steady_sof_cycle[0]);
+    close_flight = frames_in_flight(steady_sof_cycle[$]);
+    $display("steady stretch: frames %0d to %0d, %0d frames in flight at its start and %0d at its end",
+             STEADY_FIRST, STEADY_LAST, open_flight, close_flight);
+    check(gaps == 0, $sformatf("steady stretch: %0d frames did not follow %0d cycles after the one before", gaps,
+                               FRAME_INTERVAL));
+    check(resent == 0, $sformatf("steady stretch: %0d frames were sent more than once", resent));
+    check(open_flight > 0 && (open_flight - close_flight <= 1 && close_flight - open_flight <= 1),
+          $sformatf("steady stretch: %0d frames in flight at its start and %0d at its end", open_flight,
+                    close_flight));
+    $display("FIGURE full_rate_from_ns %.3f", steady_from_ns);
+    $display("FIGURE full_rate_to_ns %.3f", steady_to_ns);
   endtask
 
   // Error group at one lane of a random word
@@ -2025,6 +2100,9 @@ module dlx_tb;
     tx_timeouts       = 0;
     tx_window_stalls  = 0;
     sof_beats         = 0;
+    steady_sofs       = 0;
+    steady_from_ns    = 0.0;
+    steady_to_ns      = 0.0;
     failures          = 0;
     x_armed           = 1'b0;
     link_enabled      = 1'b0;
