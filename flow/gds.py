@@ -59,7 +59,13 @@ def main():
     streamed.dbu = merged.dbu
     top = streamed.create_cell(design)
     top.copy_tree(merged.cell(design))
-    streamed.write(args.gds_file)
+
+    # Without time stamps the same database streams to the same bytes, so a
+    # rebuilt GDS still matches the one that its sign-off run read
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    streamed.write(args.gds_file, save)
     print(f"{args.gds_file}: {design}, {streamed.cells()} cells")
     return 0
 

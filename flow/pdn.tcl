@@ -45,12 +45,17 @@ if {$::env(LEVEL) eq "dlx_slice"} {
 # at the slice (run R13). The two straps of an M7 pair therefore stand at the
 # layer's 0.072 um spacing, and the pairs are set so that one straddles the
 # slices' centre line, each strap's centre 0.308 um from it. M8 and M9
-# carry no signals: M8 straps stand at the deck's wide-metal spacing, and M9
-# gets a second strap of each rail between the bump straps, whose places the
-# bump array fixes. The cut pitches keep the V6 and V8 arrays inside the
-# deck's spacing, which the grid generator's own arrays break. The reorder
-# macros draw 4 mW each through their M4 rails and get the slice macros'
-# dense M5 grid.
+# carry no signals. M9 pairs stand every 12.5 um, whose places the bump
+# array fixes, so each rail has a strap between its bump straps. A VSS bump
+# column stands over the slices' centre line, but the nearest VDD column is
+# 6.5 um away, so at full rate a slice's VDD current runs sideways on M8,
+# which took 43% of the VDD drop (run R21). M8 therefore carries two VDD
+# straps for each VSS strap, at the deck's wide-metal spacing. The grid
+# generator takes only the first stripe of a layer, so the pattern is one
+# stripe with its nets listed in order. The cut pitches keep the V6 and V8
+# arrays inside the deck's spacing, which the grid generator's own arrays
+# break. The reorder macros draw 4 mW each through their M4 rails and get the
+# slice macros' dense M5 grid.
 if {$::env(LEVEL) eq "dlx_top"} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -67,10 +72,8 @@ if {$::env(LEVEL) eq "dlx_top"} {
     add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32  -offset 1.0
     add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.0
     add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 6.25  -offset [format %.3f $m7_offset]
-    add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 5.0
+    add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 9.00  -offset 5.0 -nets {VDD VDD VSS}
     add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 4.250 -pitch 12.5  -offset 5.0
-    add_pdn_stripe  -grid core -layer M9 -width 2.000 -pitch 12.5 -offset 8.125  -nets VDD
-    add_pdn_stripe  -grid core -layer M9 -width 2.000 -pitch 12.5 -offset 14.375 -nets VSS
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
