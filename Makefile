@@ -5,6 +5,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+include eco/revision.mk
 include flow/flow.mk
 include model/model.mk
 include checks/scan.mk
@@ -141,18 +142,33 @@ proof:
 # views, the sign-off command on each, and the project's own checks of what
 # the command does not measure. Every step runs after a failure, and the
 # last line counts the verdicts.
-SIGNOFF_STEPS := signoff-dlx_slice signoff-dlx_top xcheck survivors proof scan-shift flat-timing \
-                 clock-skew vt-share spares spare-report ir-split ir-spread floorplan-report idle-power \
-                 a0-base-layers a1-equiv a1-bench a1-scan-shift a1-base-layers \
-                 signoff-dlx_slice_a1 signoff-dlx_top_a1
+SIGNOFF_CONFIGS := dlx_slice dlx_top dlx_slice_a1 dlx_top_a1 dlx_top_a1_on_a0
+SIGNOFF_STEPS   := signoff-dlx_slice signoff-dlx_top xcheck survivors proof scan-shift flat-timing \
+                   clock-skew vt-share spares spare-report ir-split ir-spread floorplan-report idle-power \
+                   a0-base-layers a1-equiv a1-bench a1-scan-shift a1-base-layers \
+                   signoff-dlx_slice_a1 signoff-dlx_top_a1 \
+                   a1-on-a0-equiv a1-on-a0-bench a1-on-a0-scan-shift a1-on-a0-base-layers \
+                   signoff-dlx_top_a1_on_a0
 
-.PHONY: signoff signoff-dlx_slice signoff-dlx_top signoff-dlx_slice_a1 signoff-dlx_top_a1
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
-signoff-dlx_slice signoff-dlx_top signoff-dlx_slice_a1 signoff-dlx_top_a1: signoff-%:
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$*.signoff
 
+# The A1 top on the A0 slice, built and judged as A1 is, in its own folder
+A1_ON_A0_STEPS := equiv bench scan-shift base-layers handoff
+
+.PHONY: a1-on-a0 $(addprefix a1-on-a0-,$(A1_ON_A0_STEPS))
+
+a1-on-a0:
+	$(MAKE) --no-print-directory A1_SLICE=a0 a1 a1-synth a1-designs
+
+$(addprefix a1-on-a0-,$(A1_ON_A0_STEPS)): a1-on-a0-%:
+	$(MAKE) --no-print-directory A1_SLICE=a0 a1-$*
+
 signoff:
-	$(MAKE) --no-print-directory dlx_slice-gds dlx_slice-views dlx_top-gds a1 a1-synth a1-designs handoff
+	$(MAKE) --no-print-directory dlx_slice-gds dlx_slice-views dlx_top-gds a1 a1-synth a1-designs handoff \
+	    a1-on-a0 a1-on-a0-handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \

@@ -100,6 +100,6 @@ scan-shift-bad:
 .PHONY: a1-scan-shift
 
 a1-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_DIR)/a1 \
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(SCAN_DIR)/$(notdir $(A1)) \
 	    dlx_slice_SCAN_NETLIST=$(A1_SLICE_DIR)/final.v dlx_slice_SCAN_REPORT=$(A1_SLICE_DIR)/scan.chains.rpt \
 	    dlx_top_SCAN_NETLIST=$(A1)/dlx_top/final.v dlx_top_SCAN_REPORT=$(A1)/dlx_top/scan.chains.rpt

@@ -2,14 +2,7 @@
 # eco.mk: revision A1 sources patched from the frozen RTL
 # =============================================================================
 
-A1 := $(BUILD)/a1
-
-# The slice's change waits on the host vendor's approval. With A1_SLICE = a0
-# the copy takes the top's change alone, and the slices stay as in A0.
-A1_SLICE ?= a1
-ifeq ($(filter a0 a1,$(A1_SLICE)),)
-$(error A1_SLICE is $(A1_SLICE), and must be a1 or a0)
-endif
+# A1 and A1_SLICE come from eco/revision.mk
 
 A1_TOP_PATCH   := eco/a1_top_poison_status.patch
 A1_SLICE_PATCH := eco/a1_slice_root_count.patch

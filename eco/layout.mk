@@ -3,8 +3,7 @@
 # =============================================================================
 
 # A1, A1_SLICE and the patched RTL come from eco.mk. With A1_SLICE = a0 the
-# top's change is built on the A0 slice, in the same A1 folder, whose stages
-# then rerun when the setting changes.
+# top's change is built on the A0 slice, in a folder of its own.
 A1_SLICE_DIR := $(if $(filter a0,$(A1_SLICE)),$(BUILD)/dlx_slice,$(A1)/dlx_slice)
 A1_LEVELS    := $(if $(filter a0,$(A1_SLICE)),dlx_top,dlx_slice dlx_top)
 
@@ -165,7 +164,7 @@ ci-flow: $(addsuffix -a1-route-check,$(A1_LEVELS)) a1-equiv
 # $(1): level
 define a1_handoff
 
-$(HANDOFF)/a1/$(1)/$(1).gds: $(A1)/$(1)/final.gds $(A1)/$(1)/views/$(1).lef $(A1)/$(1)/final.func.sdc $(A1)/$(1)/final.shift.sdc
+$(HANDOFF)/$(notdir $(A1))/$(1)/$(1).gds: $(A1)/$(1)/final.gds $(A1)/$(1)/views/$(1).lef $(A1)/$(1)/final.func.sdc $(A1)/$(1)/final.shift.sdc
 	@mkdir -p $$(@D)
 	cp $(A1)/$(1)/views/$(1).lef $$(@D)/$(1).lef
 	$$(foreach corner,$(VIEW_CORNERS),cp $(A1)/$(1)/views/$(1)_$$(corner).lib $$(@D)/$(1)_$$(corner).lib;)
@@ -176,7 +175,7 @@ $(HANDOFF)/a1/$(1)/$(1).gds: $(A1)/$(1)/final.gds $(A1)/$(1)/views/$(1).lef $(A1
 	cp $(A1)/$(1)/final.gds $$@
 
 .PHONY: $(1)-a1-handoff
-$(1)-a1-handoff: $(HANDOFF)/a1/$(1)/$(1).gds
+$(1)-a1-handoff: $(HANDOFF)/$(notdir $(A1))/$(1)/$(1).gds
 
 endef
 
