@@ -81,12 +81,12 @@ equiv: dlx_slice-equiv dlx_top-equiv
 # check ended with no answer after 8 minutes, against a proof in 8 seconds
 # without. The target a1-equiv of eco/layout.mk runs the levels that
 # A1_SLICE builds.
-A1_EQUIV_RTL := $(addprefix $(BUILD)/a1/,$(RTL_FILES))
+A1_EQUIV_RTL := $(addprefix $(A1)/,$(RTL_FILES))
 
 # $(1): level
 define a1_level_equiv
 
-$(BUILD)/a1/$(1)/equiv/equivalent: $(BUILD)/a1/$(1)/final.odb $(BUILD)/a1/rtl.patches $(EQUIV_JOB) tools/equiv.mk
+$(A1)/$(1)/equiv/equivalent: $(A1)/$(1)/final.odb $(A1)/rtl.patches $(EQUIV_JOB) tools/equiv.mk
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
 	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS) $$(call $(1)_MACRO_LIBS,SS)) \
@@ -94,7 +94,7 @@ $(BUILD)/a1/$(1)/equiv/equivalent: $(BUILD)/a1/$(1)/final.odb $(BUILD)/a1/rtl.pa
 	    --findings $$(@D)/findings.txt -o $$(@D)/in/ref.v $(A1_EQUIV_RTL) > $$(@D)/ref.log 2>&1 \
 	    || (tail -20 $$(@D)/ref.log; exit 1)
 	perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/^(\s*)output (\[\d+:\d+\] )?scan_out;/$$$$1wire $$$$2scan_out;/m' \
-	    $(BUILD)/a1/$(1)/final.v > $$(@D)/in/net.v
+	    $(A1)/$(1)/final.v > $$(@D)/in/net.v
 	sed -e 's|@TOP@|$(1)|g' -e '/^hints:/d' \
 	    -e "s|@LIBERTY@|$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(realpath $$(EQUIV_LIBS) $$(call $(1)_MACRO_LIBS,SS)),'$$(lib)'))|" \
 	    -e "s|@CLOCKS@|$$(subst $$(space),$$(comma) ,$$(foreach clock,$$($(1)_CLOCKS),'$$(clock)'))|" \
@@ -107,7 +107,7 @@ $(BUILD)/a1/$(1)/equiv/equivalent: $(BUILD)/a1/$(1)/final.odb $(BUILD)/a1/rtl.pa
 	tail -1 $$(@D)/run.log >> $$@
 
 .PHONY: $(1)-a1-equiv
-$(1)-a1-equiv: $(BUILD)/a1/$(1)/equiv/equivalent
+$(1)-a1-equiv: $(A1)/$(1)/equiv/equivalent
 
 endef
 
