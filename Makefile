@@ -145,9 +145,9 @@ proof:
 SIGNOFF_CONFIGS := dlx_slice dlx_top dlx_slice_a1 dlx_top_a1 dlx_top_a1_on_a0
 SIGNOFF_STEPS   := signoff-dlx_slice signoff-dlx_top xcheck survivors proof scan-shift flat-timing \
                    clock-skew vt-share spares spare-report ir-split ir-spread floorplan-report idle-power \
-                   a0-base-layers a1-equiv a1-bench a1-scan-shift a1-base-layers \
+                   a0-base-layers a1-equiv a1-bench a1-bench-faults a1-scan-shift a1-base-layers \
                    signoff-dlx_slice_a1 signoff-dlx_top_a1 \
-                   a1-on-a0-equiv a1-on-a0-bench a1-on-a0-scan-shift a1-on-a0-base-layers \
+                   a1-on-a0-equiv a1-on-a0-bench a1-on-a0-bench-faults a1-on-a0-scan-shift a1-on-a0-base-layers \
                    signoff-dlx_top_a1_on_a0
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
@@ -156,7 +156,7 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$*.signoff
 
 # The A1 top on the A0 slice, built and judged as A1 is, in its own folder
-A1_ON_A0_STEPS := equiv bench scan-shift base-layers handoff
+A1_ON_A0_STEPS := equiv bench bench-faults scan-shift base-layers handoff
 
 .PHONY: a1-on-a0 $(addprefix a1-on-a0-,$(A1_ON_A0_STEPS))
 
@@ -182,7 +182,7 @@ signoff:
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := model-test bench xcheck width32 mutants proof ci-flow
+CI_STEPS := model-test bench xcheck width32 mutants proof a1-bench-faults ci-flow
 
 # Every step runs even after a failure, and the last line counts them
 ci:

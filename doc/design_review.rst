@@ -352,9 +352,11 @@ are the ECO steps of both levels run on copies of the R12 databases.
        ``net3910``, the top's registered core reset, like every register of
        the block, none of which has a reset pin. The patch resets the flag
        synchronously. Both stand in section 11.2.
-     - ``make a1-equiv`` on the A1 top and the ECO runs (R19). The bench
-       does not release a poisoned number with the register port idle; that
-       case is not tested.
+     - ``make a1-equiv`` on the A1 top and the ECO runs (R19). The A1
+       bench's ``errors`` run reads POISONED after a poisoned release with
+       no register request or acknowledge within 64 cycles either side of it
+       (``make a1-bench``, run R21), and fails on the A0 RTL and on the
+       planted fault ``a1_poison_set_port_gated`` (``make a1-bench-faults``).
    * - 24
      - The flag follows ``count_poison``, not the drain's ``record_poison``.
        A record poisoned by anything but a release, or a counter control
@@ -368,7 +370,10 @@ are the ECO steps of both levels run on copies of the R12 databases.
        as such a record. Pulses and poisoned lines match one to one, except
        across a core reset, which clears the flag and CNT_POISON as well
        (section 11.2, and Walleyen-DLX Interface, section 12.1).
-     - A1 bench (``make a1-bench``, runs R19 and R20): the ``errors`` and
+     - A1 bench (``make a1-bench``, runs R19 to R21): the ``errors`` and
        ``poison_race`` runs compare POISONED and CNT_POISON with the poisoned
-       lines seen. Whether POISONED is already set at a line's first beat is
-       not checked.
+       lines seen. Since R21 the ``errors`` run also holds a poisoned line at
+       its first beat and reads POISONED set while that beat is offered
+       (section 11.2), which fails on the A0 RTL and on the planted fault
+       ``a1_poison_set_line_taken`` (``make a1-bench-faults``). The flag is
+       set three cycles before the first beat is offered.

@@ -1432,6 +1432,9 @@ not only the releases.
 
 A poisoned record reaches the drain three cycles after its release (section
 4.3), so the release pulse announces the line before the drain offers it.
+The flag is set at the edge after ``count_poison`` and reads 1 three cycles
+before the line's first beat is offered, which the A1 bench checks with that
+beat held (run R21).
 The drain's own poison input (``record_poison`` with ``record_take``) is not
 used, because it sits in the east strip over 200 um from the register block,
 and a set from there would need a long wire with repeaters made of spares.

@@ -142,3 +142,62 @@ a1-bench: $(A1_BENCH)/obj/bench
 	done < <(tail -n +2 $(A1_BENCH)/runs.txt); \
 	echo "a1-bench: A1_SLICE=$(A1_SLICE), $$passed passed, $$failed failed, $$((total_ms / 1000)).$$(printf '%03d' $$((total_ms % 1000))) s of runs"; \
 	test $$failed -eq 0 && test $$passed -gt 0
+
+# =============================================================================
+# Planted faults of the flag
+# =============================================================================
+
+# Each planted fault, the bench run that must catch it and the text of the
+# failure it must print. A fault is applied to a copy of the patched sources
+# and run in the four-state simulator, as the survivors are, after each named
+# run has passed on a copy without a fault.
+define A1_FAULTS
+a1_poison_set_port_gated    errors      after a poisoned release with the register port idle, expected POISONED at 1
+a1_poison_set_line_taken    errors      read while the first beat of a poisoned line was offered, expected POISONED at 1
+a1_poison_reset_port_gated  core_reset  in the first access after a core reset at a poisoned release, expected 00ff0000
+a1_poison_reset_port_gated  core_reset  STATUS in the first access after core reset: register 0010 reads 00ff0002
+a1_poison_write_toggles     core_reset  after a clearing write that waited through a core reset (requested before it)
+a1_poison_reg_reset_clears  reg_reset   after a register reset cut a clearing write, expected POISONED at 1
+a1_poison_reg_reset_clears  reg_reset   in the first access after register reset, expected POISONED at 1
+a1_poison_clear_lost        reg_reset   after a register reset cut an acknowledged clearing write, expected POISONED at 0
+endef
+
+A1_FAULT_RUNS = $(A1)/faults
+
+# The simulator exits 0 on a bench failure, so each verdict is read from the
+# log. Its input is closed, since the loop reads the table on its own input.
+.PHONY: a1-bench-faults
+a1-bench-faults: export A1_FAULT_TABLE = $(A1_FAULTS)
+a1-bench-faults: $(A1)/rtl.patches $(A1)/tb.patches
+	@rm -rf $(A1_FAULT_RUNS) && mkdir -p $(A1_FAULT_RUNS)/clean
+	@printf '%s\n' "$$A1_FAULT_TABLE" > $(A1_FAULT_RUNS)/faults.txt
+	@cp -r $(A1_RTL) $(A1_TB) $(A1_FAULT_RUNS)/clean/
+	@for run in $$(awk 'NF { print $$2 }' $(A1_FAULT_RUNS)/faults.txt | sort -u); do \
+	    log=$(A1_FAULT_RUNS)/clean/$$run.log; \
+	    (cd $(A1_FAULT_RUNS)/clean && timeout 300 $(SIM_XCHECK) tb/dlx_tb.f +test=$$run < /dev/null > $$run.log 2>&1; echo "exit $$?" >> $$run.log); \
+	    if grep -qx "exit 0" $$log && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "a1-bench-faults: $$run passes without a fault"; \
+	    else \
+	        echo "a1-bench-faults: $$run fails without a fault"; grep -m 5 -E "BENCH FAIL|error:" $$log; exit 1; \
+	    fi; \
+	done
+	@caught=0; \
+	while read -r fault run message; do \
+	    test -n "$$fault" || continue; \
+	    copy=$(A1_FAULT_RUNS)/$$fault; \
+	    if [ ! -d $$copy ]; then \
+	        mkdir -p $$copy && cp -r $(A1_RTL) $(A1_TB) $$copy/; \
+	        patch -d $$copy -p1 -s -N --no-backup-if-mismatch -r - < tests/faults/$$fault.patch \
+	            || { echo "a1-bench-faults: tests/faults/$$fault.patch does not apply"; exit 1; }; \
+	    fi; \
+	    if [ ! -f $$copy/$$run.log ]; then \
+	        (cd $$copy && timeout 300 $(SIM_XCHECK) tb/dlx_tb.f +test=$$run < /dev/null > $$run.log 2>&1; echo "exit $$?" >> $$run.log); \
+	    fi; \
+	    line=$$(grep "^BENCH FAIL" $$copy/$$run.log | grep -F -m 1 -- "$$message"); \
+	    if [ -z "$$line" ]; then \
+	        echo "a1-bench-faults: $$fault not caught by the $$run run"; grep -m 5 -E "BENCH FAIL|error:" $$copy/$$run.log; exit 1; \
+	    fi; \
+	    caught=$$((caught + 1)); echo "a1-bench-faults: $$fault caught by $$run: $$line"; \
+	done < $(A1_FAULT_RUNS)/faults.txt; \
+	echo "a1-bench-faults: A1_SLICE=$(A1_SLICE), $$caught of $$(grep -c . $(A1_FAULT_RUNS)/faults.txt) failures seen"; \
+	test $$caught -gt 0
