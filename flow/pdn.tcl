@@ -50,9 +50,11 @@ if {$::env(LEVEL) eq "dlx_slice"} {
 # column stands over the slices' centre line, but the nearest VDD column is
 # 6.5 um away, so at full rate a slice's VDD current runs sideways on M8,
 # which took 43% of the VDD drop (run R21). M8 therefore carries two VDD
-# straps for each VSS strap, at the deck's wide-metal spacing. The grid
-# generator takes only the first stripe of a layer, so the pattern is one
-# stripe with its nets listed in order. The cut pitches keep the V6 and V8
+# straps for each VSS strap, at the deck's wide-metal spacing. VSS current
+# rises on M7 to the nearest VSS strap of M8, so the straps are 1.3 um wide
+# and the VSS straps 6.9 um apart: at 2.0 um and 9.0 um VSS dropped 2.40%.
+# The grid generator takes only the first stripe of a layer, so the pattern
+# is one stripe with its nets listed in order. The cut pitches keep the V6 and V8
 # arrays inside the deck's spacing, which the grid generator's own arrays
 # break. The reorder macros draw 4 mW each through their M4 rails and get the
 # slice macros' dense M5 grid.
@@ -72,7 +74,7 @@ if {$::env(LEVEL) eq "dlx_top"} {
     add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32  -offset 1.0
     add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.0
     add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 6.25  -offset [format %.3f $m7_offset]
-    add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 9.00  -offset 5.0 -nets {VDD VDD VSS}
+    add_pdn_stripe  -grid core -layer M8 -width 1.300 -spacing 1.000 -pitch 6.90  -offset 5.0 -nets {VDD VDD VSS}
     add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 4.250 -pitch 12.5  -offset 5.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
