@@ -143,7 +143,7 @@ proof:
 # the command does not measure. Every step runs after a failure, and the
 # last line counts the verdicts.
 SIGNOFF_CONFIGS := dlx_slice dlx_top dlx_slice_a1 dlx_top_a1 dlx_top_a1_on_a0
-SIGNOFF_STEPS   := signoff-dlx_slice signoff-dlx_top xcheck survivors proof scan-shift flat-timing \
+SIGNOFF_STEPS   := signoff-dlx_slice signoff-dlx_top slice-power xcheck survivors proof scan-shift flat-timing \
                    clock-skew vt-share spares spare-report ir-split ir-spread floorplan-report idle-power \
                    a0-base-layers a1-equiv a1-bench a1-bench-faults a1-scan-shift a1-base-layers \
                    signoff-dlx_slice_a1 signoff-dlx_top_a1 \

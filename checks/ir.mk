@@ -7,8 +7,9 @@
 # column of nine points a rail. This check solves the same grid, bumps and
 # powers with the slice abstract's pins cut into pieces, so that the slice's
 # current enters along its width. Powers are taken over sign-off's own power
-# window, the whole workload run. Its bad input is the abstract as written,
-# which must fail.
+# window, the steady full-rate stretch of the workload run, which is the
+# idle-power check's full-rate window. Its bad input is the abstract as
+# written, which must fail.
 
 IR_DIR       := $(BUILD)/ir
 IR_PIECE_UM  := 10
@@ -21,14 +22,14 @@ IR_BUMPS     := $(BUILD)/dlx_top/bumps.toml
 
 .PHONY: ir-spread ir-spread-bad
 
-$(IR_DIR)/cells.txt: $(SLICE_POWER)/run/activity.saif $(POWER_LEVEL_FILES) checks/power_design.tcl checks/ir_cells.tcl
+$(IR_DIR)/cells.txt: $(POWER)/workload/activity.saif $(POWER_LEVEL_FILES) checks/power_design.tcl checks/ir_cells.tcl
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(POWER_CORNER) \
 	MACRO_LEFS="$(POWER_MACRO_LEFS)" MACRO_LIBS="$(POWER_MACRO_LIBS)" \
 	POWER_TOP_NETLIST=$(POWER_DESIGN)/dlx_top.v POWER_SLICE_NETLIST=$(POWER_DESIGN)/dlx_slice.v \
 	POWER_TOP_SPEF=$(POWER_DESIGN)/dlx_top.spef POWER_SLICE_SPEF=$(POWER_DESIGN)/dlx_slice.spef \
 	POWER_SDC=$(POWER_DESIGN)/dlx_top.sdc POWER_SLICES="$(POWER_SLICES)" POWER_SCOPE=dlx_tb/dut \
-	POWER_ACTIVITY=$(SLICE_POWER)/run/activity.saif IR_CELLS=$@ \
+	POWER_ACTIVITY=$(POWER)/workload/activity.saif IR_CELLS=$@ \
 	$(POWER_TIMER) checks/ir_cells.tcl > $(IR_DIR)/cells.log 2>&1 || (tail -20 $(IR_DIR)/cells.log; exit 1)
 	tail -1 $(IR_DIR)/cells.log
 

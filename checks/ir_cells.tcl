@@ -2,8 +2,8 @@
 # ir_cells.tcl: power of each top instance on the workload, for the drop check
 # =============================================================================
 
-# Each of the top's own instances gets its power in watts over the whole
-# workload run, with its name as the layout writes it less escapes; each
+# Each of the top's own instances gets its power in watts over the activity
+# window given, with its name as the layout writes it less escapes; each
 # slice gets the sum of its cells and macros, which the drop check reports
 # beside the slice figure that it is given.
 source checks/power_design.tcl

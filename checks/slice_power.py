@@ -127,12 +127,17 @@ def read_window(name, directory, failures):
         raise InputError(f"{directory / 'activity.saif'}: no 1 ps time scale or no duration")
     window = {"duration_ns": int(duration.group(1)) / 1000.0}
 
-    # A run cut to the steady stretch names its bounds, a whole run starts at 0
+    # A run cut to the steady stretch has the log of its cut run and names its
+    # bounds there. A whole run's activity starts at 0.
     bounds = WINDOW.findall(bench)
     if len(bounds) == 1:
         from_ps, to_ps, cycles, frames = (int(value) for value in bounds[0])
         window["frames"] = (frames, cycles, from_ps / 1000.0, to_ps / 1000.0)
-        window["bounds"] = (from_ps / 1000.0, to_ps / 1000.0)
+    if (directory / "window.log").is_file():
+        cut = WINDOW.findall(read(directory / "window.log"))
+        if len(cut) != 1:
+            raise InputError(f"{directory / 'window.log'}: {len(cut)} window lines, expected one")
+        window["bounds"] = (int(cut[0][0]) / 1000.0, int(cut[0][1]) / 1000.0)
     else:
         window["bounds"] = (0.0, window["duration_ns"])
     if abs(window["bounds"][1] - window["bounds"][0] - window["duration_ns"]) > PERIOD_NS:
