@@ -49,12 +49,14 @@ if {$::env(LEVEL) eq "dlx_slice"} {
 # array fixes, so each rail has a strap between its bump straps. A VSS bump
 # column stands over the slices' centre line, but the nearest VDD column is
 # 6.5 um away, so at full rate a slice's VDD current runs sideways on M8,
-# which took 43% of the VDD drop (run R21). M8 therefore carries two VDD
-# straps for each VSS strap, at the deck's wide-metal spacing. VSS current
-# rises on M7 to the nearest VSS strap of M8, so the straps are 1.3 um wide
-# and the VSS straps 6.9 um apart: at 2.0 um and 9.0 um VSS dropped 2.40%.
-# The grid generator takes only the first stripe of a layer, so the pattern
-# is one stripe with its nets listed in order. The cut pitches keep the V6 and V8
+# which took 43% of the VDD drop (run R21). Over the slices M8 therefore
+# carries two VDD straps for each VSS strap, in the slices' own grid. VSS
+# current rises on M7 to the nearest VSS strap of M8, so these straps are
+# 1.3 um wide and the VSS straps 6.9 um apart: at 2.0 um and 9.0 um VSS
+# dropped 2.40%. Elsewhere M8 keeps its pairs, which the reorder macros
+# need on both rails. M8 straps stand at the deck's wide-metal spacing. The
+# grid generator takes only the first stripe of a layer in a grid, so a
+# pattern is one stripe with its nets listed in order. The cut pitches keep the V6 and V8
 # arrays inside the deck's spacing, which the grid generator's own arrays
 # break. The reorder macros draw 4 mW each through their M4 rails and get the
 # slice macros' dense M5 grid.
@@ -74,7 +76,7 @@ if {$::env(LEVEL) eq "dlx_top"} {
     add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32  -offset 1.0
     add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.0
     add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 6.25  -offset [format %.3f $m7_offset]
-    add_pdn_stripe  -grid core -layer M8 -width 1.300 -spacing 1.000 -pitch 6.90  -offset 5.0 -nets {VDD VDD VSS}
+    add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 5.0
     add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 4.250 -pitch 12.5  -offset 5.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
@@ -85,6 +87,9 @@ if {$::env(LEVEL) eq "dlx_top"} {
 
     define_pdn_grid -macro -name slices -cells dlx_slice -halo {0.5 0.5 0.5 0.5}
     add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_stripe  -grid slices -layer M8 -width 1.300 -spacing 1.000 -pitch 6.90 -offset 2.0 -nets {VDD VDD VSS}
+    add_pdn_connect -grid slices -layers {M7 M8}
+    add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
     define_pdn_grid -macro -name reorder_buffers -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
     add_pdn_stripe  -grid reorder_buffers -layer M5 -width 0.120 -spacing 0.312 -pitch 0.864 -offset 0.2
