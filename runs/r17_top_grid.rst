@@ -43,7 +43,8 @@ Figure                                      R12 layout       R17 layout
 ==========================================  ===============  ===============
 Sign-off, VDD                               3.09%            1.75%
 Sign-off, VSS                               3.58%            1.21%
-Worst point                                 slice pin middle slice pin middle
+Worst point                                 middle of a      middle of a
+                                            slice pin        slice pin
 Own check (current spread), VDD             2.15%            1.92%
 Own check (current spread), VSS             1.96%            1.79%
 Own check, worst point                      reorder macro 5  reorder macro 5
