@@ -266,7 +266,9 @@ are the ECO steps of both levels run on copies of the R12 databases.
        and ``read_hold[2]`` of its own clock leaf. Its SE takes their scan
        enable, its SI the QN of ``read_hold[1]``, and the SI of
        ``read_hold[2]`` takes the flag's QN. No cell is added, and the chain
-       grows from 1,893 to 1,894 flops (section 11.3).
+       grows from 1,893 to 1,894 flops (section 11.3). On the released
+       databases the step found those neighbours on chain 5 (runs R19 and
+       R22).
      - The ECO step's trace of every chain, which fails unless each holds its
        A0 count plus the linked spare, and its hold check of both new hops,
        22.9 and 31.7 ps at FF. ``make a1-scan-shift`` in the ECO runs: all 40
@@ -295,13 +297,15 @@ are the ECO steps of both levels run on copies of the R12 databases.
      - ``make a1-rtl`` applies only the top's patch with ``A1_SLICE=a0`` and
        records the patches that it applied, and ``make a1-equiv`` then proves
        the top alone, with the slices compared at their pins. Section 11
-       names the variant's build, proof and sign-off, ``signoff run
-       signoff/dlx_top_a1.toml -D slice=dlx_slice`` with its own output
-       folder, and its layer comparison is that of the full A1 top.
+       names the variant's build, proof and sign-off, the configuration
+       ``dlx_top_a1_on_a0`` on a build folder of its own, and its layer
+       comparison is that of the full A1 top.
      - ``make A1_SLICE=a0 a1-rtl a1 a1-equiv a1-scan-shift a1-base-layers``
        in the ECO runs: one patch applied, the top equivalent, 40 chains
-       shifted, 15 layers matched. The variant's sign-off run has not been
-       made.
+       shifted, 15 layers matched. The variant is now built in a folder of
+       its own (``make a1-on-a0``) and signed off as the configuration
+       ``dlx_top_a1_on_a0``, with its equivalence, bench, planted faults,
+       scan shift and layer comparison (run R22).
    * - 20
      - After a core reset in mid-traffic, firmware's first read of STATUS
        comes after a poisoned release, and returns POISONED at 1, while the
@@ -355,7 +359,7 @@ are the ECO steps of both levels run on copies of the R12 databases.
      - ``make a1-equiv`` on the A1 top and the ECO runs (R19). The A1
        bench's ``errors`` run reads POISONED after a poisoned release with
        no register request or acknowledge within 64 cycles either side of it
-       (``make a1-bench``, run R21), and fails on the A0 RTL and on the
+       (``make a1-bench``, runs R21 and R22), and fails on the A0 RTL and on the
        planted fault ``a1_poison_set_port_gated`` (``make a1-bench-faults``).
    * - 24
      - The flag follows ``count_poison``, not the drain's ``record_poison``.
@@ -370,7 +374,7 @@ are the ECO steps of both levels run on copies of the R12 databases.
        as such a record. Pulses and poisoned lines match one to one, except
        across a core reset, which clears the flag and CNT_POISON as well
        (section 11.2, and Walleyen-DLX Interface, section 12.1).
-     - A1 bench (``make a1-bench``, runs R19 to R21): the ``errors`` and
+     - A1 bench (``make a1-bench``, runs R19 to R22): the ``errors`` and
        ``poison_race`` runs compare POISONED and CNT_POISON with the poisoned
        lines seen. Since R21 the ``errors`` run also holds a poisoned line at
        its first beat and reads POISONED set while that beat is offered

@@ -1203,34 +1203,54 @@ from the bumps through M9 and M8 down to the top cells and the slice pins. At
 the nominal 0.7 V that is 4.9 mV in the slice and 16.1 mV at the top. The top
 carries the current of all four slices as well as that of its cells, which is
 why it takes the larger share. The split was set at RTL freeze from the built
-grids: the slice reads 0.35% on VDD and 0.39% on VSS at 37.1 mW (run R12),
-about 0.54% if it drew 51 mW, its steady full-rate figure, so 0.7% leaves
-it margin and the rest goes to the top. The first split (1% and 2%) was set
-before either level existed. Macro power is 3 mW per 64x64 macro and 4 mW per 128x64 macro, which
+grids, and the first split (1% and 2%) before either level existed.
+
+Power and drop are signed off at steady full rate, because the idle budget
+(section 7.5) is held against full-rate power and the supply must carry the
+block's full load. The ``workload`` run of the testbench checks its steady
+stretch and prints its bounds as the figures ``full_rate_from_ns`` and
+``full_rate_to_ns``: from the edge at which the core takes the first beat of
+frame 300 to that of frame 1,100 (1,270.9 to 3,440.5 ns, 3,200 cycles), in
+which every frame enters four cycles after the one before and is sent once,
+and as many frames are in flight at the end as at the start (17). Sign-off's
+power window at both levels and the idle-power check's full-rate window take
+these bounds. Outside them the run holds the reset, the register writes, the
+wait for the link, the drain and the counter reads, and its whole-run
+average is about a quarter lower.
+
+Macro power is 3 mW per 64x64 macro and 4 mW per 128x64 macro, which
 sign-off adds to each macro's own Liberty power at both levels. In the top's
-analysis each slice draws 38 mW at its supply pins. This is the figure of the
-busiest slice (``u_slice2``, 36.9 mW) over the window of sign-off's own power
-check, which is the whole ``workload`` run of the testbench (4,856 ns), with
-the slice's extracted parasitics at TT (run R16). It covers the slice's cells
-and clock tree (19.4 mW) and its two frame-buffer macros (11.5 mW of Liberty
-power and 6 mW added), rounded up above the slice's own sign-off figure of
-37.1 mW on the same run. The top's own cells and macros are taken over the
-same window, so the two levels add on one basis. Over the steady full-rate
-part of that run (frames 300 to 1,100) the busiest slice draws 50.5 mW, which
-set the 51 mW charged in run R12. That figure is not used, because the top's
-own cells are not taken at full rate either. The macro figures rest on the
-kit's register-file models and are estimates.
+analysis each slice draws 51 mW at its supply pins. This is the slice's own
+sign-off figure on the steady stretch, 50.96 mW with the slice's extracted
+parasitics at TT, rounded up (run R21). It is the figure of ``u_slice0``,
+the instance that the slice's sign-off measures, and covers its cells, clock
+tree and two frame-buffer macros with the power added to them. The project's
+slice-power check also sums each slice on the same stretch from the top's
+run and requires the charge to cover the busiest of the four and the slice's
+own figure. The macro figures rest on the kit's register-file models and are
+estimates.
 
 The top is fed from a bump array, which stands for the chip's and keeps the
 places it was first built with. Each rail has a column of bumps every 25 um,
 the VSS columns 6.25 um west of the VDD columns, and a bump every 50 um along
 a column, the VSS rows 20.68 um above the VDD rows. A bump's pad is 8 um
 across, and sign-off takes it as three supply sources 4 um apart on its M9
-strap. The M8 and M9 straps are 2 um wide, the widest the layers allow. M8
-pairs stand every 6.0 um at the deck's wide-metal spacing, and M9 pairs every
-12.5 um, with a second strap of each rail between the bump straps. M7 pairs
+strap. The M9 straps are 2 um wide, the widest the layer allows, in pairs
+every 12.5 um, so each rail has a strap between its bump straps. M7 pairs
 every 6.25 um, their straps 0.072 um apart, carry the current down to the
-slices' M6 pins, and one pair straddles the slices' centre line (run R17). In
+slices' M6 pins, and one pair straddles the slices' centre line (run R17).
+A VSS bump column stands over that line, but the nearest VDD column is 6.5 um
+away, so a slice's VDD current runs sideways on M8 to reach it. At full rate
+M8 took 43% of the VDD drop with 2.0 um pairs every 6.0 um over the whole top,
+and the drop was 2.34% on VDD. Over the slices M8 therefore carries two VDD
+straps for each VSS strap, 1.3 um wide at the deck's wide-metal spacing of
+1.0 um, in a pattern of 6.9 um. VSS current rises on M7 to the nearest VSS
+strap of M8, so the VSS straps must stay close: with 2.0 um straps in a
+9.0 um pattern VSS dropped 2.40%. Elsewhere M8 keeps its 2.0 um pairs every
+6.0 um, which the reorder macros need on both rails: with the 1.3 um pattern
+over the whole top the project's spread drop check read 2.61% on VSS at
+those macros. With the pattern over the slices only, sign-off's drop at full
+rate is 2.19% on VDD and 1.95% on VSS (run R21). In
 the first grids, with M7 every 12.5 um, M8 and M9 at 1.6 um every 25 um and
 one source a bump, the top's drop was 11.9% on VDD and 15.9% on VSS.
 
@@ -1358,17 +1378,19 @@ pins, and its layer comparison is that of the full A1 top, because the A0
 slice keeps its layers. It is built, proved and signed off by the commands
 below.
 
-============  ==========================================================================================
-Step          Command
-============  ==========================================================================================
-Build         ``make A1_SLICE=a0 a1 a1-synth a1-designs``
-Proof         ``make A1_SLICE=a0 a1-equiv a1-scan-shift a1-base-layers``
-Sign-off      ``signoff run signoff/dlx_top_a1.toml -D slice=dlx_slice --out build/signoff/dlx_top_a1.a0_slice``
-============  ==========================================================================================
+===========  ==================================================================================
+Step         Command
+===========  ==================================================================================
+Build        ``make a1-on-a0`` (``make A1_SLICE=a0 a1 a1-synth a1-designs``)
+Proof        ``make a1-on-a0-equiv a1-on-a0-bench a1-on-a0-bench-faults a1-on-a0-scan-shift``
+             ``a1-on-a0-base-layers``
+Sign-off     ``signoff run signoff/dlx_top_a1_on_a0.toml``
+Views        ``make a1-on-a0-handoff``
+===========  ==================================================================================
 
-The A1 folder of the build is shared by both choices, so its stages run again
-when ``A1_SLICE`` changes, and a sign-off run must follow the build of the
-same choice.
+With ``A1_SLICE=a0`` the build has a folder of its own (``build/a1_on_a0``),
+so both forms of A1 stand side by side, and ``make signoff`` builds, checks
+and signs off both (run R22).
 
 11.1 Ten-error frames
 ---------------------
@@ -1533,6 +1555,12 @@ into it. It writes the chain report of the A1 level from that trace, and
 ``make a1-scan-shift`` shifts through every chain of the A1 netlists against
 it.
 
+The nets and chain above are those of the R12 databases. The step finds its
+spares, nets and scan neighbours by query, and on the released A0 top of
+runs R19 and R22 it found the flag's clock-leaf neighbours on top chain 5:
+the flag stands between ``access_address[12]`` and ``read_hold[12]``, and
+chain 5 grows from 1,893 to 1,894 flops.
+
 11.4 Timing of the changes
 --------------------------
 
@@ -1540,7 +1568,10 @@ The figures below come from the ECO steps of both levels run on copies of the
 R12 databases. Each A1 database, with the parasitics that its ECO step
 extracted, was timed with the constraints of each mode and 5% OCV, setup at
 SS and hold at FF, and the A0 figures come from the R12 databases timed the
-same way. They are estimates until A1 is signed off.
+same way. A1 has since been signed off whole (runs R19 and R22). On the
+R22 databases the ECO step reports at least 146.4 ps of setup at SS and
+25.9 ps of hold at FF through every gate and scan hop of the top's change,
+and 305.5 ps and 76.0 ps through the slice's.
 
 =============================================  =====  =====  ======  ======
 Path                                           Mode   Check  A0, ps  A1, ps
