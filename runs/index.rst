@@ -34,6 +34,8 @@ R18  c53ed07  dlx_top    80     routed, sign-off  +18.9     0           +5.6    
 R19  d8f5f64  dlx_slice  80     A1, sign-off      +25.1     0           +9.0       0 raw     0    5,424
 R19  d8f5f64  dlx_top    80     A1, sign-off      +18.9     0           +5.6       5 *       0    51,539
 R20  c841640  both       80     make signoff      +18.9     0           +5.6       5 *       0    51,539
+R21  2c1684b  dlx_top    80     routed, grid      +30.70    0           +6.32      1 *       0    51,539
+R22  40eba7f  both       80     make signoff      +32.8     0           +6.7       1 *       0    51,539
 ===  =======  =========  =====  ================  ========  ==========  =========  ========  ===  ==========
 
 Figures marked * are the synthesis tool's own estimate before buffering and
@@ -66,6 +68,10 @@ records are:
   signed off at both levels.
 * ``r20_make_signoff.rst``: one ``make signoff`` from a clean checkout, and
   the release bars at both levels of both revisions (release 1.0).
+* ``r21_full_rate.rst``: power and drop at steady full rate, the top's M8
+  patterns, the global-route trials and the revision A1 bench checks.
+* ``r22_release_1_1.rst``: one ``make signoff`` from a clean checkout, and
+  the release bars at all five configurations (release 1.1).
 
 The slack of R7, R8 and of the sign-off rows of R10 and R12 is sign-off's
 own, from extracted parasitics at the worst corner, and their slice area is
@@ -77,5 +83,7 @@ gcell edge short of tracks; the detailed router then left no violation.
 In R12 the top's routed misses (-27.86 ps setup, -3.54 ps hold) were
 repaired by the ECO stage. R15 was placed and routed on four threads in a
 scratch build, as a trial of its two script changes. The slice of R17 is the
-layout of R12, signed off again against the limits of RTL freeze. ``signoff.csv`` holds the figures that the last
+layout of R12, signed off again against the limits of RTL freeze. The
+slack of R21 is the flow's own after detailed routing, on the kept grid; the
+record gives each grid's sign-off drop. ``signoff.csv`` holds the figures that the last
 whole sign-off runs recorded.

@@ -1,5 +1,7 @@
 name,figure,value
 dlx_slice,bench_cycles_per_frame,4
+dlx_slice,bench_full_rate_from_ns,1270.91
+dlx_slice,bench_full_rate_to_ns,3440.51
 dlx_slice,cell_area_um2,5424.49
 dlx_slice,core_area_um2,9417.53
 dlx_slice,die_area_um2,10038.8
@@ -7,12 +9,14 @@ dlx_slice,excepted_endpoints,0
 dlx_slice,exceptions,2
 dlx_slice,hold_slack_ns,0.009032
 dlx_slice,period_ns,0.6779
-dlx_slice,power_mw,37.103
+dlx_slice,power_mw,50.9592
 dlx_slice,setup_slack_ns,0.02509
 dlx_slice,synth_cells,34040
 dlx_slice,timed_endpoints,10952
 dlx_slice,wire_length_um,262599
 dlx_slice_a1,bench_cycles_per_frame,4
+dlx_slice_a1,bench_full_rate_from_ns,1270.91
+dlx_slice_a1,bench_full_rate_to_ns,3440.51
 dlx_slice_a1,cell_area_um2,5424.49
 dlx_slice_a1,core_area_um2,9417.53
 dlx_slice_a1,die_area_um2,10038.8
@@ -20,36 +24,56 @@ dlx_slice_a1,excepted_endpoints,0
 dlx_slice_a1,exceptions,2
 dlx_slice_a1,hold_slack_ns,0.009032
 dlx_slice_a1,period_ns,0.6779
-dlx_slice_a1,power_mw,36.3311
+dlx_slice_a1,power_mw,49.8161
 dlx_slice_a1,setup_slack_ns,0.02509
 dlx_slice_a1,synth_cells,33411
 dlx_slice_a1,timed_endpoints,10952
 dlx_slice_a1,wire_length_um,262777
 dlx_top,bench_cycles_per_frame,4
-dlx_top,cell_area_um2,9065.19
+dlx_top,bench_full_rate_from_ns,1270.91
+dlx_top,bench_full_rate_to_ns,3440.51
+dlx_top,cell_area_um2,9064.88
 dlx_top,core_area_um2,71180
 dlx_top,die_area_um2,72369.3
 dlx_top,excepted_endpoints,272
 dlx_top,exceptions,8
-dlx_top,hold_slack_ns,0.005562
+dlx_top,hold_slack_ns,0.006687
 dlx_top,max_delays_ns,0.6779
 dlx_top,period_ns,0.6779
-dlx_top,power_mw,243.399
-dlx_top,setup_slack_ns,0.018879
+dlx_top,power_mw,317.11
+dlx_top,setup_slack_ns,0.032802
 dlx_top,synth_cells,37782
 dlx_top,timed_endpoints,56472
-dlx_top,wire_length_um,455718
+dlx_top,wire_length_um,458099
 dlx_top_a1,bench_cycles_per_frame,4
-dlx_top_a1,cell_area_um2,9065.19
+dlx_top_a1,bench_full_rate_from_ns,1270.91
+dlx_top_a1,bench_full_rate_to_ns,3440.51
+dlx_top_a1,cell_area_um2,9064.88
 dlx_top_a1,core_area_um2,71180
 dlx_top_a1,die_area_um2,72369.3
 dlx_top_a1,excepted_endpoints,272
 dlx_top_a1,exceptions,8
-dlx_top_a1,hold_slack_ns,0.005562
+dlx_top_a1,hold_slack_ns,0.006687
 dlx_top_a1,max_delays_ns,0.6779
 dlx_top_a1,period_ns,0.6779
-dlx_top_a1,power_mw,243.398
-dlx_top_a1,setup_slack_ns,0.018879
+dlx_top_a1,power_mw,317.108
+dlx_top_a1,setup_slack_ns,0.032801
 dlx_top_a1,synth_cells,37936
 dlx_top_a1,timed_endpoints,56476
-dlx_top_a1,wire_length_um,455779
+dlx_top_a1,wire_length_um,458163
+dlx_top_a1_on_a0,bench_cycles_per_frame,4
+dlx_top_a1_on_a0,bench_full_rate_from_ns,1270.91
+dlx_top_a1_on_a0,bench_full_rate_to_ns,3440.51
+dlx_top_a1_on_a0,cell_area_um2,9064.88
+dlx_top_a1_on_a0,core_area_um2,71180
+dlx_top_a1_on_a0,die_area_um2,72369.3
+dlx_top_a1_on_a0,excepted_endpoints,272
+dlx_top_a1_on_a0,exceptions,8
+dlx_top_a1_on_a0,hold_slack_ns,0.006687
+dlx_top_a1_on_a0,max_delays_ns,0.6779
+dlx_top_a1_on_a0,period_ns,0.6779
+dlx_top_a1_on_a0,power_mw,317.11
+dlx_top_a1_on_a0,setup_slack_ns,0.032801
+dlx_top_a1_on_a0,synth_cells,37936
+dlx_top_a1_on_a0,timed_endpoints,56476
+dlx_top_a1_on_a0,wire_length_um,458163
