@@ -13,8 +13,8 @@ registers are specified in the Walleyen-DLX Interface, and the design behind
 them in the Walleyen-DLX Specification.
 
 Two revisions are handed off. A0 is the layout that closure ends with, and A1
-changes it in metal only (section 8). The A0 top is the layout of run R18,
-which holds the slice layout of run R12. Outline, pins, bumps, clock tree and
+changes it in metal only (section 8). The A0 top is the layout of run R22
+(release 1.1), which holds the slice layout of run R12. Outline, pins, bumps, clock tree and
 port budgets are the same in both, so the figures of A0 below hold for A1
 unless section 8 says otherwise. Each figure names the run that made it.
 
@@ -23,13 +23,14 @@ unless section 8 says otherwise. Each figure names the run that made it.
 ====================
 
 The outline of both levels is given below. The top's figures are those of the
-floorplan report of run R18, at an aspect of 1.59:1 with a core space of
-1.08 um on each side. The slice was not rebuilt after run R12.
+floorplan report of run R22, at an aspect of 1.59:1 with a core space of
+1.08 um on each side. The slice's layout is that of run R12, built again in
+run R22 and equal to it below M1.
 
 =============  ================  =============  ==================  ============
 Level          Die               Die area       Core                Run
 =============  ================  =============  ==================  ============
-``dlx_top``    339.7 x 213.0 um  72,369 um2     337.6 x 210.9 um    R18
+``dlx_top``    339.7 x 213.0 um  72,369 um2     337.6 x 210.9 um    R22
 ``dlx_slice``  249.5 x 40.2 um   10,039 um2     247.4 x 38.07 um    R12
 =============  ================  =============  ==================  ============
 
@@ -52,7 +53,9 @@ and grid cover its whole area, so the chip routes no wire across it.
      - Signals of the top, which cross the slices from north to south, and
        grid pairs of 0.544 um straps every 6.25 um
    * - M8
-     - Grid only, 2.0 um straps in a pair every 6.0 um
+     - Grid only. Over the slices two VDD straps for each VSS strap, 1.3 um
+       wide in a pattern of 6.9 um; elsewhere 2.0 um straps in a pair every
+       6.0 um
    * - M9
      - Grid only, 2.0 um straps in a pair every 12.5 um with a second strap
        of each rail between the bump straps. The bumps land on M9
@@ -64,7 +67,7 @@ and grid cover its whole area, so the chip routes no wire across it.
 
 Pins are placed on M4 on the east and west edges and on M5 on the north and
 south edges. They are listed below by edge, with the counts of the floorplan
-report of run R18, 737 in all. The place of each pin is given in the
+report of run R22, 737 in all. The place of each pin is given in the
 abstract (section 9).
 
 .. list-table::
@@ -125,7 +128,7 @@ Clock          Edge    ``func``                        ``shift``
 The constraints give both clocks 20 ps of setup and 8 ps of hold uncertainty,
 and 5% early and late variation on cells and nets. They drive all inputs from
 a BUFx4 cell of the kit and load all outputs with 5 fF. The ``core_clk`` pin
-stands below the slices' clock pins (x = 168.3 um in run R18), so that
+stands below the slices' clock pins (x = 168.3 um in run R22), so that
 the trunk runs straight north to them. The tree is built inside the block
 from the pin to the leaves of both levels.
 
@@ -142,7 +145,7 @@ the block.
 The insertion delays from the ``core_clk`` pin are given below in ps, as the
 mean with the earliest and latest arrival in parentheses. They were measured
 without on-chip variation by the clock tree check on the flat routed design
-of run R18 (top and four slices with their parasitics, functional mode). The
+of run R22 (top and four slices with their parasitics, functional mode). The
 first row is the figure that the chip balances against.
 
 .. list-table::
@@ -154,37 +157,37 @@ first row is the figure that the chip balances against.
      - TT
      - FF
    * - Registers of the top (port budget reference)
-     - 283.5 (251.4 to 303.6)
-     - 224.9 (200.3 to 240.4)
-     - 195.1 (174.3 to 208.2)
+     - 282.4 (248.9 to 305.1)
+     - 224.1 (198.3 to 242.6)
+     - 194.4 (172.9 to 210.6)
    * - Port registers of the top (583)
-     - 278.8 (263.4 to 289.4)
-     - 222.0 (209.0 to 232.8)
-     - 193.3 (180.9 to 204.9)
+     - 277.8 (261.3 to 290.7)
+     - 221.3 (207.2 to 231.9)
+     - 192.7 (179.3 to 203.1)
    * - ``core_clk`` pins of the four slices
-     - 128.7 (126.4 to 131.6)
-     - 102.7 (100.7 to 104.6)
-     - 89.6 (87.6 to 91.1)
+     - 127.2 (125.2 to 130.1)
+     - 101.5 (99.7 to 103.4)
+     - 88.6 (86.7 to 90.0)
    * - Registers and macros of the four slices
-     - 272.3 (253.5 to 291.2)
-     - 215.1 (204.1 to 233.3)
-     - 186.1 (176.0 to 204.7)
+     - 270.8 (252.2 to 289.6)
+     - 213.9 (203.1 to 232.0)
+     - 185.0 (175.1 to 203.5)
    * - All register and macro clock pins of both levels
-     - 278.5 (251.4 to 303.6)
-     - 220.6 (200.3 to 240.4)
-     - 191.1 (174.3 to 208.2)
+     - 277.3 (248.9 to 305.1)
+     - 219.5 (198.3 to 242.6)
+     - 190.2 (172.9 to 210.6)
 
 Insertion delay is not limited. The same check holds the skew limits of the
 Walleyen-DLX Specification, section 8.3, on late arrivals with the 5% derate,
-and met all of them at each corner in run R18. Its figures are given
+and met all of them at each corner in run R22. Its figures are given
 below in ps.
 
 ===========================================  ================  =============  =============  ============
 Figure                                       Limit             SS             TT             FF
 ===========================================  ================  =============  =============  ============
-Skew over all sinks of both levels           120               54.9           42.1           35.6
-Port registers from the mean                 33.9 either side  -21.1 to 6.2   -16.8 to 8.3   -14.8 to 10.3
-Spread of the four slice ``core_clk`` pins   17.2              5.5            4.2            3.6
+Skew over all sinks of both levels           120               59.0           46.5           39.6
+Port registers from the mean                 33.9 either side  -22.1 to 8.7   -17.7 to 8.2   -15.8 to 9.1
+Spread of the four slice ``core_clk`` pins   17.2              5.2            3.9            3.4
 ===========================================  ================  =============  =============  ============
 
 No insertion delay is published for ``reg_clk``. The register port's budgets
@@ -243,9 +246,9 @@ The scan ports carry no functional transfer, so they have no budget in
 driven from flops, and each input lands in a flop next to its pin, except
 the two ready inputs, which also enable their stream's output register in the
 same cycle (Walleyen-DLX Interface, section 1). Sign-off met all budgets in
-both modes at each corner, in run R17 for the slice and run R18 for the top.
-The flat timing of run R18, top and slices together, met setup with
-+11.33 ps at SS and hold with +6.72 ps at FF.
+both modes at each corner in run R22. The flat timing of run R22, top and
+slices together, met setup with +16.50 ps at SS and hold with +6.32 ps at
+FF.
 
 
 4 Power and supply
@@ -255,37 +258,17 @@ The flat timing of run R18, top and slices together, met setup with
 ---------
 
 Power is taken at TT from the testbench's ``workload`` run on the routed
-netlists of both levels. The simulation has no cell delays, so glitch power is
-left out. The register-file figures rest on the kit's register-file models and
-are estimates.
+netlists of both levels, over its steady full-rate stretch: frames 300 to
+1,100 entering every four cycles, from 1,270.9 to 3,440.5 ns (3,200 cycles),
+whose bounds the run prints as figures. The simulation has no cell delays, so
+glitch power is left out. The register-file figures rest on the kit's
+register-file models and are estimates.
 
-The idle-power check of run R18 compares a full-rate window of 3,200 cycles,
-in which 800 frames enter at one every four cycles, with an idle window of
-600 cycles with both clocks running and no frames. Its figures are given below
-in mW.
-
-=======================================  ===========  =======
-Part                                     Full rate    Idle
-=======================================  ===========  =======
-Top, cells outside the slices            32.36        7.56
-``u_slice0``, cells                      28.02        0.26
-``u_slice1``, cells                      28.59        0.26
-``u_slice2``, cells                      28.42        0.26
-``u_slice3``, cells                      18.20        0.26
-Standard cells in all                    135.59       8.59
-Register-file macros, Liberty power      109.87       2.06
-=======================================  ===========  =======
-
-Idle standard-cell power is 6.33% of full-rate standard-cell power, against
-a limit of 15%. A slice's root clock gate closes when it holds no frame, and
-``u_slice3`` draws less at full rate because it takes fewer frames from the
-dispatcher.
-
-Sign-off's power check averages the whole ``workload`` run (4,856 ns), in
-which frames enter during about two thirds of the cycles (run R16). It adds
-3 mW for each 64x64 macro and 4 mW for each 128x64 macro to the macro's
-Liberty power, so a slice's two frame-buffer macros count 17.5 mW on that run
-(run R16). The sign-off figures are given below.
+Sign-off's power check takes that stretch at both levels. It adds 3 mW for
+each 64x64 macro and 4 mW for each 128x64 macro to the macro's Liberty power,
+and at the top it counts each slice at 51 mW, the slice's own sign-off
+figure rounded up (Walleyen-DLX Specification, section 9.5). The figures are
+given below in mW.
 
 .. list-table::
    :header-rows: 1
@@ -295,25 +278,50 @@ Liberty power, so a slice's two frame-buffer macros count 17.5 mW on that run
      - mW
      - Run
    * - Top with its four slices, each slice counted at 51 mW
-     - 296.1
-     - R12
-   * - Top with its four slices, each slice counted at 38 mW (run R16)
-     - 243.4
-     - R18
+     - 317.1
+     - R22
    * - Slice, its own sign-off run
-     - 37.1
-     - R12, slice run of R17
-   * - Busiest slice over sign-off's window (``u_slice2``)
-     - 36.9
-     - R16
-   * - Busiest slice at steady full rate, frames 300 to 1,100
-       (``u_slice1``)
-     - 50.5
-     - R16
+     - 50.96
+     - R22
+   * - Busiest slice at the top on the same stretch (``u_slice1``), with
+       sign-off's extracted parasitics
+     - 50.51
+     - R22, slice-power
+   * - Top's own cells and macros, with the power added to its macros
+     - 113.1
+     - R22, slice-power
 
-The steady full-rate figure is the one to plan a slice's share of the chip's
-supply with. Sign-off's window includes the reset, the register writes and the
-drain at the ends of the run, which lower its average.
+The figure to plan the block's share of the chip's supply with is the top's
+317.1 mW. Release 1.0 published 243.4 mW, the average of the whole
+``workload`` run with each slice counted at 38 mW (run R18); that run holds
+the reset, the register writes, the wait for the link, the drain and the
+counter reads, in about a third of its cycles no frame enters, and it is no
+longer used.
+
+The idle-power check compares the same full-rate window with an idle window
+of 600 cycles with both clocks running and no frames, with Liberty power
+alone on the macros. Its figures are given below in mW (run R22).
+
+=======================================  ===========  =======
+Part                                     Full rate    Idle
+=======================================  ===========  =======
+Top, cells outside the slices            32.44        7.58
+``u_slice0``, cells                      28.02        0.26
+``u_slice1``, cells                      28.59        0.26
+``u_slice2``, cells                      28.42        0.26
+``u_slice3``, cells                      18.20        0.26
+Standard cells in all                    135.66       8.61
+Register-file macros, Liberty power      109.88       2.06
+=======================================  ===========  =======
+
+Idle standard-cell power is 6.35% of full-rate standard-cell power, against
+a limit of 15%. A slice's root clock gate closes when it holds no frame, and
+``u_slice3`` draws less at full rate because it takes fewer frames from the
+dispatcher. With the macros' Liberty power the full-rate window reads
+245.5 mW. Sign-off's 317.1 mW on the same window adds 56 mW to the macros
+(3 mW to each of the eight frame-buffer macros and 4 mW to each of the eight
+reorder macros) and counts every slice at 51 mW, although ``u_slice3`` draws
+35.6 mW at the top (slice-power, run R22).
 
 4.2 Supply and bumps
 --------------------
@@ -331,7 +339,7 @@ VDD    12.33 + 25k, k = 0 to 13 (to 337.33)    21.90, 71.90, 121.90, 171.90     
 VSS    6.08 + 25k, k = 0 to 13 (to 331.08)     42.58, 92.58, 142.58, 192.58      56
 =====  ======================================  ================================  =====
 
-The places are those that the floorplan wrote in runs R12 to R18, unchanged
+The places are those that the floorplan wrote in runs R12 to R22, unchanged
 between them. A bump's pad is 8 um across and lands on 8 um of its 2.0 um M9
 strap, and the drop analysis takes each bump as three supply sources 4 um
 apart along the strap. The chip's bump array must keep these places and this
@@ -344,7 +352,7 @@ the chip's array.
 
 Static IR drop must stay within 3% on each rail across both levels, and the
 drops of the two levels add. The budget is split as listed below, with the
-drops that sign-off's ir check measured.
+drops that sign-off's ir check measured at steady full rate (section 4.1).
 
 .. list-table::
    :header-rows: 1
@@ -359,28 +367,32 @@ drops that sign-off's ir check measured.
    * - ``dlx_slice``, M6 supply pins to cells
      - 0.7%
      - 4.9 mV
-     - 0.35%
-     - 0.39%
-     - slice run of R17
+     - 0.47%
+     - 0.50%
+     - R22
    * - ``dlx_top``, bumps to top cells and slice pins
      - 2.3%
      - 16.1 mV
-     - 1.75%
-     - 1.21%
-     - R18
+     - 2.19%
+     - 1.95%
+     - R22
    * - Both levels
      - 3%
      - 21 mV
-     - 2.10%
-     - 1.60%
-     - R18, slice run of R17
+     - 2.66%
+     - 2.45%
+     - R22, ir-split
 
-In the top's analysis each slice draws 38 mW at its supply pins (run R16),
-and each reorder macro draws 4 mW over its Liberty power. The analysis takes
-each bump as an ideal source, so the drop in the package and the bumps is
-not in these figures. The project's drop check, which spreads each
-slice's current along its pins, reads 1.93% on VDD and 1.79% on VSS at the top
-(run R18), worst at a reorder macro.
+In the top's analysis each slice draws 51 mW at its supply pins, fed at the
+middle of each of its M6 pins, and each reorder macro draws 4 mW over its
+Liberty power. The worst points are the middle of a VDD pin of ``u_slice0``
+and of a VSS pin of ``u_slice3``. The analysis takes each bump as an ideal
+source, so the drop in the package and the bumps is not in these figures.
+The project's spread drop check, which spreads each slice's current along
+its pins, reads 2.37% on VDD at a reorder macro (``u_reorder.g_macro[5]``),
+over the top's 2.3% share, and 2.26% on VSS (run R22). That figure stays
+open (section 10). On the whole ``workload`` run of release 1.0 the top read
+1.75% and 1.21% (run R18).
 
 
 5 Reset and link start
@@ -462,7 +474,7 @@ Port bits                  Chains
 =========================  =================================================
 
 The chain lengths of A0 are listed below, as the scan-shift check measured them
-on the netlists of run R18. It shifted 2,150 cycles through all 40 chains and
+on the netlists of run R22. It shifted 2,150 cycles through all 40 chains and
 compared each chain's output with its polarity.
 
 .. list-table::
@@ -503,7 +515,7 @@ compared each chain's output with its polarity.
 The kit's scan flop has only an inverting output, so a chain with an odd
 number of flops inverts its data. No chain mixes clock domains, which is why
 the ``reg_clk`` registers form top chain 7, and synchronizer flops are not
-scanned. In A1 top chain 3 holds one flop more (section 8). The chains exist
+scanned. In A1 top chain 5 holds one flop more (section 8). The chains exist
 only in the layout netlists. In the RTL ``scan_out`` is tied to 0.
 
 
@@ -554,16 +566,37 @@ the A1 layouts built on the R12 databases with their start and found no cell
 added, removed, resized or moved and no change below M1 at either level. The
 chip therefore takes A1 without a change to its layers below M1.
 
-The slice's change waits on the host vendor's approval and is built
-separately. If it is refused, A1 ships with the top's change on the A0 slice,
-built with ``A1_SLICE=a0``, and carries the flag with the A0 decoding. ID reads
-0x444C_5800 in A0 and in both builds of A1, so the chip must make the revision
-known to firmware by other means.
+The slice's change waits on the host vendor's approval, so A1 is built and
+signed off in two forms, listed below. If the slice's change is refused, A1
+ships with the top's change on the A0 slice and carries the flag with the A0
+decoding. ID reads 0x444C_5800 in A0 and in both forms of A1, so the chip
+must make the revision known to firmware by other means.
 
-The flag's flop is linked into top chain 3, which then holds 1,894 flops and,
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Form
+     - Build
+     - Sign-off configuration
+     - Hand-off folder
+   * - Both changes
+     - ``make a1``
+     - ``dlx_slice_a1`` and ``dlx_top_a1``
+     - ``a1/``
+   * - Top's change on the A0 slice
+     - ``make a1-on-a0``
+     - ``dlx_top_a1_on_a0``, with the A0 slice's run
+     - ``a1_on_a0/dlx_top/``
+
+Each form has its own frozen check against the A0 top, base-layer
+comparison, equivalence, bench, planted faults and scan shift, and passes
+its whole sign-off run and the release bars (run R22).
+
+The flag's flop is linked into top chain 5, which then holds 1,894 flops and,
 with an even count, no longer inverts. The other chains keep their A0 length.
 The timing of the changed paths at SS is given in the Walleyen-DLX
-Specification, section 11.4, and stays an estimate until A1 is signed off.
+Specification, section 11.4. Sign-off times the whole A1 layouts (run R22).
 
 
 9 Hand-off views
@@ -571,7 +604,9 @@ Specification, section 11.4, and stays an estimate until A1 is signed off.
 
 ``make handoff`` writes the views of both levels and both revisions into
 ``build/handoff/``, A0 into a folder for each level (``dlx_top/`` and
-``dlx_slice/``) and A1 into the same folders under ``a1/``. The files of a
+``dlx_slice/``), A1 into the same folders under ``a1/``, and the A1 top on
+the A0 slice into ``a1_on_a0/dlx_top/`` (``make a1-on-a0-handoff``, which
+``make signoff`` runs). The files of a
 level are listed below, with ``<level>`` standing for ``dlx_top`` or
 ``dlx_slice``.
 
@@ -605,8 +640,8 @@ level are listed below, with ``<level>`` standing for ``dlx_top`` or
    * - ``<level>.func.sdc``, ``<level>.shift.sdc`` (A1)
      - Constraints of the functional and the scan shift mode
 
-The A1 top is built on the A1 slice's views, or on the A0 slice's where
-``A1_SLICE=a0``.
+The A1 top is built on the A1 slice's views, and the A1 top in
+``a1_on_a0/`` on the A0 slice's.
 
 
 10 Open items
@@ -624,33 +659,33 @@ project at each release.
      - Figure
      - Run
    * - Slice change of A1
-     - Waits on the host vendor's approval
-     - none
+     - Waits on the host vendor's approval. Both forms of A1 are signed off
+       (section 8)
+     - R22
+   * - Drop with the slices' current spread along their pins
+     - 2.37% on VDD at a reorder macro against the top's 2.3% share, 2.26%
+       on VSS. Sign-off's drop, with each slice fed at the middle of its
+       pins, is 2.19% and 1.95%
+     - R22
    * - Global-route overflow of the top
-     - 5 tracks on 5 gcell edges, each one track over with free tracks
-       beside it. Detailed routing left no violation
-     - R18
+     - 1 track over after the first global route and 16 tracks on 15 gcell
+       edges after the route stage's repair, each with free tracks beside
+       it, at the memory pins and west of the reorder macros. Detailed
+       routing left no violation
+     - R22
    * - Grid of the abutting reorder macros
      - One to three of each macro's 44 M4 rails have no via where two macros
        abut
      - R13
    * - DRC of the top
      - Sign-off's deck runs on 150 of the die's 748 windows in each draw.
-       Three draws passed on the R17 layout and three on the R18 layout; no
-       full-die run was made
-     - R17, R18
+       The default draw passed on the R22 layout; no full-die run was made
+     - R22
    * - Register-file macros
      - Their timing, power and drop rest on the kit's register-file models,
        with a typical timing view only, and are estimates
      - all runs
 
-The sign-off pending list is empty. Both levels of both revisions pass
-their whole sign-off runs (R17 to R19), and one ``make signoff`` from a clean
-checkout passed every step (R20). The top's whole sign-off run of R17
-failed only its sdc check, because the scan ports had a maximum functional
-input delay of 0 ps. The constraints of R18 give them a maximum of 1 ps, and
-the whole run of R18 passed all 28 checks (SIGNOFF PASS). The top's static
-drop and the clock insertion limits, open after run R12, are closed. The R17
-grid brought the drop within the top's share (section 4.3), and the insertion
-limits were replaced by the limits of section 3.2, derived from timing in run
-R14, which the R18 layout meets.
+Both levels of both revisions, and the A1 top on the A0 slice, pass their
+whole sign-off runs and the release bars (run R22, release 1.1). Power and
+static drop are signed off at steady full rate at both levels.
