@@ -11,7 +11,7 @@ codewords. Command slots follow in order on their own stream. The top
 (`dlx_top`) holds the dispatcher, the four slices, the reorder buffer with
 eight 128x64 register files, replay control, the drain and the register block.
 
-![Top level after routing (R18): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_routed.png)
+![Top level after routing (R22): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_routed.png)
 
 ## State
 
@@ -19,45 +19,79 @@ Both levels of revision A0 are built from the RTL to GDS at full size from
 committed files: synthesis, floorplan, power grid, scan flops and chains,
 spares, clock trees, routing, a scripted ECO stage, fill and GDS, with timing
 and abstract views for each corner. Revision A1, a metal-only change of the
-routed A0 databases built from spare cells, is built on them by script.
+routed A0 databases built from spare cells, is built on them by script in two
+forms: with the changes of both levels, and with the top's change alone on
+the A0 slice (`A1_SLICE=a0`), the form that ships if the host vendor does not
+approve the slice's change.
 
-| Level | Revision | Verdict of the whole sign-off run | Run |
-|---|---|---|---|
-| `dlx_slice` | A0 | **SIGNOFF PASS**, 27 checks | R17 |
-| `dlx_top` | A0 | **SIGNOFF PASS**, 28 checks | R18 |
-| `dlx_slice` | A1 | **SIGNOFF PASS**, 28 checks, frozen check included | R19 |
-| `dlx_top` | A1 | **SIGNOFF PASS**, 29 checks, frozen check included | R19 |
+**Release 1.1 is the design of commit 40eba7f.** One `make signoff` from a
+clean clone of that commit, with an empty `HOME`, a new build folder and the
+locked limits in place (run R22), rebuilt both levels of both revisions and
+the A1 top on the A0 slice, signed off the five configurations below with
+`--record`, and ran the project's own checks: 29 of its 30 steps passed, and the spread drop check failed (open items), so its last line reads `signoff: 29 passed, 1 failed`. The release bars
+(`signoff run --release`, under which nothing may be open) were then run on
+that build for every configuration, each with its own output folder and each
+to its end. Later commits change documents, records, the tools notes and the
+pending list only. CI (`make ci`) passed on a clean clone of commit 7d4265f,
+which differs from 40eba7f only in the tools notes: 8 of 8 steps in 47
+minutes.
 
-The project's own checks on the same layouts pass: four-state start, the
-survivors applied by hand, the reachability proofs, scan shift, flat timing,
-the clock tree, SLVT share, spares, the IR-drop split, the spread drop check,
-the floorplan report, idle power and the base layers, and for A1
-equivalence, the bench and scan shift (runs R17 to R19). One `make
-signoff` from a clean clone of commit c841640 (run R20) rebuilt both levels
-of both revisions and passed every step, 22 of 22, with sign-off figures
-identical to those of R17 to R19. The release bars (`signoff run
---release`) pass at both A0 levels and at the A1 slice; the A1 top's release
-run had not ended when this was written.
+| Configuration | Level and revision | Whole sign-off run (`make signoff`) | Release bars | Run |
+|---|---|---|---|---|
+| `dlx_slice` | slice, A0 | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | R22 |
+| `dlx_top` | top, A0 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | R22 |
+| `dlx_slice_a1` | slice, A1 | **SIGNOFF PASS**, 29 checks, frozen check included | **SIGNOFF PASS**, 30 checks | R22 |
+| `dlx_top_a1` | top, A1 on the A1 slice | **SIGNOFF PASS**, 30 checks, frozen check included | **SIGNOFF PASS**, 31 checks | R22 |
+| `dlx_top_a1_on_a0` | top, A1 on the A0 slice | **SIGNOFF PASS**, 30 checks, frozen check included | **SIGNOFF PASS**, 31 checks | R22 |
 
-**Release 1.0 is the design of commit c841640**, signed off at both levels of
-both revisions. Later commits change documents, records and the tools notes
-only.
+Every sign-off run above passed its lock comparison. Power and static drop
+are signed off at steady full rate at both levels: sign-off's power window is
+the `workload` run's steady stretch, frames 300 to 1,100 entering every four
+cycles (1,270.9 to 3,440.5 ns, 3,200 cycles), whose bounds the run prints as
+the figures `full_rate_from_ns` and `full_rate_to_ns` and both levels'
+configurations take by name.
+
+Release 1.0 (commit c841640, runs R17 to R20) stays buildable from its
+commit, and its records stand. Changes from 1.0:
+
+- Commit 4105107, after release 1.0, changed three power scripts (the
+  idle-power, slice-power and spread drop scripts now share one session
+  setup); rerun on the R18 build they gave the same figures.
+- Power and drop at steady full rate (commits 8d31ee9 and f8e8ecd): the
+  workload run checks its steady stretch and prints its bounds; sign-off's
+  power window at both levels, the idle-power check (which fails when its
+  window is not the bench's) and the spread drop check take them. Each slice
+  is charged 51 mW at the top, the slice's own sign-off figure on the
+  stretch (50.96 mW) rounded up, in place of 38 mW on the whole run; the
+  slice-power check holds the charge against the busiest slice at the top
+  and against the slice's own figure. The specification's power grid section
+  says which figure is charged and why.
+- The top's grid (commits 4f275d4, b1d5f36 and 2c1684b): at full rate the
+  released top's VDD drop was 2.34% against its 2.3% share (run R21), and M8
+  took 43% of it. Over the slices M8 now carries two VDD straps for each VSS
+  strap, 1.3 um wide in a 6.9 um pattern; elsewhere it keeps its 2.0 um
+  pairs every 6.0 um. The top was routed and signed off again, and A1 was
+  rebuilt on it with the same ECO scripts. GDS files are written without
+  time stamps.
+- The A1 top on the A0 slice is a configuration of its own with its own
+  build folder, hand-off views, equivalence, bench, planted faults, scan
+  shift and base-layer comparison (commits d710c31 and a0f0c34).
+- Bench checks of revision A1 (commit 1451386): a poisoned release with the
+  register port idle, POISONED already set while a poisoned line's first
+  beat is held, a core reset at every cycle around a poisoned release, a
+  clearing write requested before and during a core reset, a clearing write
+  cut by a register reset, and a STATUS read in the first access after each
+  reset, within the twelve runs. Each is seen to fail on a planted fault
+  (`make a1-bench-faults`, 8 of 8) and the first two on the A0 RTL.
+- The A0 base-layer record of the top was written again from the rebuilt
+  top (commit 40eba7f); the slice's rows are unchanged.
 
 The RTL is **frozen at commit 6c8a979**. Every RTL change since names the
 report that called for it: the assertions of commit fae8f61, called for by
 sign-off's mutant reports of run R12, which leave both synthesized netlists
-unchanged. Coverage runs in CI. The figures below come from these runs:
-the slice of R17 is the layout of R12 (flow of commit 2cfaf9f), signed off
-with the configurations of commit 6f3ae52; the top of R18 was built with the
-flow and constraints of commit c53ed07 and signed off with the configurations
-of that commit; A1 (R19) was built on those databases with the ECO scripts
-and signed off with the configurations as they stand at commit d8f5f64. CI
-passed on a clean clone of commit d8f5f64 (7 steps, 29 minutes); later
-commits change documents and records only. The records are in `runs/`, indexed in `runs/index.rst`,
-with excerpts of the sign-off reports in `runs/excerpts/`.
-Sign-off's lock comparison reads the locked limits outside this repository,
-so the runs above, made in a separate checkout, show it as not applicable;
-`signoff lock` on this checkout passes.
+unchanged. The records are in `runs/`, indexed in `runs/index.rst`, with
+excerpts of the sign-off reports in `runs/excerpts/`. The tools that run each
+step are listed in `tools/README.rst`.
 
 ## Outline as built
 
@@ -68,41 +102,52 @@ so the runs above, made in a separate checkout, show it as not applicable;
 
 ## Targets and measured results
 
+Figures are those of run R22 unless another run is named.
+
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +25.1 ps, hold +9.0 ps; top: setup +18.9 ps, hold +5.6 ps (sign-off, both modes, every corner); flat timing of the top with four slices: setup +11.33 ps at SS, hold +6.72 ps at FF | R17, R18 | met |
-| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | met at every corner in sign-off's shift mode at both levels | R17, R18 | met |
-| Port budgets and port skew | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns; scan ports no functional budget | met in sign-off's sdc, slack and clocks checks at both levels | R17, R18 | met |
-| Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check | met |
+| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +25.1 ps, hold +9.0 ps; top: setup +32.8 ps, hold +6.7 ps (sign-off, both modes, every corner); flat timing of the top with four slices: setup +16.50 ps at SS, hold +6.32 ps at FF | R22 | met |
+| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | met at every corner in sign-off's shift mode at both levels | R22 | met |
+| Port budgets and port skew | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns; scan ports no functional budget | met in sign-off's sdc, slack and clocks checks at both levels | R22 | met |
+| Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check, R22 | met |
 | Slice latency | 44 cycles at 64 bits, 60 at 32 (41 at the built 80) | 38 to 39 at 80, 41 to 42 at 64, 57 at 32 (slice unit harness); bounded end to end in the bench | RTL unit runs, `make width32` | met in simulation |
-| Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | floorplan-report | met |
-| Top outline | about 1.6:1, channels at most 12 um | 339.7 x 213.0 um, 1.59:1, channels 10.0 um | floorplan-report | met |
-| Pin sides | PCS west, memory east, link and register north | all pins on their edges; the slices' scan chains leave west beside the channel under each slice | floorplan-report | met |
-| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | slice wires on M2-M6, top on M2-M7, grid on M1-M9; no router violation at either level | R17, R18 | met |
-| SLVT share | at most 25% of cells | 15.35% slice, 7.84% top, 13.34% overall | vt-share, R18 | met |
-| Skew across the hierarchy | 120 ps at every corner | 54.9 ps at SS, 42.1 at TT, 35.6 at FF (flat routed design) | clock-skew, R18 | met |
-| Clock limits derived from timing | port registers within 33.9 ps of the mean, four slices' leaves 52.2 ps, one slice 35 ps, slice pins 17.2 ps | port registers 21.1 ps before to 6.2 ps after the mean at SS, slice pins 5.5 ps apart; insertion to the top's registers 283.5 ps mean at SS, 224.9 at TT, 195.1 at FF (published in the integration notes) | clock-skew, R18 | met |
-| Idle standard-cell power | at most 15% of full-rate power | 8.59 of 135.59 mW, 6.33% | idle-power, R18 | met |
-| Static IR drop | 3% per rail: slice 0.7%, top 2.3% | slice 0.35% VDD, 0.39% VSS; top 1.75% VDD, 1.21% VSS in sign-off's check, each slice drawing 38 mW (run R16); 1.93% and 1.79% with the slices' current spread along their pins | R17, R18 | met |
-| Spares | a group within 25 um of any point, at most 2% of cell area | slice 19 groups, 23.2 um, 0.40%; top 76 groups, 20.1 um, 0.97% | spares, R18 | met |
-| Revision A1 | spares only, no cell added, moved or resized, each change within 30 gates | slice change 4 gates, top change 8 gates; frozen check: base layers, placement, pins, outline and clock tree unchanged at both levels | R19 | met |
-| Cells | planned 58,000 per slice, 35,000 top | 34,040 per slice at 80 bits (the planned size is corrected to about 34,000 in the specification); top 37,782 (sign-off's count of the synthesized netlists) | R17, R18 | recorded |
+| Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | floorplan-report, R22 | met |
+| Top outline | about 1.6:1, channels at most 12 um | 339.7 x 213.0 um, 1.59:1, channels 10.0 um | floorplan-report, R22 | met |
+| Pin sides | PCS west, memory east, link and register north | all pins on their edges; the slices' scan chains leave west beside the channel under each slice | floorplan-report, R22 | met |
+| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | slice wires on M2-M6, top on M2-M7, grid on M1-M9; no router violation at either level | R22 | met |
+| SLVT share | at most 25% of cells | 15.35% slice, 10.24% top, 13.98% overall | vt-share, R22 | met |
+| Skew across the hierarchy | 120 ps at every corner | 59.0 ps at SS, 46.5 at TT, 39.6 at FF (flat routed design) | clock-skew, R22 | met |
+| Clock limits derived from timing | port registers within 33.9 ps of the mean, four slices' leaves 52.2 ps, one slice 35 ps, slice pins 17.2 ps | port registers 22.1 ps before to 8.7 ps after the mean at SS; the four slices' leaves 34.2 ps apart from their pins, one slice at most 32.1 ps; slice pins 5.2 ps apart; insertion to the top's registers 282.4 ps mean at SS, 224.1 at TT, 194.4 at FF (published in the integration notes) | clock-skew, R22 | met |
+| Power at steady full rate | no limit; the idle budget is held against it | slice 50.96 mW (its own sign-off); top with its four slices 317.1 mW (sign-off, each slice charged 51 mW); the busiest slice at the top 50.51 mW (`u_slice1`, slice-power); the idle-power check's full-rate window: standard cells 135.66 mW and macros 109.88 mW of Liberty power, 245.5 mW, against sign-off's 317.1 mW, which adds 56 mW to the macros and counts every slice at 51 mW | R22 | recorded |
+| Idle standard-cell power | at most 15% of full-rate power | 8.61 of 135.66 mW, 6.35%, on the same window | idle-power, R22 | met |
+| Static IR drop at steady full rate | 3% per rail: slice 0.7%, top 2.3% | sign-off: slice 0.47% VDD, 0.50% VSS; top 2.19% VDD, 1.95% VSS, each slice drawing 51 mW; both levels 2.66% VDD, 2.45% VSS (ir-split). The project's spread drop check, with each slice's current spread along its pins: 2.37% VDD (over the share), 2.26% VSS | R22 | met in sign-off; the spread check is over the top's share on VDD (open items) |
+| Spares | a group within 25 um of any point, at most 2% of cell area | slice 19 groups, 23.2 um, 0.40%; top 76 groups, 20.1 um, 0.97% | spares, R22 | met |
+| Revision A1 | spares only, no cell added, moved or resized, each change within 30 gates | slice change 4 gates (spare group 18), top change 8 gates (groups 75 and 33); frozen check (base layers, placement, pins, outline, clock tree) passes at both levels and in both forms; A1 sign-off: slice setup +25.1 ps, hold +9.0 ps, 49.82 mW; top in both forms setup +32.8 ps, hold +6.7 ps, 317.1 mW | R22 | met |
+| Cells | planned 58,000 per slice, 35,000 top | 34,040 per slice at 80 bits (the planned size is corrected to about 34,000 in the specification); top 37,782 (sign-off's count of the synthesized netlists) | R22 | recorded |
+
+Release 1.0 judged power and drop on the whole `workload` run (7,164
+cycles, about a third of them without frames), on which the top read
+243.4 mW and 1.75% VDD, 1.21% VSS with each slice charged 38 mW, and the
+slice 37.1 mW and 0.35%, 0.39% (runs R16 to R18). On the steady stretch the
+released 1.0 layouts read 317.0 mW and 2.34% VDD, 1.62% VSS at the top and
+50.96 mW, 0.47%, 0.50% in the slice (run R21).
 
 ## Verification
 
 | Check | Result | Where |
 |---|---|---|
-| Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, both levels, R17, R18 and CI |
-| Coverage of the frozen RTL | lines 99.4% (978 of 984), branches 99.1% (323 of 326), over the twelve runs, no exclusion; the branch missed in replay control is unreachable (proof); slice 100% and 100% | sign-off coverage check at the top, R18 and CI |
-| Mutants | slice: 30 of 30 overall, 17 of 20 in control logic; top: 28 of 30 and 18 of 20 (bars 26 of 30 and 14 of 20); every survivor has a test, below | sign-off mutant check, R17, R18; the top's also in CI |
-| Surviving mutants that change only power or idle state | each of the five, applied by hand to a copy of the RTL, fails the workload run on an assertion | `make survivors` |
-| Reachability proofs | a stall refusal of `head` always sees a later number; a start of frame always finds a free slice at the built width; each fails where its branch can be reached | `make proof`, CI |
-| Gate-level simulation | routed netlists pass the bench from random and all-ones starts | sign-off gatesim, R17, R18 |
-| Equivalence | routed netlists equal to the RTL at both levels; A1 netlists equal to the patched RTL | sign-off equiv and rtl, R17, R18, R19; `make equiv a1-equiv` in CI |
-| Four-state start | no control output unknown after reset; fails on a planted missing reset | `make xcheck`, CI |
-| Scan shift | 8 slice chains of 330 and 331 flops; 40 chains through the top and slices; fails on a broken chain | `make scan-shift`, R18; `make a1-scan-shift` for A1 |
-| Revision A1 bench | twelve runs pass on the patched RTL and bench, with both changes and with the top's alone; each bench patch fails on the A0 RTL | `make a1-bench`, R19 |
-| DRC of the top | sign-off samples 150 of the die's 748 windows a run; the default draw and seeds 2 and 3 pass on the R18 layout, as on R17 | R17, R18 |
+| Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, both levels, R22 and CI |
+| Coverage of the frozen RTL | lines 99.4% (978 of 984), branches 99.1% (323 of 326), over the twelve runs, no exclusion; the branch missed in replay control is unreachable (proof); slice 100% and 100% | sign-off coverage check at the top, R18; passes in R22 and CI |
+| Mutants | slice: 30 of 30 overall, 17 of 20 in control logic; top: 28 of 30 and 18 of 20 (bars 26 of 30 and 14 of 20); every survivor has a test, below | sign-off mutant check, R17, R18; passes in R22; the top's also in CI |
+| Surviving mutants that change only power or idle state | each of the five, applied by hand to a copy of the RTL, fails the workload run on an assertion | `make survivors`, R22 |
+| Reachability proofs | a stall refusal of `head` always sees a later number; a start of frame always finds a free slice at the built width; each fails where its branch can be reached | `make proof`, R22, CI |
+| Gate-level simulation | routed netlists pass the bench from random and all-ones starts | sign-off gatesim, R22 |
+| Equivalence | routed netlists equal to the RTL at both levels; both forms of A1 equal to their patched RTL | sign-off equiv and rtl, R22; `make a1-equiv`, `make a1-on-a0-equiv`, R22; CI |
+| Four-state start | no control output unknown after reset; fails on a planted missing reset | `make xcheck`, R22, CI |
+| Scan shift | 8 slice chains of 330 and 331 flops; 40 chains through the top and slices, in A0 and both forms of A1; fails on a broken chain | `make scan-shift a1-scan-shift a1-on-a0-scan-shift`, R22 |
+| Revision A1 bench | twelve runs pass on the patched RTL and bench, in both forms; the three runs that hold the new checks fail on the A0 RTL (run by hand) | `make a1-bench a1-on-a0-bench`, R22 |
+| Revision A1 bench checks of review rows 23 and 24 and of the resets | 8 of 8 planted faults caught, each by its named run and message, in both forms | `make a1-bench-faults a1-on-a0-bench-faults`, R22, CI |
+| DRC of the top | sign-off samples 150 of the die's 748 windows a run; the default draw passes on the R22 layout in every top configuration | R22 |
 | Reference model self-test | 28 passed | `make model-test`, CI |
 | Protocol models | both find no error: messages 3.5 million states, write-back 1.4 million | `make model` (outside CI) |
 
@@ -125,41 +170,40 @@ at the built width, which `make proof` proves.
 
 Each of the project's own checks has a bad input that it is seen to fail on
 (`make flat-timing-bad clock-skew-bad scan-shift-bad vt-share-bad spares-bad
-ir-split-bad ir-spread-bad idle-power-bad spare-report-bad base-layers-bad`,
-and `make xcheck` plants its own fault). The first seven were last seen to
-fail in R12, the others when they were added.
+ir-split-bad ir-spread-bad idle-power-bad spare-report-bad base-layers-bad
+slice-power-bad`, and `make xcheck` and `make a1-bench-faults` plant their
+own faults). The first seven were last seen to fail in R12, the others when
+they were added.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. What remains open:
+`signoff/pending` lists two misses of the project's own, under keys that
+sign-off does not judge; no sign-off check is pending. What remains open:
 
-- Global routing of the top ends with 5 tracks over on 5 gcell edges (R18),
-  each over by one track with free tracks beside it, in the east strip at
-  the reorder macros and the memory pins; detailed routing leaves no
-  violation. The channels' overflow of R12 (1,124 tracks) is gone (R15).
-- The top's clock tree was not shortened. The flat setup margin is
-  +11.33 ps at SS (R18); the changes that run R14 proposes (stronger unit
-  clock gates, smaller leaves at the top, the macro gates beside their
-  macros) were not tried.
+- The project's spread drop check, which spreads each slice's current along
+  its pins rather than feeding it at the middle of each pin as sign-off
+  does, reads 2.37% on VDD at a reorder macro against the top's 2.3%
+  share, and 2.26% on VSS (R22). Sign-off's own drop check passes
+  (2.19% and 1.95%). Four M8 patterns were routed and judged (run R21); the
+  one kept is the best on sign-off's figure, and a fifth was not tried.
+- Global routing of the top does not end without overflow: the first route
+  ends with 1 track over and the second, after the route stage's repair,
+  with 16 tracks over on 15 gcell edges, each with free tracks beside it, at
+  the memory pins on the east edge and west of the reorder macros, where
+  hold repair inserts about 1,000 buffers (R22). Detailed routing leaves no
+  violation and sign-off's routing check passes. Four placement and repair
+  changes were tried and none removed it (run R21).
+- The top's clock tree was not shortened; the changes that run R14 proposes
+  (stronger unit clock gates, smaller leaves at the top, the macro gates
+  beside their macros) were not tried.
 - Where two reorder macros abut, the macro grid leaves one to three of each
-  macro's 44 M4 supply rails a rail without a via (R13); the drop there is
-  within the share in both drop checks.
-- Sign-off's DRC of the top samples 150 of the die's 748 windows a run, so
-  the three draws that passed on R18 (the default, seeds 2 and 3) cover at
-  most 450 windows; no full-die run was made.
-- The revision A1 top with the A0 slice (`A1_SLICE=a0`, the build if the
-  host vendor declines the slice change) was built, proved equivalent and
-  passed its bench in trials, but was not signed off on the released
-  databases.
+  macro's 44 M4 supply rails a rail without a via (R13).
+- Sign-off's DRC of the top samples 150 of the die's 748 windows a run; no
+  full-die run was made, and no other draw was made on the R22 layout.
 - The register-file macros have typical-only timing views and the kit's
   power models, so figures through them are estimates.
-- The static drop is judged on sign-off's power window, the whole workload
-  run, on which the busiest slice draws 36.9 mW (R16). Over the steady
-  full-rate part of that run a slice draws 50.5 mW, and the top's own cells
-  more than their average; the drop at steady full rate was not run.
-- Two review cases of revision A1 have no bench check: a poisoned release
-  with the register port idle, and POISONED already set at a poisoned line's
-  first beat (review table, rows 23 and 24).
+- The slice's A1 change waits on the host vendor's approval; both forms of
+  A1 are signed off.
 
 ## Building
 
@@ -170,14 +214,14 @@ versions and the steps they run in `tools/README.rst`, and the machine's
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model self-test, sign-off's lock, design, bench and coverage checks at both levels, the four-state run, the width-32 bench, mutants, the reachability proofs, and the flow at full size through routing and the ECO stage with the floorplan and route checks, sign-off's early and layout checks, equivalence of the routed netlists, and the revision A1 change of both levels with its route checks and equivalence |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, views and hand-off views, the sign-off command on the four configurations with `--record`, and the project's own checks of both revisions (four-state run, survivors, proofs, scan shift, flat timing, clock skew and insertion, SLVT share, spares and the spare-coverage report, IR-drop split and the spread drop check, floorplan report, idle power, base layers, A1 equivalence, bench and scan shift); the last line counts the verdicts. It runs outside CI |
+| `make ci` | the test command: reference model self-test, sign-off's lock, design, bench and coverage checks at both levels, the four-state run, the width-32 bench, mutants, the reachability proofs, the A1 bench's planted faults, and the flow at full size through routing and the ECO stage with the floorplan and route checks, sign-off's early and layout checks, equivalence of the routed netlists, and the revision A1 change of both levels with its route checks and equivalence |
+| `make signoff` | both levels of both revisions and the A1 top on the A0 slice from a clean checkout to GDS, views and hand-off views, the sign-off command on the five configurations with `--record`, and the project's own checks (four-state run, survivors, proofs, scan shift, flat timing, clock skew and insertion, SLVT share, spares and the spare-coverage report, slice power, IR-drop split and the spread drop check, floorplan report, idle power, base layers, and for both forms of A1 equivalence, bench, planted faults, scan shift and base layers); the last line counts the verdicts. It runs outside CI |
 | `make dlx_slice-place`, `make dlx_top-place` | synthesis, floorplan, power grid, scan flops, spares and placement of a level |
 | `make dlx_slice-gds`, `make dlx_top-gds` | scan chains, clock tree, routing, ECO stage and GDS of a level |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC by mode of both levels of both revisions in `build/handoff/` |
-| `make a1`, `make a1-bench`, `make a1-equiv` | the revision A1 change of both levels on the routed A0 databases (`A1_SLICE=a0` builds the top's change alone), its bench runs and its equivalence |
+| `make handoff`, `make a1-on-a0-handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC by mode of both levels of both revisions, and of the A1 top on the A0 slice, in `build/handoff/` |
+| `make a1`, `make a1-bench`, `make a1-equiv` | the revision A1 change of both levels on the routed A0 databases, its bench runs and its equivalence; `make a1-on-a0` and the `a1-on-a0-` targets do the same for the top's change on the A0 slice |
 | `make spare-report` | the spare-coverage report of each level's routed database (`REVISION=a1` for A1) |
-| `make ir-spread`, `make proof`, `make survivors` | the top's drop with the slices' current spread, the reachability proofs, the hand-applied survivors |
+| `make ir-spread`, `make slice-power`, `make proof`, `make survivors` | the top's drop with the slices' current spread, each slice's power at the top against its charge, the reachability proofs, the hand-applied survivors |
 | `make pictures` | layout pictures of both levels |
 | `make model` | the two protocol models |
 
