@@ -1557,9 +1557,9 @@ it.
 
 The nets and chain above are those of the R12 databases. The step finds its
 spares, nets and scan neighbours by query, and on the released A0 top of
-runs R19 and R22 it found the flag's clock-leaf neighbours on top chain 5:
-the flag stands between ``access_address[12]`` and ``read_hold[12]``, and
-chain 5 grows from 1,893 to 1,894 flops.
+runs R19 and R22 it found the flag's clock-leaf neighbours on top chain 5,
+which grows from 1,893 to 1,894 flops. In R22 the flag stands between
+``access_address[12]`` and ``read_hold[12]``.
 
 11.4 Timing of the changes
 --------------------------

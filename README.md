@@ -137,7 +137,7 @@ released 1.0 layouts read 317.0 mW and 2.34% VDD, 1.62% VSS at the top and
 | Check | Result | Where |
 |---|---|---|
 | Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, both levels, R22 and CI |
-| Coverage of the frozen RTL | lines 99.4% (978 of 984), branches 99.1% (323 of 326), over the twelve runs, no exclusion; the branch missed in replay control is unreachable (proof); slice 100% and 100% | sign-off coverage check at the top, R18; passes in R22 and CI |
+| Coverage of the frozen RTL | lines 99.4% (978 of 984), branches 99.1% (323 of 326), over the twelve runs, no exclusion; the branch missed in replay control is unreachable (proof); slice 100% and 100% | sign-off coverage check at the top, R22 (the same figures as R18) and CI |
 | Mutants | slice: 30 of 30 overall, 17 of 20 in control logic; top: 28 of 30 and 18 of 20 (bars 26 of 30 and 14 of 20); every survivor has a test, below | sign-off mutant check, R17, R18; passes in R22; the top's also in CI |
 | Surviving mutants that change only power or idle state | each of the five, applied by hand to a copy of the RTL, fails the workload run on an assertion | `make survivors`, R22 |
 | Reachability proofs | a stall refusal of `head` always sees a later number; a start of frame always finds a free slice at the built width; each fails where its branch can be reached | `make proof`, R22, CI |
@@ -185,7 +185,8 @@ sign-off does not judge; no sign-off check is pending. What remains open:
   does, reads 2.37% on VDD at a reorder macro against the top's 2.3%
   share, and 2.26% on VSS (R22). Sign-off's own drop check passes
   (2.19% and 1.95%). Four M8 patterns were routed and judged (run R21); the
-  one kept is the best on sign-off's figure, and a fifth was not tried.
+  one kept has the lowest worst-rail drop in sign-off's check, and no
+  further pattern was tried.
 - Global routing of the top does not end without overflow: the first route
   ends with 1 track over and the second, after the route stage's repair,
   with 16 tracks over on 15 gcell edges, each with free tracks beside it, at
