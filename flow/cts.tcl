@@ -69,6 +69,13 @@ foreach anchor [dict keys $anchors] {
 # root from a slow edge. Root gates become the strongest SLVT gate and the
 # others an SLVT x2, which the insertion limits need and the equivalence
 # check takes as the same function.
+#
+# Stronger unit gates at the top were tried (run R23). As x4 they took the
+# mean insertion at the tree stage from 320.4 to 310.0 ps at SS, but on the
+# routed top the registers of the ungated leaves then stood 38.4 ps before
+# the mean, beyond the 33.9 ps that the port registers may stand from it.
+# As x5 and x8DC the tree came out later (294.9 ps with more hold buffers,
+# 352.4 ps).
 set root_gate  [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set other_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
@@ -97,6 +104,15 @@ clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 64 -distance
 # gate goes onto the branch two levels above the leaf of the nearest
 # register of its old net. A macro with no gate of its own goes onto that
 # register's leaf net.
+#
+# At the top, the reorder macros hold their write data for 50 ps after the
+# clock, at every corner, and in run R22 their write clock came about 12 ps
+# after the registers that launch into them (32 ps with the timing derates).
+# Of the top's hold buffers, 766 stood in front of their write pins, while
+# the write paths kept at least 181 ps of setup slack at SS. The top's
+# macro gates therefore go one level further up, so that the macros are
+# clocked about one tree level before those registers.
+set macro_levels [dict get {dlx_slice 2 dlx_top 3} $::env(LEVEL)]
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -125,7 +141,7 @@ dict for {anchor siblings} $anchors {
 
     set target [[$nearest findITerm CLK] getNet]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        for {set up 0} {$up < 2} {incr up} {
+        for {set up 0} {$up < $macro_levels} {incr up} {
             set driver [tree_driver $target]
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
             set target [[$driver findITerm A] getNet]
@@ -178,6 +194,25 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+
+# At the top, hold repair left 11 buffers behind the reg_* inputs that drive
+# nothing, since setup repair took their loads away (run R23). They are
+# removed here, with their nets.
+if {$::env(LEVEL) eq "dlx_top"} {
+    set unloaded 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr unloaded
+    }
+    puts "removed $unloaded buffers without loads"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -21,8 +21,13 @@ source flow/report.tcl
 # The last setup and hold misses of a routed level are single endpoints
 # behind detours of the detailed router. They are repaired on extracted
 # parasitics, with the changed nets routed again in place, so that the rest
-# of the layout keeps its wires. Hold keeps the margin of the route stage. A
-# level that met both after routing keeps its routed database unchanged.
+# of the layout keeps its wires. A level that met both after routing keeps
+# its routed database unchanged.
+#
+# On the slice, hold keeps the margin of the route stage. The top's hold is
+# repaired here alone after the tree stage, with a margin of 5 ps: on the
+# routed top of run R22, sign-off's hold slack came within 2.6 ps of this
+# extraction's at every endpoint with less than 15 ps (run R23).
 set routed [open $build_dir/route.rpt]
 set figures [read $routed]
 close $routed
@@ -31,8 +36,9 @@ if {![regexp -line {^worst slack max (\S+)} $figures -> setup_slack] ||
     error "no worst slack in $build_dir/route.rpt"
 }
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-if {$setup_slack < 0 || $hold_slack < 0} {
-    set hold_margin [dict get {dlx_slice 5 dlx_top 10} $level]
+set hold_margin [dict get {dlx_slice 5 dlx_top 5} $level]
+set hold_floor  [dict get {dlx_slice 0 dlx_top 5} $level]
+if {$setup_slack < 0 || $hold_slack < $hold_floor} {
     set top_layer   [dict get {dlx_slice M6 dlx_top M7} $level]
     source $::env(ECO_REPAIR)
 } else {

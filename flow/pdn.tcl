@@ -59,7 +59,10 @@ if {$::env(LEVEL) eq "dlx_slice"} {
 # pattern is one stripe with its nets listed in order. The cut pitches keep the V6 and V8
 # arrays inside the deck's spacing, which the grid generator's own arrays
 # break. The reorder macros draw 4 mW each through their M4 rails and get the
-# slice macros' dense M5 grid.
+# slice macros' dense M5 grid. The macros stand in abutting columns, and a
+# halo on their north and south edges ended each macro's M5 straps 1.2 um
+# inside it, so that 36 of their 704 rails got no via (runs R13 and R23).
+# The halo stays on the pin edges only.
 if {$::env(LEVEL) eq "dlx_top"} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -91,7 +94,7 @@ if {$::env(LEVEL) eq "dlx_top"} {
     add_pdn_connect -grid slices -layers {M7 M8}
     add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
-    define_pdn_grid -macro -name reorder_buffers -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+    define_pdn_grid -macro -name reorder_buffers -cells fakeregfile_128x64 -halo {1.0 0.0 1.0 0.0}
     add_pdn_stripe  -grid reorder_buffers -layer M5 -width 0.120 -spacing 0.312 -pitch 0.864 -offset 0.2
     add_pdn_connect -grid reorder_buffers -layers {M4 M5}
     add_pdn_connect -grid reorder_buffers -layers {M5 M6}

@@ -36,11 +36,20 @@ report_stage groute
 
 # The top's repair under incremental routing had not finished its first
 # pass after six minutes, so the design is repaired on the estimate and then
-# routed again whole. At the top, shift paths through the dispatcher came
-# out of extraction 1 ps short of hold with a 5 ps margin, so it keeps 10.
+# routed again whole.
+#
+# Hold is repaired here on the slice only. At the top, the global routes
+# priced the tree's long branches up to 19 ps slower at FF than extraction
+# later found them, so this stage padded the slices' outputs for hold that
+# they had: of the 893 buffers that it inserted with a 10 ps margin, the
+# 527 before the assembly registers left at least 37.8 ps of hold slack at
+# FF on the routed layout (run R23). The top's hold is repaired after
+# routing, on extracted wires, in the ECO stage.
 set hold_margin [dict get {dlx_slice 5 dlx_top 10} $level]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+if {$level ne "dlx_top"} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -congestion_report_file $build_dir/route.congestion.rpt -allow_congestion
 

@@ -95,12 +95,78 @@ dict set chains_of [lindex $order end] $left
 # the domain's scan_in pins from west to east. A chain runs north through
 # the west half of its strip and back south through the east half, so that
 # both of its ends lie near the south edge.
+#
+# At the top, the tree gives each clock gate a subtree of its own, and the
+# arrivals of two gates' subtrees differed by up to 40 ps at FF in run R22.
+# Of the 2,990 scan inputs that hold repair buffered there, 2,938 took their
+# data from a flop behind another gate (run R23). The top's flops are
+# therefore ordered gate by gate before the domain is cut: the gates' groups
+# from west to east by their mean x, and within a group a serpentine through
+# columns of 10 um. A chain then changes gate only where one group ends.
 proc pin_x {port} {
     global block
     set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
     $box xCenter
 }
 
+# The clock gate that drives a flop's clock net before the tree is built, or
+# "root" for a flop on the ungated clock
+proc clock_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return root
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "clock of [$flop getName] passes [$driver getName], neither gate nor buffer"
+        }
+        set net [$input getNet]
+    }
+    error "clock of [$flop getName] passes more than 20 cells"
+}
+
+proc gate_order {flops} {
+    global dbu
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [clock_gate $flop] $flop
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set sum 0
+        foreach flop $members {
+            incr sum [[$flop getBBox] xCenter]
+        }
+        lappend keyed [list [expr {double($sum) / [llength $members]}] $gate]
+    }
+    set ordered {}
+    set column_width [expr {10 * $dbu}]
+    foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+        set columns [dict create]
+        foreach flop [dict get $groups [lindex $entry 1]] {
+            dict lappend columns [expr {[[$flop getBBox] xCenter] / $column_width}] $flop
+        }
+        set up 1
+        foreach column [lsort -integer [dict keys $columns]] {
+            set run [sorted_by y [dict get $columns $column]]
+            lappend ordered {*}[expr {$up ? $run : [lreverse $run]}]
+            set up [expr {!$up}]
+        }
+    }
+    return $ordered
+}
+
+set by_gate [expr {$::env(LEVEL) eq "dlx_top"}]
 set chains {}
 set first_port 0
 foreach domain [lreverse $order] {
@@ -112,14 +178,22 @@ foreach domain [lreverse $order] {
     set ports [lmap port [lsort -integer -index 0 $ports] { lindex $port 1 }]
     incr first_port $count
 
-    set flops [sorted_by x [dict get $domains $domain]]
+    if {$by_gate} {
+        set flops [gate_order [dict get $domains $domain]]
+    } else {
+        set flops [sorted_by x [dict get $domains $domain]]
+    }
     set c 0
     foreach index $ports {
         set strip [lrange $flops [expr {$c * [llength $flops] / $count}] [expr {($c + 1) * [llength $flops] / $count - 1}]]
-        set half [expr {[llength $strip] / 2}]
-        set north [sorted_by y [lrange $strip 0 [expr {$half - 1}]]]
-        set south [lreverse [sorted_by y [lrange $strip $half end]]]
-        lappend chains [list $index $domain [concat $north $south]]
+        if {$by_gate} {
+            lappend chains [list $index $domain $strip]
+        } else {
+            set half [expr {[llength $strip] / 2}]
+            set north [sorted_by y [lrange $strip 0 [expr {$half - 1}]]]
+            set south [lreverse [sorted_by y [lrange $strip $half end]]]
+            lappend chains [list $index $domain [concat $north $south]]
+        }
         incr c
     }
 }
