@@ -13,6 +13,7 @@ include checks/timing.mk
 include checks/reports.mk
 include checks/power.mk
 include checks/ir.mk
+include checks/analysis.mk
 include eco/eco.mk
 include eco/layout.mk
 
@@ -144,7 +145,7 @@ proof:
 # last line counts the verdicts.
 SIGNOFF_CONFIGS := dlx_slice dlx_top dlx_slice_a1 dlx_top_a1 dlx_top_a1_on_a0
 SIGNOFF_STEPS   := signoff-dlx_slice signoff-dlx_top slice-power xcheck survivors proof scan-shift flat-timing \
-                   clock-skew vt-share spares spare-report ir-split ir-spread floorplan-report idle-power \
+                   clock-skew vt-share spares spare-report ir-split ir-spread macro-rail-vias floorplan-report idle-power \
                    a0-base-layers a1-equiv a1-bench a1-bench-faults a1-scan-shift a1-base-layers \
                    signoff-dlx_slice_a1 signoff-dlx_top_a1 \
                    a1-on-a0-equiv a1-on-a0-bench a1-on-a0-bench-faults a1-on-a0-scan-shift a1-on-a0-base-layers \

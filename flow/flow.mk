@@ -275,6 +275,7 @@ dlx_slice-layout dlx_top-layout: %-layout: $(BUILD)/%/final.odb
 .PHONY: ci-flow
 ci-flow: dlx_slice-place dlx_top-place \
          dlx_slice-check dlx_top-check $(BUILD)/dlx_slice/place.bad.check \
+         macro-rail-vias macro-rail-vias-bad \
          dlx_slice-route dlx_top-route \
          dlx_slice-route-check dlx_top-route-check $(BUILD)/dlx_slice/route.bad.check \
          dlx_slice-layout dlx_top-layout \
