@@ -52,3 +52,27 @@ macro-rail-vias-bad:
 	grep "^macro-rail-vias" $(ANALYSIS)/macro_rail_vias_bad.rpt
 	grep -q "^macro-rail-vias: FAIL, 1 rails without a via" $(ANALYSIS)/macro_rail_vias_bad.rpt
 	@echo "macro-rail-vias-bad: the rail without its vias was caught"
+
+# The five worst setup paths at SS (func) and hold paths at FF (shift) of
+# each level, as sign-off's whole run in WORST_RUNS/<level> lists them, in
+# full from the flow's own extraction, and summarized one line a path
+WORST_RUNS ?= $(BUILD)/signoff
+
+# $(1): level, $(2): kind (setup, hold), $(3): corner, $(4): mode, $(5): slack row
+define worst_paths
+	grep -P '^slack\t$(5)\t' $(WORST_RUNS)/$(1)/timing/$(4)/$(3)/sta.tsv | sort -t$$'\t' -k5,5g \
+	    | awk -F'\t' 'NR <= 5 { start = $$7; sub(/\/(QN|Q)$$/, "/CLK", start); print "$(5)", start, $$6 }' > $(ANALYSIS)/worst/$(1)_$(2).pairs
+	test $$(wc -l < $(ANALYSIS)/worst/$(1)_$(2).pairs) -eq 5
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$(call $(1)_MACRO_LIBS,$(3))" SDC=constraints/$(1).$(4).sdc \
+	PAIRS=$(ANALYSIS)/worst/$(1)_$(2).pairs OUT=$(ANALYSIS)/worst/$(1)_$(2).rpt \
+	    $(ANALYSIS_RUN) checks/worst_paths.tcl > $(ANALYSIS)/worst/$(1)_$(2).log 2>&1 \
+	    || (tail -20 $(ANALYSIS)/worst/$(1)_$(2).log; exit 1)
+
+endef
+
+worst-paths:
+	@mkdir -p $(ANALYSIS)/worst
+	$(foreach level,dlx_slice dlx_top,$(call worst_paths,$(level),setup,SS,func,max)$(call worst_paths,$(level),hold,FF,shift,min))
+	$(PYTHON3) checks/path_summary.py $(foreach level,dlx_slice dlx_top,$(ANALYSIS)/worst/$(level)_setup.rpt $(ANALYSIS)/worst/$(level)_hold.rpt) \
+	    | tee $(ANALYSIS)/worst/summary.txt
