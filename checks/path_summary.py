@@ -2,7 +2,8 @@
 """Summarize full timing path reports, one line a path.
 
 Reads reports written with report_checks -format full_clock_expanded (as
-checks/worst_paths.tcl writes them) and prints, in ps, for each path: the
+checks/worst_paths.tcl and checks/hold_probe.tcl write them, with or without
+the capacitance and slew columns) and prints, in ps, for each path: the
 slack, the launch and capture clock arrivals at the registers, clock-to-output,
 the data path after it with its count of cells and its largest stage, and the
 check's own terms (uncertainty, reconvergence credit, library setup or hold).
@@ -12,7 +13,7 @@ It fails on a report whose paths it cannot read, and on one with no path.
 import re
 import sys
 
-STAGE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\((\S+)\)")
+STAGE = re.compile(r"^\s*(?:-?\d+\.\d+\s+){0,2}(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\((\S+)\)")
 TERM = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(clock uncertainty|clock reconvergence pessimism|"
                   r"library setup time|library hold time)")
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
@@ -41,7 +42,7 @@ def summarize(chunk):
         if match:
             delay, time, _, pin, cell = match.groups()
             delay, time = float(delay), float(time)
-            is_clock_pin = "/" in pin and pin.rsplit("/", 1)[1] in ("CLK", "clk", "wclk", "rclk")
+            is_clock_pin = "/" in pin and pin.rsplit("/", 1)[1].lower().endswith("clk")
             if half == "launch":
                 if launch is None and is_clock_pin and not cell.startswith(("BUF", "ICG")):
                     launch = time
