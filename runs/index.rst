@@ -36,6 +36,7 @@ R19  d8f5f64  dlx_top    80     A1, sign-off      +18.9     0           +5.6    
 R20  c841640  both       80     make signoff      +18.9     0           +5.6       5 *       0    51,539
 R21  2c1684b  dlx_top    80     routed, grid      +30.70    0           +6.32      1 *       0    51,539
 R22  40eba7f  both       80     make signoff      +32.8     0           +6.7       1 *       0    51,539
+R23  acd547f  dlx_top    80     routed, sign-off  +31.0     0           +4.9       6 *       0    51,112
 ===  =======  =========  =====  ================  ========  ==========  =========  ========  ===  ==========
 
 Figures marked * are the synthesis tool's own estimate before buffering and
@@ -72,6 +73,9 @@ records are:
   patterns, the global-route trials and the revision A1 bench checks.
 * ``r22_release_1_1.rst``: one ``make signoff`` from a clean checkout, and
   the release bars at all five configurations (release 1.1).
+* ``r23_hold_recovery.rst``: the top's hold buffers traced to their causes,
+  the top rebuilt with a fix at each, its clock and grid figures, and its
+  whole sign-off run.
 
 The slack of R7, R8 and of the sign-off rows of R10 and R12 is sign-off's
 own, from extracted parasitics at the worst corner, and their slice area is
@@ -85,5 +89,7 @@ repaired by the ECO stage. R15 was placed and routed on four threads in a
 scratch build, as a trial of its two script changes. The slice of R17 is the
 layout of R12, signed off again against the limits of RTL freeze. The
 slack of R21 is the flow's own after detailed routing, on the kept grid; the
-record gives each grid's sign-off drop. ``signoff.csv`` holds the figures that the last
+record gives each grid's sign-off drop. The overflow of R22 and R23 is the
+first global route's; after the route stage's repair R22 ended 16 tracks
+over and R23 8. ``signoff.csv`` holds the figures that the last
 whole sign-off runs recorded.
