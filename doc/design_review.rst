@@ -268,7 +268,7 @@ are the ECO steps of both levels run on copies of the R12 databases.
        ``read_hold[2]`` takes the flag's QN. No cell is added, and the chain
        grows from 1,893 to 1,894 flops (section 11.3). On the released
        databases the step found those neighbours on chain 5 (runs R19 and
-       R22).
+       R22), and on chain 3 of the top of run R23.
      - The ECO step's trace of every chain, which fails unless each holds its
        A0 count plus the linked spare, and its hold check of both new hops,
        22.9 and 31.7 ps at FF. ``make a1-scan-shift`` in the ECO runs: all 40

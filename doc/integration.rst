@@ -13,8 +13,9 @@ registers are specified in the Walleyen-DLX Interface, and the design behind
 them in the Walleyen-DLX Specification.
 
 Two revisions are handed off. A0 is the layout that closure ends with, and A1
-changes it in metal only (section 8). The A0 top is the layout of run R22
-(release 1.1), which holds the slice layout of run R12. Outline, pins, bumps, clock tree and
+changes it in metal only (section 8). The A0 top is the layout of run R23,
+which holds the slice layout of run R12; release 1.1 held the top of run
+R22, whose outline, pins and bumps it keeps. Outline, pins, bumps, clock tree and
 port budgets are the same in both, so the figures of A0 below hold for A1
 unless section 8 says otherwise. Each figure names the run that made it.
 
@@ -23,14 +24,14 @@ unless section 8 says otherwise. Each figure names the run that made it.
 ====================
 
 The outline of both levels is given below. The top's figures are those of the
-floorplan report of run R22, at an aspect of 1.59:1 with a core space of
+floorplan report of run R23, at an aspect of 1.59:1 with a core space of
 1.08 um on each side. The slice's layout is that of run R12, built again in
-run R22 and equal to it below M1.
+runs R22 and R23 and equal to it below M1.
 
 =============  ================  =============  ==================  ============
 Level          Die               Die area       Core                Run
 =============  ================  =============  ==================  ============
-``dlx_top``    339.7 x 213.0 um  72,369 um2     337.6 x 210.9 um    R22
+``dlx_top``    339.7 x 213.0 um  72,369 um2     337.6 x 210.9 um    R23
 ``dlx_slice``  249.5 x 40.2 um   10,039 um2     247.4 x 38.07 um    R12
 =============  ================  =============  ==================  ============
 
@@ -67,7 +68,7 @@ and grid cover its whole area, so the chip routes no wire across it.
 
 Pins are placed on M4 on the east and west edges and on M5 on the north and
 south edges. They are listed below by edge, with the counts of the floorplan
-report of run R22, 737 in all. The place of each pin is given in the
+report of run R23, 737 in all. The place of each pin is given in the
 abstract (section 9).
 
 .. list-table::
@@ -128,7 +129,7 @@ Clock          Edge    ``func``                        ``shift``
 The constraints give both clocks 20 ps of setup and 8 ps of hold uncertainty,
 and 5% early and late variation on cells and nets. They drive all inputs from
 a BUFx4 cell of the kit and load all outputs with 5 fF. The ``core_clk`` pin
-stands below the slices' clock pins (x = 168.3 um in run R22), so that
+stands below the slices' clock pins (x = 168.3 um in runs R22 and R23), so that
 the trunk runs straight north to them. The tree is built inside the block
 from the pin to the leaves of both levels.
 
@@ -145,7 +146,7 @@ the block.
 The insertion delays from the ``core_clk`` pin are given below in ps, as the
 mean with the earliest and latest arrival in parentheses. They were measured
 without on-chip variation by the clock tree check on the flat routed design
-of run R22 (top and four slices with their parasitics, functional mode). The
+of run R23 (top and four slices with their parasitics, functional mode). The
 first row is the figure that the chip balances against.
 
 .. list-table::
@@ -157,37 +158,41 @@ first row is the figure that the chip balances against.
      - TT
      - FF
    * - Registers of the top (port budget reference)
-     - 282.4 (248.9 to 305.1)
-     - 224.1 (198.3 to 242.6)
-     - 194.4 (172.9 to 210.6)
-   * - Port registers of the top (583)
-     - 277.8 (261.3 to 290.7)
-     - 221.3 (207.2 to 231.9)
-     - 192.7 (179.3 to 203.1)
+     - 262.0 (229.4 to 291.9)
+     - 204.6 (180.6 to 229.0)
+     - 175.7 (155.0 to 197.6)
+   * - Port registers of the top (582)
+     - 254.8 (234.6 to 271.5)
+     - 199.9 (186.8 to 209.7)
+     - 172.5 (162.8 to 180.4)
    * - ``core_clk`` pins of the four slices
-     - 127.2 (125.2 to 130.1)
-     - 101.5 (99.7 to 103.4)
-     - 88.6 (86.7 to 90.0)
+     - 107.9 (102.8 to 112.8)
+     - 83.7 (79.9 to 87.4)
+     - 71.4 (68.3 to 74.6)
    * - Registers and macros of the four slices
-     - 270.8 (252.2 to 289.6)
-     - 213.9 (203.1 to 232.0)
-     - 185.0 (175.1 to 203.5)
+     - 251.5 (232.3 to 272.5)
+     - 196.1 (185.2 to 216.2)
+     - 167.9 (158.5 to 188.2)
    * - All register and macro clock pins of both levels
-     - 277.3 (248.9 to 305.1)
-     - 219.5 (198.3 to 242.6)
-     - 190.2 (172.9 to 210.6)
+     - 257.3 (218.5 to 291.9)
+     - 200.8 (168.7 to 229.0)
+     - 172.2 (142.9 to 197.6)
+
+Release 1.1 (run R22) reached the top's registers 282.4, 224.1 and 194.4 ps
+after the pin at SS, TT and FF. In run R23 the reorder macros' clock gates
+hang one tree level higher (Walleyen-DLX Specification, section 8.3).
 
 Insertion delay is not limited. The same check holds the skew limits of the
 Walleyen-DLX Specification, section 8.3, on late arrivals with the 5% derate,
-and met all of them at each corner in run R22. Its figures are given
+and met all of them at each corner in run R23. Its figures are given
 below in ps.
 
 ===========================================  ================  =============  =============  ============
 Figure                                       Limit             SS             TT             FF
 ===========================================  ================  =============  =============  ============
-Skew over all sinks of both levels           120               59.0           46.5           39.6
-Port registers from the mean                 33.9 either side  -22.1 to 8.7   -17.7 to 8.2   -15.8 to 9.1
-Spread of the four slice ``core_clk`` pins   17.2              5.2            3.9            3.4
+Skew over all sinks of both levels           120               77.1           63.2           57.4
+Port registers from the mean                 33.9 either side  -28.8 to 10.0  -18.6 to 5.4   -13.5 to 5.0
+Spread of the four slice ``core_clk`` pins   17.2              10.5           7.9            6.6
 ===========================================  ================  =============  =============  ============
 
 No insertion delay is published for ``reg_clk``. The register port's budgets
@@ -246,9 +251,9 @@ The scan ports carry no functional transfer, so they have no budget in
 driven from flops, and each input lands in a flop next to its pin, except
 the two ready inputs, which also enable their stream's output register in the
 same cycle (Walleyen-DLX Interface, section 1). Sign-off met all budgets in
-both modes at each corner in run R22. The flat timing of run R22, top and
-slices together, met setup with +16.50 ps at SS and hold with +6.32 ps at
-FF.
+both modes at each corner in runs R22 and R23. The flat timing of run R23,
+top and slices together, met setup with +16.50 ps at SS and hold with
++5.21 ps at FF (run R22: +16.50 ps and +6.32 ps).
 
 
 4 Power and supply
@@ -278,8 +283,8 @@ given below in mW.
      - mW
      - Run
    * - Top with its four slices, each slice counted at 51 mW
-     - 317.1
-     - R22
+     - 314.9
+     - R23
    * - Slice, its own sign-off run
      - 50.96
      - R22
@@ -292,7 +297,7 @@ given below in mW.
      - R22, slice-power
 
 The figure to plan the block's share of the chip's supply with is the top's
-317.1 mW. Release 1.0 published 243.4 mW, the average of the whole
+314.9 mW; release 1.1 read 317.1 mW (run R22). Release 1.0 published 243.4 mW, the average of the whole
 ``workload`` run with each slice counted at 38 mW (run R18); that run holds
 the reset, the register writes, the wait for the link, the drain and the
 counter reads, in about a third of its cycles no frame enters, and it is no
@@ -300,25 +305,25 @@ longer used.
 
 The idle-power check compares the same full-rate window with an idle window
 of 600 cycles with both clocks running and no frames, with Liberty power
-alone on the macros. Its figures are given below in mW (run R22).
+alone on the macros. Its figures are given below in mW (run R23).
 
 =======================================  ===========  =======
 Part                                     Full rate    Idle
 =======================================  ===========  =======
-Top, cells outside the slices            32.44        7.58
+Top, cells outside the slices            30.23        6.89
 ``u_slice0``, cells                      28.02        0.26
 ``u_slice1``, cells                      28.59        0.26
 ``u_slice2``, cells                      28.42        0.26
 ``u_slice3``, cells                      18.20        0.26
-Standard cells in all                    135.66       8.61
-Register-file macros, Liberty power      109.88       2.06
+Standard cells in all                    133.45       7.92
+Register-file macros, Liberty power      109.86       2.06
 =======================================  ===========  =======
 
-Idle standard-cell power is 6.35% of full-rate standard-cell power, against
-a limit of 15%. A slice's root clock gate closes when it holds no frame, and
+Idle standard-cell power is 5.94% of full-rate standard-cell power, against
+a limit of 15% (6.35% and 135.66 mW at full rate in run R22). A slice's root clock gate closes when it holds no frame, and
 ``u_slice3`` draws less at full rate because it takes fewer frames from the
 dispatcher. With the macros' Liberty power the full-rate window reads
-245.5 mW. Sign-off's 317.1 mW on the same window adds 56 mW to the macros
+243.3 mW. Sign-off's 314.9 mW on the same window adds 56 mW to the macros
 (3 mW to each of the eight frame-buffer macros and 4 mW to each of the eight
 reorder macros) and counts every slice at 51 mW, although ``u_slice3`` draws
 35.6 mW at the top (slice-power, run R22).
@@ -339,7 +344,7 @@ VDD    12.33 + 25k, k = 0 to 13 (to 337.33)    21.90, 71.90, 121.90, 171.90     
 VSS    6.08 + 25k, k = 0 to 13 (to 331.08)     42.58, 92.58, 142.58, 192.58      56
 =====  ======================================  ================================  =====
 
-The places are those that the floorplan wrote in runs R12 to R22, unchanged
+The places are those that the floorplan wrote in runs R12 to R23, unchanged
 between them. A bump's pad is 8 um across and lands on 8 um of its 2.0 um M9
 strap, and the drop analysis takes each bump as three supply sources 4 um
 apart along the strap. The chip's bump array must keep these places and this
@@ -375,13 +380,13 @@ drops that sign-off's ir check measured at steady full rate (section 4.1).
      - 16.1 mV
      - 2.19%
      - 1.95%
-     - R22
+     - R23
    * - Both levels
      - 3%
      - 21 mV
      - 2.66%
-     - 2.45%
-     - R22, ir-split
+     - 2.44%
+     - R23, ir-split
 
 In the top's analysis each slice draws 51 mW at its supply pins, fed at the
 middle of each of its M6 pins, and each reorder macro draws 4 mW over its
@@ -389,10 +394,12 @@ Liberty power. The worst points are the middle of a VDD pin of ``u_slice0``
 and of a VSS pin of ``u_slice3``. The analysis takes each bump as an ideal
 source, so the drop in the package and the bumps is not in these figures.
 The project's spread drop check, which spreads each slice's current along
-its pins, reads 2.37% on VDD at a reorder macro (``u_reorder.g_macro[5]``),
-over the top's 2.3% share, and 2.26% on VSS (run R22). That figure stays
-open (section 10). On the whole ``workload`` run of release 1.0 the top read
-1.75% and 1.21% (run R18).
+its pins, reads 1.45% on VDD and 1.83% on VSS, at a reorder macro
+(``u_reorder.g_macro[6]``), within the top's 2.3% share (run R23). In
+release 1.1 it read 2.37% on VDD (run R22): where two reorder macros abut,
+their grid then left 36 of their 704 M4 rails without a via, and every rail
+now has one (Walleyen-DLX Specification, section 9.5). On the whole ``workload`` run of release 1.0 the top
+read 1.75% and 1.21% (run R18).
 
 
 5 Reset and link start
@@ -474,7 +481,7 @@ Port bits                  Chains
 =========================  =================================================
 
 The chain lengths of A0 are listed below, as the scan-shift check measured them
-on the netlists of run R22. It shifted 2,150 cycles through all 40 chains and
+on the netlists of run R23. It shifted 2,150 cycles through all 40 chains and
 compared each chain's output with its polarity.
 
 .. list-table::
@@ -515,7 +522,9 @@ compared each chain's output with its polarity.
 The kit's scan flop has only an inverting output, so a chain with an odd
 number of flops inverts its data. No chain mixes clock domains, which is why
 the ``reg_clk`` registers form top chain 7, and synchronizer flops are not
-scanned. In A1 top chain 5 holds one flop more (section 8). The chains exist
+scanned. The top's flops are ordered clock gate by clock gate before they are
+cut into chains, so that a chain changes gate only where a gate's group ends.
+In A1 top chain 3 holds one flop more (section 8). The chains exist
 only in the layout netlists. In the RTL ``scan_out`` is tied to 0.
 
 
@@ -591,12 +600,16 @@ must make the revision known to firmware by other means.
 
 Each form has its own frozen check against the A0 top, base-layer
 comparison, equivalence, bench, planted faults and scan shift, and passes
-its whole sign-off run and the release bars (run R22).
+its whole sign-off run and the release bars on the top of release 1.1 (run
+R22). Rebuilt on the top of run R23, both forms pass their equivalence, scan
+shift and base-layer comparison; their whole sign-off runs were not yet
+made on it.
 
-The flag's flop is linked into top chain 5, which then holds 1,894 flops and,
-with an even count, no longer inverts. The other chains keep their A0 length.
-The timing of the changed paths at SS is given in the Walleyen-DLX
-Specification, section 11.4. Sign-off times the whole A1 layouts (run R22).
+The flag's flop is linked into top chain 3, which then holds 1,894 flops and,
+with an even count, no longer inverts (run R23; on the top of release 1.1 it
+was chain 5). The other chains keep their A0 length. The timing of the
+changed paths at SS is given in the Walleyen-DLX Specification, section 11.4.
+Sign-off times the whole A1 layouts (run R22).
 
 
 9 Hand-off views
@@ -662,21 +675,13 @@ project at each release.
      - Waits on the host vendor's approval. Both forms of A1 are signed off
        (section 8)
      - R22
-   * - Drop with the slices' current spread along their pins
-     - 2.37% on VDD at a reorder macro against the top's 2.3% share, 2.26%
-       on VSS. Sign-off's drop, with each slice fed at the middle of its
-       pins, is 2.19% and 1.95%
-     - R22
    * - Global-route overflow of the top
-     - 1 track over after the first global route and 16 tracks on 15 gcell
-       edges after the route stage's repair, each with free tracks beside
-       it, at the memory pins and west of the reorder macros. Detailed
-       routing left no violation
-     - R22
-   * - Grid of the abutting reorder macros
-     - One to three of each macro's 44 M4 rails have no via where two macros
-       abut
-     - R13
+     - 6 tracks on 6 gcell edges after the first global route and 8 on 8
+       after the route stage's setup repair, each over by one track with
+       free tracks beside it, at the memory pins, before the reorder macros'
+       west pins and north-west of the macro stack. Detailed routing left no
+       violation
+     - R23
    * - DRC of the top
      - Sign-off's deck runs on 150 of the die's 748 windows in each draw.
        The default draw passed on the R22 layout; no full-die run was made

@@ -927,9 +927,9 @@ sent no poisoned line since the flag was last cleared. CNT_POISON counts
 poisoned lines in every revision, so firmware that must also run on A0 takes
 poisoned lines from CNT_POISON.
 
-The flag's register is on top scan chain 5 of the released layout, which
-holds one flop more in A1 than in A0 (Walleyen-DLX Specification, section
-11.3).
+The flag's register is on a top scan chain found on the A0 layout, chain 5
+of release 1.1 and chain 3 of the top of run R23, which holds one flop more
+in A1 than in A0 (Walleyen-DLX Specification, section 11.3).
 
 12.1 Poisoned-line flag
 -----------------------

@@ -945,7 +945,32 @@ for ICGx8DC and every other gate for ICGx2, both SLVT, before the tree is
 built. The tree uses SLVT BUFx12f, BUFx16f and BUFx24 cells, leaves of up to
 64 registers and hops of up to 120 um. On the slice this took the tree from
 six levels below the root gate to four. The ungated registers of a slice are
-balanced to its gated leaves.
+balanced to its gated leaves. Stronger unit gates at the top (x4, x5, x8DC)
+were tried in run R23: as x4 they brought the ungated leaves' registers
+38.4 ps before the mean arrival at SS, beyond the port registers' window
+below, and as x5 and x8DC the tree came out later, so the top keeps x2.
+
+The register-file macros and their clock gates are taken off the tree before
+it is built, and each is then hung on it beside the nearest register that
+shared its clock: a macro without a gate of its own on that register's leaf
+net, a macro's gate, with a strong buffer at the macro's clock pins, on the
+branch above that leaf, two tree levels up in the slice and three at the top.
+The reorder macros hold their write data for 50 ps after the clock at every
+corner, and with two levels their write clock came about 12 ps after the
+registers that launch into them (32 ps with the derates): 766 of the top's
+4,877 hold buffers of release 1.1 stood before their write pins (runs R22
+and R23). One level higher, they are clocked about a tree level before those
+registers, and the write paths, which kept at least 181 ps of setup slack at
+SS, give up that level.
+
+Hold is repaired against the arrivals that the tree gives. At the top it is
+repaired once after the tree, on estimated wires, and then after detailed
+routing, on extracted wires, with a margin of 5 ps: on the routed top of run
+R22, sign-off's hold slack came within 2.6 ps of the flow's extraction at
+every endpoint where the flow read less than 15 ps, while the global routes
+priced the tree's long branches up to 19 ps slower than extraction and so
+called for buffers that the routed top did not need (run R23). The slice
+keeps its repair on the global routes.
 
 The limits below follow from what timing needs. A port register clocked some
 time after the mean moves its port path by that time. An output loses it from
@@ -987,16 +1012,17 @@ Leaves of one slice                                Each other                   
 Chip integration balances its clock against the mean arrival at the top's
 registers, from which the port budgets count. The insertion delays from the
 ``core_clk`` port are published below without on-chip variation, as the
-clock tree check measured them on the released top (run R18), in ps. On
-the R12 layouts (run R14) the top's registers stood 13 to 18 ps later on average.
+clock tree check measured them on the top of run R23, in ps. The top of
+release 1.1 (run R22) reached its registers 282.4, 224.1 and 194.4 ps after
+the port on average at SS, TT and FF.
 
 ======  =======================  ===============  ===============  ===============
 Corner  Top registers, mean      Port registers   Slice pins       Every sink
         (earliest to latest)
 ======  =======================  ===============  ===============  ===============
-SS      283.5 (251.4 to 303.6)   263.4 to 289.4   126.4 to 131.6   251.4 to 303.6
-TT      224.9 (200.3 to 240.4)   209.0 to 232.8   100.7 to 104.6   200.3 to 240.4
-FF      195.1 (174.3 to 208.2)   180.9 to 204.9    87.6 to 91.1    174.3 to 208.2
+SS      262.0 (229.4 to 291.9)   234.6 to 271.5   102.8 to 112.8   218.5 to 291.9
+TT      204.6 (180.6 to 229.0)   186.8 to 209.7    79.9 to 87.4    168.7 to 229.0
+FF      175.7 (155.0 to 197.6)   162.8 to 180.4    68.3 to 74.6    142.9 to 197.6
 ======  =======================  ===============  ===============  ===============
 
 The limits are checked at every corner on the flat routed design, top and four
@@ -1258,7 +1284,14 @@ Each macro takes its current through M4 rails 1.536 um apart. With only the
 core's M5 straps over it (two pairs on a macro 8.36 um wide), the slice's
 drop was 1.13%, all of it at the macros. Both levels therefore give their
 macros a grid of their own, with an M5 pair every 0.864 um joined to the
-macro's M4 rails below and to the M6 straps above.
+macro's M4 rails below and to the M6 straps above. The reorder macros stand
+in abutting columns, and a macro grid with a halo on every edge ended each
+macro's M5 straps 1.2 um inside its abutting edges, which left 36 of the 704
+rails of the eight macros without a via (runs R13 and R23). The top's macro
+grid keeps its halo on the pin edges only, so that every rail has a via, which
+the project's rail-via check holds. On the top of run R23 the spread drop
+check reads 1.45% on VDD and 1.83% on VSS at the reorder macros, against
+2.37% and 2.26% on the top of release 1.1 (run R22).
 
 
 10 Test and spares
@@ -1280,7 +1313,13 @@ Top port bits              Chains
 
 Scan flops replace the plain flops after the floorplan, and the chains are
 stitched by location after global placement, balanced in length within each
-level. No chain mixes clock domains, so the ``reg_clk`` flops of the top form
+level. At the top the flops of each clock domain are first ordered clock gate
+by clock gate, each gate's flops in a serpentine through 10 um columns and
+the gates from west to east, so that a chain changes gate only where one
+gate's flops end: with the chains stitched by location alone, 2,938 of the
+2,990 scan inputs that needed hold buffers took their data from a flop behind
+another gate, whose subtree reached its registers up to 40 ps apart at FF
+(run R23). No chain mixes clock domains, so the ``reg_clk`` flops of the top form
 top chain 7. Synchronizer flops are not scanned, and no chain ends on a
 synchronizer's first stage. The ASAP7 scan flop has only an inverting output,
 so a chain may invert, and the shift test allows for it. Both clocks run at
@@ -1559,7 +1598,9 @@ The nets and chain above are those of the R12 databases. The step finds its
 spares, nets and scan neighbours by query, and on the released A0 top of
 runs R19 and R22 it found the flag's clock-leaf neighbours on top chain 5,
 which grows from 1,893 to 1,894 flops. In R22 the flag stands between
-``access_address[12]`` and ``read_hold[12]``.
+``access_address[12]`` and ``read_hold[12]``. On the top of run R23, whose
+chains are ordered by clock gate, it found them on top chain 3, between
+``access_data[13]`` and ``access_data[12]``, with the same spare groups.
 
 11.4 Timing of the changes
 --------------------------

@@ -11,7 +11,7 @@ codewords. Command slots follow in order on their own stream. The top
 (`dlx_top`) holds the dispatcher, the four slices, the reorder buffer with
 eight 128x64 register files, replay control, the drain and the register block.
 
-![Top level after routing (R22): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_routed.png)
+![Top level after routing (R23, on main since release 1.1): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_routed.png)
 
 ## State
 
@@ -31,8 +31,8 @@ the A1 top on the A0 slice, signed off the five configurations below with
 `--record`, and ran the project's own checks: 29 of its 30 steps passed, and the spread drop check failed (open items), so its last line reads `signoff: 29 passed, 1 failed`. The release bars
 (`signoff run --release`, under which nothing may be open) were then run on
 that build for every configuration, each with its own output folder and each
-to its end. Later commits change documents, records, the tools notes and the
-pending list only. CI (`make ci`) passed on a clean clone of commit 7d4265f,
+to its end. Commits up to 6c878b4 change documents, records, the tools notes
+and the pending list only; later ones rebuild the top (next section). CI (`make ci`) passed on a clean clone of commit 7d4265f,
 which differs from 40eba7f only in the tools notes: 8 of 8 steps in 47
 minutes.
 
@@ -50,6 +50,67 @@ the `workload` run's steady stretch, frames 300 to 1,100 entering every four
 cycles (1,270.9 to 3,440.5 ns, 3,200 cycles), whose bounds the run prints as
 the figures `full_rate_from_ns` and `full_rate_to_ns` and both levels'
 configurations take by name.
+
+### Since release 1.1: the top's hold buffers, clock tree and macro grid (run R23, not yet released)
+
+Main holds a rebuilt top toward release 1.2; release 1.1 stays the released
+design and buildable from its commit. The top's 4,877 hold buffers of
+release 1.1 were traced to their causes on the R22 build (run R23): 3,116
+stood on scan links between flops behind different clock gates, whose
+subtrees reached their registers up to 40 ps apart; 894 on port registers,
+whose `-min 0` budgets the locked limits fix; 766 before the reorder
+macros' write pins, which hold their data for 50 ps and were clocked after
+the registers that launch into them; and 1,071 came from the route stage's
+repair on global-route parasitics, whose clock estimate was up to 19 ps
+pessimistic. The layout commit acd547f changes, at the top only:
+
+- scan chains ordered clock gate by clock gate before they are cut (links
+  across gates 8,513 to 80);
+- the reorder macros' clock gates one tree level higher;
+- hold repair after routing on extracted wires with a 5 ps margin, where the
+  route stage repaired it on global routes with 10 ps;
+- buffers that hold repair left driving nothing removed;
+- the reorder macros' grid without a halo on their abutting edges, so that
+  each of their 704 M4 rails has a via (36 had none);
+
+and the slice's layout is unchanged byte for byte. Stronger unit clock gates
+were tried and dropped, since they took the ungated registers beyond the port
+registers' 33.9 ps window (run R23).
+
+| Figure | Release 1.1 (R22) | Main (R23) | Run and check |
+|---|---|---|---|
+| Hold buffers at the top | 4,877, 384.3 um2 | 1,190, 97.1 um2 (24%) | `make hold-buffers` |
+| Top's standard-cell area | 9,064.9 um2 | 8,638.6 um2 | sign-off's `cell_area_um2`, R23 |
+| Clock-tree cells and gates at the top | 966, 260.3 um2 | 671, 178.4 um2 | routed netlist, R23 |
+| Standard-cell power, full-rate window | 135.66 mW | 133.45 mW | idle-power, R23 |
+| Sign-off's power at the top | 317.1 mW | 314.9 mW | sign-off power check, R23 |
+| Insertion to the top's registers, SS / TT / FF | 282.4 / 224.1 / 194.4 ps | 262.0 / 204.6 / 175.7 ps | clock-skew, R23 |
+| Skew, SS / TT / FF (limit 120 ps) | 59.0 / 46.5 / 39.6 ps | 77.1 / 63.2 / 57.4 ps | clock-skew, R23 |
+| Port registers from the mean at SS (limit 33.9 ps) | -22.1 to +8.7 ps | -28.8 to +10.0 ps | clock-skew, R23 |
+| Setup / hold, top | +32.8 / +6.7 ps | +31.0 / +4.9 ps | sign-off slack check, R23 |
+| Flat timing, setup at SS / hold at FF | +16.50 / +6.32 ps | +16.50 / +5.21 ps | flat-timing, R23 |
+| Idle power share (limit 15%) | 6.35% | 5.94% | idle-power, R23 |
+| SLVT share, top / overall (limit 25%) | 10.24% / 13.98% | 10.16% / 14.03% | vt-share, R23 |
+| Spares at the top (limits 25 um, 2%) | 20.1 um, 0.97% | 20.4 um, 1.01% | spares, R23 |
+| Sign-off's drop, VDD / VSS (share 2.3%) | 2.19% / 1.95% | 2.19% / 1.95% | sign-off ir check, R23 |
+| Spread drop, VDD / VSS (share 2.3%) | 2.368% / 2.264% (over) | 1.452% / 1.828% | ir-spread, R23 |
+| Reorder-macro rails without a via | 36 of 704 | 0 | macro-rail-vias, R23 |
+| Global-route overflow, first / after repair | 1 / 16 tracks | 6 / 8 tracks | route log, R23 (open) |
+
+Sign-off's whole run of the rebuilt top (`signoff run signoff/dlx_top.toml`,
+its own output folder) ended `SIGNOFF FAIL`: 28 checks passed, among them
+every check of the layout and the default DRC draw, and the `levels` and
+`record` checks failed. The first wants the slice's own sign-off run in the
+same build, which was not made there; the second compares the figures with
+`runs/signoff.csv`, which holds release 1.1's (cell area and wire length
+differ beyond its tolerance).
+Both forms of A1 were rebuilt on the new top with the same ECO scripts and
+pass equivalence and scan shift (the flag's flop now on top chain 3); the
+A0 scan shift passes on all 40 chains. The A0 base-layer record of the top
+was written again from the rebuilt top. Not yet run on it: a whole
+`make signoff` from a clean checkout, the release bars, the A1 bench and its
+planted faults, the A1 sign-off runs and further DRC draws; release 1.2
+waits on them. The record is `runs/r23_hold_recovery.rst`.
 
 Release 1.0 (commit c841640, runs R17 to R20) stays buildable from its
 commit, and its records stand. Changes from 1.0:
@@ -171,40 +232,41 @@ at the built width, which `make proof` proves.
 Each of the project's own checks has a bad input that it is seen to fail on
 (`make flat-timing-bad clock-skew-bad scan-shift-bad vt-share-bad spares-bad
 ir-split-bad ir-spread-bad idle-power-bad spare-report-bad base-layers-bad
-slice-power-bad`, and `make xcheck` and `make a1-bench-faults` plant their
-own faults). The first seven were last seen to fail in R12, the others when
-they were added.
+slice-power-bad macro-rail-vias-bad`, and `make xcheck` and `make
+a1-bench-faults` plant their own faults). The first seven were last seen to
+fail in R12, the others when they were added; the rail-via check also fails
+on the floorplan of release 1.1 (36 rails, R23).
 
 ## Open items
 
-`signoff/pending` lists two misses of the project's own, under keys that
+`signoff/pending` lists one miss of the project's own, under a key that
 sign-off does not judge; no sign-off check is pending. What remains open:
 
-- The project's spread drop check, which spreads each slice's current along
-  its pins rather than feeding it at the middle of each pin as sign-off
-  does, reads 2.37% on VDD at a reorder macro against the top's 2.3%
-  share, and 2.26% on VSS (R22). Sign-off's own drop check passes
-  (2.19% and 1.95%). Four M8 patterns were routed and judged (run R21); the
-  one kept has the lowest worst-rail drop in sign-off's check, and no
-  further pattern was tried.
-- Global routing of the top does not end without overflow: the first route
-  ends with 1 track over and the second, after the route stage's repair,
-  with 16 tracks over on 15 gcell edges, each with free tracks beside it, at
-  the memory pins on the east edge and west of the reorder macros, where
-  hold repair inserts about 1,000 buffers (R22). Detailed routing leaves no
-  violation and sign-off's routing check passes. Four placement and repair
-  changes were tried and none removed it (run R21).
-- The top's clock tree was not shortened; the changes that run R14 proposes
-  (stronger unit clock gates, smaller leaves at the top, the macro gates
-  beside their macros) were not tried.
-- Where two reorder macros abut, the macro grid leaves one to three of each
-  macro's 44 M4 supply rails a rail without a via (R13).
+- Global routing of the top does not end without overflow. On main (R23) the
+  first route ends 6 tracks over on 6 gcell edges and the second, after the
+  route stage's setup repair, 8 on 8, each edge over by one track on M3 or
+  M6 with free tracks beside it, at the memory pins, before the reorder
+  macros' west pins and north-west of the macro stack; release 1.1 read 1
+  and 16 (R22). Detailed routing leaves no violation and sign-off's routing
+  check passes. Four changes in R21 and three in R23 (a wider east strip,
+  density caps, a longer congestion search) did not remove it.
+- Release 1.2 is not yet made: the rebuilt top of R23 has not been through a
+  whole `make signoff` from a clean checkout, the release bars, the A1 bench,
+  planted faults and sign-off runs, or further DRC draws (section "Since
+  release 1.1").
+- Release 1.1's spread drop check read 2.37% on VDD at a reorder macro, over
+  the top's 2.3% share (R22); on main it reads 1.45% and 1.83% (R23), and its
+  pending row is removed. Release 1.1's abutting reorder macros leave 36 M4
+  rails without a via; main has none.
+- Of the clock-tree changes that run R14 proposed, stronger unit clock gates
+  were tried and dropped (R23), the macro gates went one tree level higher
+  rather than beside their macros, and smaller leaves were not tried.
 - Sign-off's DRC of the top samples 150 of the die's 748 windows a run; no
-  full-die run was made, and no other draw was made on the R22 layout.
+  full-die run was made.
 - The register-file macros have typical-only timing views and the kit's
   power models, so figures through them are estimates.
 - The slice's A1 change waits on the host vendor's approval; both forms of
-  A1 are signed off.
+  A1 are signed off in release 1.1.
 
 ## Building
 
@@ -216,13 +278,14 @@ versions and the steps they run in `tools/README.rst`, and the machine's
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: reference model self-test, sign-off's lock, design, bench and coverage checks at both levels, the four-state run, the width-32 bench, mutants, the reachability proofs, the A1 bench's planted faults, and the flow at full size through routing and the ECO stage with the floorplan and route checks, sign-off's early and layout checks, equivalence of the routed netlists, and the revision A1 change of both levels with its route checks and equivalence |
-| `make signoff` | both levels of both revisions and the A1 top on the A0 slice from a clean checkout to GDS, views and hand-off views, the sign-off command on the five configurations with `--record`, and the project's own checks (four-state run, survivors, proofs, scan shift, flat timing, clock skew and insertion, SLVT share, spares and the spare-coverage report, slice power, IR-drop split and the spread drop check, floorplan report, idle power, base layers, and for both forms of A1 equivalence, bench, planted faults, scan shift and base layers); the last line counts the verdicts. It runs outside CI |
+| `make signoff` | both levels of both revisions and the A1 top on the A0 slice from a clean checkout to GDS, views and hand-off views, the sign-off command on the five configurations with `--record`, and the project's own checks (four-state run, survivors, proofs, scan shift, flat timing, clock skew and insertion, SLVT share, spares and the spare-coverage report, slice power, IR-drop split, the spread drop check and the macro rail-via check, floorplan report, idle power, base layers, and for both forms of A1 equivalence, bench, planted faults, scan shift and base layers); the last line counts the verdicts. It runs outside CI |
 | `make dlx_slice-place`, `make dlx_top-place` | synthesis, floorplan, power grid, scan flops, spares and placement of a level |
 | `make dlx_slice-gds`, `make dlx_top-gds` | scan chains, clock tree, routing, ECO stage and GDS of a level |
 | `make handoff`, `make a1-on-a0-handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC by mode of both levels of both revisions, and of the A1 top on the A0 slice, in `build/handoff/` |
 | `make a1`, `make a1-bench`, `make a1-equiv` | the revision A1 change of both levels on the routed A0 databases, its bench runs and its equivalence; `make a1-on-a0` and the `a1-on-a0-` targets do the same for the top's change on the A0 slice |
 | `make spare-report` | the spare-coverage report of each level's routed database (`REVISION=a1` for A1) |
 | `make ir-spread`, `make slice-power`, `make proof`, `make survivors` | the top's drop with the slices' current spread, each slice's power at the top against its charge, the reachability proofs, the hand-applied survivors |
+| `make hold-buffers`, `make hold-probe`, `make worst-paths`, `make macro-rail-vias` | the top's hold buffers by stage and by what they guard, hold paths through them at FF with and without them, full reports of the five worst paths of each level at sign-off's endpoints (`WORST_RUNS` names the sign-off runs), and the check that every M4 rail of each reorder macro has a via |
 | `make pictures` | layout pictures of both levels |
 | `make model` | the two protocol models |
 
