@@ -291,10 +291,10 @@ given below in mW.
    * - Busiest slice at the top on the same stretch (``u_slice1``), with
        sign-off's extracted parasitics
      - 50.51
-     - R22, slice-power
+     - R23, slice-power
    * - Top's own cells and macros, with the power added to its macros
-     - 113.1
-     - R22, slice-power
+     - 110.9
+     - R23, slice-power
 
 The figure to plan the block's share of the chip's supply with is the top's
 314.9 mW; release 1.1 read 317.1 mW (run R22). Release 1.0 published 243.4 mW, the average of the whole
@@ -326,7 +326,7 @@ dispatcher. With the macros' Liberty power the full-rate window reads
 243.3 mW. Sign-off's 314.9 mW on the same window adds 56 mW to the macros
 (3 mW to each of the eight frame-buffer macros and 4 mW to each of the eight
 reorder macros) and counts every slice at 51 mW, although ``u_slice3`` draws
-35.6 mW at the top (slice-power, run R22).
+35.6 mW at the top (slice-power, runs R22 and R23).
 
 4.2 Supply and bumps
 --------------------

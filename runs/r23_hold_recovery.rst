@@ -324,6 +324,39 @@ Port skew (sign-off's)                          26.3 ps
 Both levels together drop 2.66% on VDD and 2.44% on VSS (``make ir-split``
 with the slice's run of R22 and this run of the top).
 
+Drop at the reorder macros
+--------------------------
+
+``checks/ir_breakdown.py`` split sign-off's drop at the worst reorder macro by
+level, from sign-off's own ir files of R22 (release run) and of the run above,
+with each slice fed at the middle of its pins as sign-off feeds it. In R22 it
+found M4 pins that no via reached on all eight macros, and none in R23. The
+grid split (each level's part of the same drop over the whole upper grid), in
+mV, is given below.
+
+===========  ==============  ==============  ==============  ==============
+Level        VDD, R22        VDD, R23        VSS, R22        VSS, R23
+             ``g_macro[5]``  ``g_macro[5]``  ``g_macro[6]``  ``g_macro[6]``
+===========  ==============  ==============  ==============  ==============
+Below M6     1.456           3.213           1.867           1.766
+M6           0.583           0.588           0.592           0.744
+V6           0.306           0.743           0.346           0.311
+M7           1.814           0.090           1.621           2.098
+V7           0.167           0.319           0.273           0.263
+M8           1.932           2.587           2.679           2.732
+V8           0.261           0.232           0.317           0.290
+M9           2.331           0.564           3.094           2.764
+Total        8.852 (1.26%)   8.336 (1.19%)   10.789 (1.54%)  10.969 (1.57%)
+===========  ==============  ==============  ==============  ==============
+
+In sign-off's model the macros stay well within the share in both runs, and
+the worst nodes of both rails remain the slices' pins (2.19% and 1.95%). The
+spread drop check, which spreads each slice's current along its pins, read
+2.368% and 2.264% at the macros in R22 and reads 1.452% and 1.828% in R23.
+Which part of the rebuilt top (the vias on every rail, or the placement and
+currents of the rebuilt top) moved that figure was not separated by a run
+with one change alone.
+
 Own checks on the rebuilt top
 -----------------------------
 
@@ -346,6 +379,10 @@ a1-on-a0-equiv      the A1 top on the A0 slice equivalent
 a1-scan-shift       8 slice and 40 top chains, in both forms
 a0-base-layers      15 layers of the top match the record written again from
                     this build; the slice's rows are unchanged
+a1-base-layers      15 layers match for both forms of the A1 top
+slice-power         busiest slice at the top 50.51 mW (``u_slice1``), within the
+                    51 mW charge; the top's own cells and macros 110.9 mW
+                    (113.1 in R22), its clock 5.16 mW (6.37)
 ==================  ============================================================
 
 Not done in this run
@@ -353,5 +390,5 @@ Not done in this run
 
 A whole ``make signoff`` from a clean checkout, the release bars, the A1
 bench and planted faults, sign-off's runs of the A1 configurations, the
-hand-off views and ``slice-power`` on sign-off's runs were not run on the
-rebuilt top here.
+hand-off views and further DRC draws were not run on the rebuilt top here,
+except as the sections above say.
