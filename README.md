@@ -104,8 +104,9 @@ every check of the layout and the default DRC draw, and the `levels` and
 same build, which was not made there; the second compares the figures with
 `runs/signoff.csv`, which holds release 1.1's (cell area and wire length
 differ beyond its tolerance).
-Both forms of A1 were rebuilt on the new top with the same ECO scripts and
-pass equivalence and scan shift (the flag's flop now on top chain 3); the
+Both forms of A1 were rebuilt on the new top with the same ECO scripts (the
+spares found by query: the same groups, with the flag's flop now on top
+chain 3) and pass equivalence, scan shift and the base-layer comparison; the
 A0 scan shift passes on all 40 chains. The A0 base-layer record of the top
 was written again from the rebuilt top. Not yet run on it: a whole
 `make signoff` from a clean checkout, the release bars, the A1 bench and its
