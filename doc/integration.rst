@@ -684,8 +684,9 @@ project at each release.
      - R23
    * - DRC of the top
      - Sign-off's deck runs on 150 of the die's 748 windows in each draw.
-       The default draw passed on the R22 layout; no full-die run was made
-     - R22
+       The default draw and the draws with seeds 1 and 2 passed on the R23
+       layout; no full-die run was made
+     - R23
    * - Register-file macros
      - Their timing, power and drop rest on the kit's register-file models,
        with a typical timing view only, and are estimates

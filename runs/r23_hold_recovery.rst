@@ -385,10 +385,29 @@ slice-power         busiest slice at the top 50.51 mW (``u_slice1``), within the
                     (113.1 in R22), its clock 5.16 mW (6.37)
 ==================  ============================================================
 
+DRC draws
+---------
+
+Sign-off's DRC check samples 150 of the die's 748 windows a run. Besides the
+default draw of the whole run above, draws with other seeds were made on the
+rebuilt top, each with ``signoff run signoff/dlx_top.toml --only drc --seed
+N -j 4`` into its own folder and each to its end:
+
+=====  ========================================  ==========================
+Seed   Verdict                                   Excerpt
+=====  ========================================  ==========================
+1      PASS, 0 violations (3 of 3 items)         ``r23_dlx_top_drc_seed1``
+2      PASS, 0 violations (3 of 3 items)         ``r23_dlx_top_drc_seed2``
+=====  ========================================  ==========================
+
+A run with ``--only`` is no sign-off, so each ends ``SIGNOFF PARTIAL`` with
+its one check passed. Markers in the 15 rules that the kit's own cells break
+too are not judged, as in every run.
+
 Not done in this run
 --------------------
 
 A whole ``make signoff`` from a clean checkout, the release bars, the A1
 bench and planted faults, sign-off's runs of the A1 configurations, the
-hand-off views and further DRC draws were not run on the rebuilt top here,
-except as the sections above say.
+hand-off views and more DRC draws than the table above lists were not run on
+the rebuilt top here.

@@ -108,9 +108,12 @@ Both forms of A1 were rebuilt on the new top with the same ECO scripts (the
 spares found by query: the same groups, with the flag's flop now on top
 chain 3) and pass equivalence, scan shift and the base-layer comparison; the
 A0 scan shift passes on all 40 chains. The A0 base-layer record of the top
-was written again from the rebuilt top. Not yet run on it: a whole
-`make signoff` from a clean checkout, the release bars, the A1 bench and its
-planted faults, the A1 sign-off runs and further DRC draws; release 1.2
+was written again from the rebuilt top. Sign-off's DRC draws with seeds 1
+and 2 (`--only drc --seed N`) pass on it. CI (`make ci`) passed on a clean
+clone of commit 0a23de4, whose layout scripts are those of main: 8 of 8
+steps in 61 minutes. Not yet run on the rebuilt top: a whole `make signoff`
+from a clean checkout, the release bars, the A1 bench and its planted faults
+outside CI, the A1 sign-off runs and the remaining DRC draws; release 1.2
 waits on them. The record is `runs/r23_hold_recovery.rst`.
 
 Release 1.0 (commit c841640, runs R17 to R20) stays buildable from its
@@ -263,7 +266,8 @@ sign-off does not judge; no sign-off check is pending. What remains open:
   were tried and dropped (R23), the macro gates went one tree level higher
   rather than beside their macros, and smaller leaves were not tried.
 - Sign-off's DRC of the top samples 150 of the die's 748 windows a run; no
-  full-die run was made.
+  full-die run was made. On main's top the default draw and the draws with
+  seeds 1 and 2 pass (R23).
 - The register-file macros have typical-only timing views and the kit's
   power models, so figures through them are estimates.
 - The slice's A1 change waits on the host vendor's approval; both forms of
