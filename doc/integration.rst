@@ -684,7 +684,7 @@ project at each release.
      - R23
    * - DRC of the top
      - Sign-off's deck runs on 150 of the die's 748 windows in each draw.
-       The default draw and the draws with seeds 1 and 2 passed on the R23
+       The default draw and the draws with seeds 1 to 5 passed on the R23
        layout; no full-die run was made
      - R23
    * - Register-file macros

@@ -391,13 +391,17 @@ DRC draws
 Sign-off's DRC check samples 150 of the die's 748 windows a run. Besides the
 default draw of the whole run above, draws with other seeds were made on the
 rebuilt top, each with ``signoff run signoff/dlx_top.toml --only drc --seed
-N -j 4`` into its own folder and each to its end:
+N`` (``-j 4`` for seeds 1 and 2, ``-j 5`` for seeds 3 to 5) into its own
+folder and each to its end:
 
 =====  ========================================  ==========================
 Seed   Verdict                                   Excerpt
 =====  ========================================  ==========================
 1      PASS, 0 violations (3 of 3 items)         ``r23_dlx_top_drc_seed1``
 2      PASS, 0 violations (3 of 3 items)         ``r23_dlx_top_drc_seed2``
+3      PASS, 0 violations (3 of 3 items)         ``r23_dlx_top_drc_seed3``
+4      PASS, 0 violations (3 of 3 items)         ``r23_dlx_top_drc_seed4``
+5      PASS, 0 violations (3 of 3 items)         ``r23_dlx_top_drc_seed5``
 =====  ========================================  ==========================
 
 A run with ``--only`` is no sign-off, so each ends ``SIGNOFF PARTIAL`` with
@@ -409,5 +413,5 @@ Not done in this run
 
 A whole ``make signoff`` from a clean checkout, the release bars, the A1
 bench and planted faults, sign-off's runs of the A1 configurations, the
-hand-off views and more DRC draws than the table above lists were not run on
-the rebuilt top here.
+and the hand-off views were not run on the rebuilt top here. No full-die
+DRC run was made.

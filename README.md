@@ -109,12 +109,12 @@ spares found by query: the same groups, with the flag's flop now on top
 chain 3) and pass equivalence, scan shift and the base-layer comparison; the
 A0 scan shift passes on all 40 chains. The A0 base-layer record of the top
 was written again from the rebuilt top. Sign-off's DRC draws with seeds 1
-and 2 (`--only drc --seed N`) pass on it. CI (`make ci`) passed on a clean
+to 5 (`--only drc --seed N`, each its own folder) pass on it with no
+violation. CI (`make ci`) passed on a clean
 clone of commit 0a23de4, whose layout scripts are those of main: 8 of 8
 steps in 61 minutes. Not yet run on the rebuilt top: a whole `make signoff`
 from a clean checkout, the release bars, the A1 bench and its planted faults
-outside CI, the A1 sign-off runs and the remaining DRC draws; release 1.2
-waits on them. The record is `runs/r23_hold_recovery.rst`.
+outside CI and the A1 sign-off runs; release 1.2 waits on them. The record is `runs/r23_hold_recovery.rst`.
 
 Release 1.0 (commit c841640, runs R17 to R20) stays buildable from its
 commit, and its records stand. Changes from 1.0:
@@ -255,8 +255,8 @@ sign-off does not judge; no sign-off check is pending. What remains open:
   check passes. Four changes in R21 and three in R23 (a wider east strip,
   density caps, a longer congestion search) did not remove it.
 - Release 1.2 is not yet made: the rebuilt top of R23 has not been through a
-  whole `make signoff` from a clean checkout, the release bars, the A1 bench,
-  planted faults and sign-off runs, or further DRC draws (section "Since
+  whole `make signoff` from a clean checkout, the release bars, or the A1
+  bench, planted faults (outside CI) and sign-off runs (section "Since
   release 1.1").
 - Release 1.1's spread drop check read 2.37% on VDD at a reorder macro, over
   the top's 2.3% share (R22); on main it reads 1.45% and 1.83% (R23), and its
@@ -267,7 +267,7 @@ sign-off does not judge; no sign-off check is pending. What remains open:
   rather than beside their macros, and smaller leaves were not tried.
 - Sign-off's DRC of the top samples 150 of the die's 748 windows a run; no
   full-die run was made. On main's top the default draw and the draws with
-  seeds 1 and 2 pass (R23).
+  seeds 1 to 5 pass (R23).
 - The register-file macros have typical-only timing views and the kit's
   power models, so figures through them are estimates.
 - The slice's A1 change waits on the host vendor's approval; both forms of
