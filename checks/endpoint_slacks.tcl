@@ -7,15 +7,7 @@
 # ENDPOINTS (one a line) to OUT, in ps, so that it can be set against
 # sign-off's own slack at the same pins. A pin that is not found fails.
 
-source flow/libraries.tcl
-set build_dir $::env(BUILD_DIR)
-
-read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef $build_dir/final.spef
+source checks/routed_timing.tcl
 
 set in  [open $::env(ENDPOINTS)]
 set out [open $::env(OUT) w]

@@ -16,18 +16,10 @@
 #                      late arrival, and the endpoint's hold slack with the
 #                      layout as built and with every hold buffer removed
 
-source flow/libraries.tcl
-set build_dir $::env(BUILD_DIR)
-set out_dir   $::env(OUT_DIR)
-set samples   $::env(SAMPLES)
+source checks/routed_timing.tcl
+set out_dir $::env(OUT_DIR)
+set samples $::env(SAMPLES)
 file mkdir $out_dir
-
-read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef $build_dir/final.spef
 
 # Chains by class
 set by_class [dict create]

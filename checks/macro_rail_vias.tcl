@@ -26,6 +26,22 @@ proc via_bottom {box} {
     return ""
 }
 
+# An instance's M4 shapes of one supply pin, each as an odb::Rect in the
+# block's coordinates
+proc m4_rails {inst net_name} {
+    set rails {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] ne "M4"} continue
+            set rect [odb::Rect]
+            $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+            [$inst getTransform] apply $rect
+            lappend rails $rect
+        }
+    }
+    return $rails
+}
+
 # Cuts of M4-M5 vias on each rail, as boxes in database units
 set cuts [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
@@ -50,15 +66,9 @@ if {[info exists ::env(DROP_RAIL)] && $::env(DROP_RAIL)} {
         error "no reorder macro for the planted fault"
     }
     set lowest ""
-    foreach mpin [[[$first getMaster] findMTerm VDD] getMPins] {
-        foreach geometry [$mpin getGeometry] {
-            if {[[$geometry getTechLayer] getName] ne "M4"} continue
-            set rect [odb::Rect]
-            $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
-            [$first getTransform] apply $rect
-            if {$lowest eq "" || [$rect yMin] < [lindex $lowest 1]} {
-                set lowest [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-            }
+    foreach rect [m4_rails $first VDD] {
+        if {$lowest eq "" || [$rect yMin] < [lindex $lowest 1]} {
+            set lowest [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
     }
     lassign $lowest rx0 ry0 rx1 ry1
@@ -77,29 +87,22 @@ set bare_total 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     incr macros
-    set transform [$inst getTransform]
     set line [$inst getName]
     foreach net_name {VDD VSS} {
         set rails 0
         set bare {}
-        foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
-            foreach geometry [$mpin getGeometry] {
-                if {[[$geometry getTechLayer] getName] ne "M4"} continue
-                set rect [odb::Rect]
-                $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
-                $transform apply $rect
-                incr rails
-                set hit 0
-                foreach cut [dict get $cuts $net_name] {
-                    lassign $cut x0 y0 x1 y1
-                    if {$x0 < [$rect xMax] && $x1 > [$rect xMin] && $y0 < [$rect yMax] && $y1 > [$rect yMin]} {
-                        set hit 1
-                        break
-                    }
+        foreach rect [m4_rails $inst $net_name] {
+            incr rails
+            set hit 0
+            foreach cut [dict get $cuts $net_name] {
+                lassign $cut x0 y0 x1 y1
+                if {$x0 < [$rect xMax] && $x1 > [$rect xMin] && $y0 < [$rect yMax] && $y1 > [$rect yMin]} {
+                    set hit 1
+                    break
                 }
-                if {!$hit} {
-                    lappend bare [format %.3f [expr {([$rect yMin] + [$rect yMax]) / 2.0 / $dbu}]]
-                }
+            }
+            if {!$hit} {
+                lappend bare [format %.3f [expr {([$rect yMin] + [$rect yMax]) / 2.0 / $dbu}]]
             }
         }
         incr bare_total [llength $bare]

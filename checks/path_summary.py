@@ -63,9 +63,6 @@ def summarize(chunk):
     clock_to_output = data[0][0]
     rest = data[1:]
     largest = max(rest, key=lambda stage: stage[0]) if rest else (0.0, "-", "-")
-    base = capture
-    for name in ("clock uncertainty", "clock reconvergence pessimism"):
-        base += terms.get(name, 0.0)
     library = terms.get("library setup time", terms.get("library hold time", 0.0))
     return (f"{kind} slack {slack:.1f}  {start} -> {end}\n"
             f"    launch clock {launch:.1f}, capture clock {capture:.1f} (capture - launch {capture - launch:+.1f}), "

@@ -7,15 +7,7 @@
 # "max|min startpoint endpoint", pins or ports) with its clock paths in
 # full to OUT. A pair with no path fails.
 
-source flow/libraries.tcl
-set build_dir $::env(BUILD_DIR)
-
-read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-read_spef $build_dir/final.spef
+source checks/routed_timing.tcl
 
 proc endpoint {name} {
     set pins [get_pins -quiet $name]
