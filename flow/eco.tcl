@@ -36,7 +36,7 @@ if {![regexp -line {^worst slack max (\S+)} $figures -> setup_slack] ||
     error "no worst slack in $build_dir/route.rpt"
 }
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-set hold_margin [dict get {dlx_slice 5 dlx_top 5} $level]
+set hold_margin 5
 set hold_floor  [dict get {dlx_slice 0 dlx_top 5} $level]
 if {$setup_slack < 0 || $hold_slack < $hold_floor} {
     set top_layer   [dict get {dlx_slice M6 dlx_top M7} $level]

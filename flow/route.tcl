@@ -45,10 +45,9 @@ report_stage groute
 # 527 before the assembly registers left at least 37.8 ps of hold slack at
 # FF on the routed layout (run R23). The top's hold is repaired after
 # routing, on extracted wires, in the ECO stage.
-set hold_margin [dict get {dlx_slice 5 dlx_top 10} $level]
 repair_timing -setup -setup_margin 0
 if {$level ne "dlx_top"} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin 5
 }
 detailed_placement
 global_route -congestion_report_file $build_dir/route.congestion.rpt -allow_congestion
