@@ -111,8 +111,10 @@ A0 scan shift passes on all 40 chains. The A0 base-layer record of the top
 was written again from the rebuilt top. Sign-off's DRC draws with seeds 1
 to 5 (`--only drc --seed N`, each its own folder) pass on it with no
 violation. CI (`make ci`) passed on a clean
-clone of commit 0a23de4, whose layout scripts are those of main: 8 of 8
-steps in 61 minutes. Not yet run on the rebuilt top: a whole `make signoff`
+clone of commit 0a23de4: 8 of 8 steps in 61 minutes. Later commits change
+documents and records, share code among the project's reports (their
+outputs rerun unchanged) and drop two unused hold margins from the route and
+ECO scripts, with which both levels rebuild byte for byte. Not yet run on the rebuilt top: a whole `make signoff`
 from a clean checkout, the release bars, the A1 bench and its planted faults
 outside CI and the A1 sign-off runs; release 1.2 waits on them. The record is `runs/r23_hold_recovery.rst`.
 
