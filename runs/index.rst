@@ -37,6 +37,7 @@ R20  c841640  both       80     make signoff      +18.9     0           +5.6    
 R21  2c1684b  dlx_top    80     routed, grid      +30.70    0           +6.32      1 *       0    51,539
 R22  40eba7f  both       80     make signoff      +32.8     0           +6.7       1 *       0    51,539
 R23  acd547f  dlx_top    80     routed, sign-off  +31.0     0           +4.9       6 *       0    51,112
+R24  ae0300f  both       80     make signoff      +31.0     0           +4.9       6 *       0    51,112
 ===  =======  =========  =====  ================  ========  ==========  =========  ========  ===  ==========
 
 Figures marked * are the synthesis tool's own estimate before buffering and
@@ -76,6 +77,8 @@ records are:
 * ``r23_hold_recovery.rst``: the top's hold buffers traced to their causes,
   the top rebuilt with a fix at each, its clock and grid figures, and its
   whole sign-off run.
+* ``r24_release_1_2.rst``: one ``make signoff`` from a clean checkout, and
+  the release bars at all five configurations (release 1.2).
 
 The slack of R7, R8 and of the sign-off rows of R10 and R12 is sign-off's
 own, from extracted parasitics at the worst corner, and their slice area is
@@ -89,7 +92,7 @@ repaired by the ECO stage. R15 was placed and routed on four threads in a
 scratch build, as a trial of its two script changes. The slice of R17 is the
 layout of R12, signed off again against the limits of RTL freeze. The
 slack of R21 is the flow's own after detailed routing, on the kept grid; the
-record gives each grid's sign-off drop. The overflow of R22 and R23 is the
+record gives each grid's sign-off drop. The overflow of R22 to R24 is the
 first global route's; after the route stage's repair R22 ended 16 tracks
-over and R23 8. ``signoff.csv`` holds the figures that the last
+over and R23 and R24 8. R24 rebuilt the layout of R23 byte for byte. ``signoff.csv`` holds the figures that the last
 whole sign-off runs recorded.
