@@ -13,8 +13,9 @@ registers are specified in the Walleyen-DLX Interface, and the design behind
 them in the Walleyen-DLX Specification.
 
 Two revisions are handed off. A0 is the layout that closure ends with, and A1
-changes it in metal only (section 8). The A0 top is the layout of run R23,
-which holds the slice layout of run R12; release 1.1 held the top of run
+changes it in metal only (section 8). The A0 top of release 1.2 is the
+layout of run R23, which run R24 rebuilt byte for byte from a clean checkout,
+and it holds the slice layout of run R12; release 1.1 held the top of run
 R22, whose outline, pins and bumps it keeps. Outline, pins, bumps, clock tree and
 port budgets are the same in both, so the figures of A0 below hold for A1
 unless section 8 says otherwise. Each figure names the run that made it.
@@ -26,7 +27,7 @@ unless section 8 says otherwise. Each figure names the run that made it.
 The outline of both levels is given below. The top's figures are those of the
 floorplan report of run R23, at an aspect of 1.59:1 with a core space of
 1.08 um on each side. The slice's layout is that of run R12, built again in
-runs R22 and R23 and equal to it below M1.
+runs R22 to R24 and equal to it below M1.
 
 =============  ================  =============  ==================  ============
 Level          Die               Die area       Core                Run
@@ -251,7 +252,7 @@ The scan ports carry no functional transfer, so they have no budget in
 driven from flops, and each input lands in a flop next to its pin, except
 the two ready inputs, which also enable their stream's output register in the
 same cycle (Walleyen-DLX Interface, section 1). Sign-off met all budgets in
-both modes at each corner in runs R22 and R23. The flat timing of run R23,
+both modes at each corner in runs R22 to R24. The flat timing of run R24,
 top and slices together, met setup with +16.50 ps at SS and hold with
 +5.21 ps at FF (run R22: +16.50 ps and +6.32 ps).
 
@@ -600,16 +601,14 @@ must make the revision known to firmware by other means.
 
 Each form has its own frozen check against the A0 top, base-layer
 comparison, equivalence, bench, planted faults and scan shift, and passes
-its whole sign-off run and the release bars on the top of release 1.1 (run
-R22). Rebuilt on the top of run R23, both forms pass their equivalence, scan
-shift and base-layer comparison; their whole sign-off runs were not yet
-made on it.
+its whole sign-off run and the release bars on the top of release 1.2 (run
+R24), as it did on the top of release 1.1 (run R22).
 
 The flag's flop is linked into top chain 3, which then holds 1,894 flops and,
 with an even count, no longer inverts (run R23; on the top of release 1.1 it
 was chain 5). The other chains keep their A0 length. The timing of the
 changed paths at SS is given in the Walleyen-DLX Specification, section 11.4.
-Sign-off times the whole A1 layouts (run R22).
+Sign-off times the whole A1 layouts (runs R22 and R24).
 
 
 9 Hand-off views
@@ -674,24 +673,26 @@ project at each release.
    * - Slice change of A1
      - Waits on the host vendor's approval. Both forms of A1 are signed off
        (section 8)
-     - R22
+     - R24
    * - Global-route overflow of the top
      - 6 tracks on 6 gcell edges after the first global route and 8 on 8
        after the route stage's setup repair, each over by one track with
        free tracks beside it, at the memory pins, before the reorder macros'
        west pins and north-west of the macro stack. Detailed routing left no
        violation
-     - R23
+     - R23, R24
    * - DRC of the top
      - Sign-off's deck runs on 150 of the die's 748 windows in each draw.
-       The default draw and the draws with seeds 1 to 5 passed on the R23
-       layout; no full-die run was made
-     - R23
+       The default draw passed in every top configuration (R24) and the
+       draws with seeds 1 to 5 on the same layout (R23); no full-die run was
+       made
+     - R23, R24
    * - Register-file macros
      - Their timing, power and drop rest on the kit's register-file models,
        with a typical timing view only, and are estimates
      - all runs
 
 Both levels of both revisions, and the A1 top on the A0 slice, pass their
-whole sign-off runs and the release bars (run R22, release 1.1). Power and
+whole sign-off runs and the release bars (run R24, release 1.2; run R22,
+release 1.1). Power and
 static drop are signed off at steady full rate at both levels.

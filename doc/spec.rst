@@ -1429,7 +1429,7 @@ Views        ``make a1-on-a0-handoff``
 
 With ``A1_SLICE=a0`` the build has a folder of its own (``build/a1_on_a0``),
 so both forms of A1 stand side by side, and ``make signoff`` builds, checks
-and signs off both (run R22).
+and signs off both (runs R22 and R24).
 
 11.1 Ten-error frames
 ---------------------
@@ -1609,10 +1609,14 @@ The figures below come from the ECO steps of both levels run on copies of the
 R12 databases. Each A1 database, with the parasitics that its ECO step
 extracted, was timed with the constraints of each mode and 5% OCV, setup at
 SS and hold at FF, and the A0 figures come from the R12 databases timed the
-same way. A1 has since been signed off whole (runs R19 and R22). On the
-R22 databases the ECO step reports at least 146.4 ps of setup at SS and
+same way. A1 has since been signed off whole (runs R19, R22 and R24). On
+the R22 databases the ECO step reports at least 146.4 ps of setup at SS and
 25.9 ps of hold at FF through every gate and scan hop of the top's change,
-and 305.5 ps and 76.0 ps through the slice's.
+and 305.5 ps and 76.0 ps through the slice's. On the databases of release
+1.2 (run R24) it reports at least 84.4 ps of setup, through the read term's
+AO22 of group 33, and 25.6 ps of hold, on the scan hop into the flag's flop,
+through the top's change, and again 305.5 ps and 76.0 ps through the
+slice's.
 
 =============================================  =====  =====  ======  ======
 Path                                           Mode   Check  A0, ps  A1, ps

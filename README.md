@@ -11,7 +11,7 @@ codewords. Command slots follow in order on their own stream. The top
 (`dlx_top`) holds the dispatcher, the four slices, the reorder buffer with
 eight 128x64 register files, replay control, the drain and the register block.
 
-![Top level after routing (R23, on main since release 1.1): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_routed.png)
+![Top level after routing (release 1.2, runs R23 and R24): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_routed.png)
 
 ## State
 
@@ -24,25 +24,26 @@ forms: with the changes of both levels, and with the top's change alone on
 the A0 slice (`A1_SLICE=a0`), the form that ships if the host vendor does not
 approve the slice's change.
 
-**Release 1.1 is the design of commit 40eba7f.** One `make signoff` from a
-clean clone of that commit, with an empty `HOME`, a new build folder and the
-locked limits in place (run R22), rebuilt both levels of both revisions and
-the A1 top on the A0 slice, signed off the five configurations below with
-`--record`, and ran the project's own checks: 29 of its 30 steps passed, and the spread drop check failed (open items), so its last line reads `signoff: 29 passed, 1 failed`. The release bars
-(`signoff run --release`, under which nothing may be open) were then run on
-that build for every configuration, each with its own output folder and each
-to its end. Commits up to 6c878b4 change documents, records, the tools notes
-and the pending list only; later ones rebuild the top (next section). CI (`make ci`) passed on a clean clone of commit 7d4265f,
-which differs from 40eba7f only in the tools notes: 8 of 8 steps in 47
-minutes.
+**Release 1.2 is the design of commit ae0300f**, whose layout scripts are
+those of commit acd547f. One `make signoff` from a clean clone of that
+commit, with an empty `HOME`, a new build folder and the locked limits in
+place (run R24), rebuilt both levels of both revisions and the A1 top on the
+A0 slice, signed off the five configurations below with `--record`, and ran
+the project's own checks: 30 of its 31 steps passed, and `signoff-dlx_top_a1` was killed by the kernel for want of memory while other sign-off runs ran beside it, so its last line reads `signoff: 30 passed, 1 failed`; that step, run again alone on the same build, passed. Every GDS that it built is byte for byte that
+of run R23, in which the top was rebuilt. The release bars (`signoff run
+--release`, under which nothing may be open) were run on that build for every
+configuration, each with its own output folder and each to its end. Later
+commits add the records of R24 and change documents only. CI (`make ci`)
+passed on a clean clone of commit 0a23de4, which has the layout scripts of
+release 1.2: 8 of 8 steps in 61 minutes.
 
 | Configuration | Level and revision | Whole sign-off run (`make signoff`) | Release bars | Run |
 |---|---|---|---|---|
-| `dlx_slice` | slice, A0 | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | R22 |
-| `dlx_top` | top, A0 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | R22 |
-| `dlx_slice_a1` | slice, A1 | **SIGNOFF PASS**, 29 checks, frozen check included | **SIGNOFF PASS**, 30 checks | R22 |
-| `dlx_top_a1` | top, A1 on the A1 slice | **SIGNOFF PASS**, 30 checks, frozen check included | **SIGNOFF PASS**, 31 checks | R22 |
-| `dlx_top_a1_on_a0` | top, A1 on the A0 slice | **SIGNOFF PASS**, 30 checks, frozen check included | **SIGNOFF PASS**, 31 checks | R22 |
+| `dlx_slice` | slice, A0 | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | R24 |
+| `dlx_top` | top, A0 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | R24 |
+| `dlx_slice_a1` | slice, A1 | **SIGNOFF PASS**, 29 checks, frozen check included | **SIGNOFF PASS**, 30 checks | R24 |
+| `dlx_top_a1` | top, A1 on the A1 slice | **SIGNOFF PASS**, 30 checks, frozen check included (step run again, above) | **SIGNOFF PASS**, 31 checks | R24 |
+| `dlx_top_a1_on_a0` | top, A1 on the A0 slice | **SIGNOFF PASS**, 30 checks, frozen check included | **SIGNOFF PASS**, 31 checks | R24 |
 
 Every sign-off run above passed its lock comparison. Power and static drop
 are signed off at steady full rate at both levels: sign-off's power window is
@@ -51,18 +52,17 @@ cycles (1,270.9 to 3,440.5 ns, 3,200 cycles), whose bounds the run prints as
 the figures `full_rate_from_ns` and `full_rate_to_ns` and both levels'
 configurations take by name.
 
-### Since release 1.1: the top's hold buffers, clock tree and macro grid (run R23, not yet released)
+### Release 1.2 against release 1.1
 
-Main holds a rebuilt top toward release 1.2; release 1.1 stays the released
-design and buildable from its commit. The top's 4,877 hold buffers of
-release 1.1 were traced to their causes on the R22 build (run R23): 3,116
-stood on scan links between flops behind different clock gates, whose
-subtrees reached their registers up to 40 ps apart; 894 on port registers,
-whose `-min 0` budgets the locked limits fix; 766 before the reorder
-macros' write pins, which hold their data for 50 ps and were clocked after
-the registers that launch into them; and 1,071 came from the route stage's
-repair on global-route parasitics, whose clock estimate was up to 19 ps
-pessimistic. The layout commit acd547f changes, at the top only:
+Release 1.2 recovers the area and power that the top's hold buffers cost in
+release 1.1. They were traced to their causes on the R22 build (run R23):
+3,116 of the 4,877 stood on scan links between flops behind different clock
+gates, whose subtrees reached their registers up to 40 ps apart; 894 on port
+registers, whose `-min 0` budgets the locked limits fix; 766 before the
+reorder macros' write pins, which hold their data for 50 ps and were clocked
+after the registers that launch into them; and 1,071 came from the route
+stage's repair on global-route parasitics, whose clock estimate was up to
+19 ps pessimistic. The layout commit acd547f changes, at the top only:
 
 - scan chains ordered clock gate by clock gate before they are cut (links
   across gates 8,513 to 80);
@@ -71,55 +71,50 @@ pessimistic. The layout commit acd547f changes, at the top only:
   route stage repaired it on global routes with 10 ps;
 - buffers that hold repair left driving nothing removed;
 - the reorder macros' grid without a halo on their abutting edges, so that
-  each of their 704 M4 rails has a via (36 had none);
+  each of their 704 M4 rails has a via (36 had none).
 
-and the slice's layout is unchanged byte for byte. Stronger unit clock gates
-were tried and dropped, since they took the ungated registers beyond the port
-registers' 33.9 ps window (run R23).
+The slice's layout is unchanged byte for byte, the RTL and the testbench are
+unchanged, and sign-off's cell count is still that of the synthesized
+netlists (37,782 at the top). Stronger unit clock gates were tried and
+dropped, since they took the ungated registers beyond the port registers'
+33.9 ps window (run R23). Revision A1 is rebuilt on the new top with the same
+ECO scripts; its spares are the same groups, and the flag's flop now stands
+on top chain 3 (chain 5 in release 1.1).
 
-| Figure | Release 1.1 (R22) | Main (R23) | Run and check |
+| Figure | Release 1.1 (R22) | Release 1.2 (R24) | Check |
 |---|---|---|---|
-| Hold buffers at the top | 4,877, 384.3 um2 | 1,190, 97.1 um2 (24%) | `make hold-buffers` |
-| Top's standard-cell area | 9,064.9 um2 | 8,638.6 um2 | sign-off's `cell_area_um2`, R23 |
-| Clock-tree cells and gates at the top | 966, 260.3 um2 | 671, 178.4 um2 | routed netlist, R23 |
-| Standard-cell power, full-rate window | 135.66 mW | 133.45 mW | idle-power, R23 |
-| Sign-off's power at the top | 317.1 mW | 314.9 mW | sign-off power check, R23 |
-| Insertion to the top's registers, SS / TT / FF | 282.4 / 224.1 / 194.4 ps | 262.0 / 204.6 / 175.7 ps | clock-skew, R23 |
-| Skew, SS / TT / FF (limit 120 ps) | 59.0 / 46.5 / 39.6 ps | 77.1 / 63.2 / 57.4 ps | clock-skew, R23 |
-| Port registers from the mean at SS (limit 33.9 ps) | -22.1 to +8.7 ps | -28.8 to +10.0 ps | clock-skew, R23 |
-| Setup / hold, top | +32.8 / +6.7 ps | +31.0 / +4.9 ps | sign-off slack check, R23 |
-| Flat timing, setup at SS / hold at FF | +16.50 / +6.32 ps | +16.50 / +5.21 ps | flat-timing, R23 |
-| Idle power share (limit 15%) | 6.35% | 5.94% | idle-power, R23 |
-| SLVT share, top / overall (limit 25%) | 10.24% / 13.98% | 10.16% / 14.03% | vt-share, R23 |
-| Spares at the top (limits 25 um, 2%) | 20.1 um, 0.97% | 20.4 um, 1.01% | spares, R23 |
-| Sign-off's drop, VDD / VSS (share 2.3%) | 2.19% / 1.95% | 2.19% / 1.95% | sign-off ir check, R23 |
-| Spread drop, VDD / VSS (share 2.3%) | 2.368% / 2.264% (over) | 1.452% / 1.828% | ir-spread, R23 |
-| Reorder-macro rails without a via | 36 of 704 | 0 | macro-rail-vias, R23 |
-| Global-route overflow, first / after repair | 1 / 16 tracks | 6 / 8 tracks | route log, R23 (open) |
+| Hold buffers at the top | 4,877, 384.3 um2 | 1,190, 97.1 um2 (24%) | `make hold-buffers`, R23 on the same layout |
+| Top's standard-cell area | 9,064.9 um2 | 8,638.6 um2 | sign-off's `cell_area_um2` |
+| Clock-tree cells and gates at the top | 966, 260.3 um2 | 671, 178.4 um2 | routed netlist, R23 on the same layout |
+| Standard-cell power, full-rate window | 135.66 mW | 133.45 mW | idle-power |
+| Sign-off's power at the top | 317.1 mW | 314.9 mW | sign-off power check |
+| Insertion to the top's registers, SS / TT / FF | 282.4 / 224.1 / 194.4 ps | 262.0 / 204.6 / 175.7 ps | clock-skew |
+| Skew, SS / TT / FF (limit 120 ps) | 59.0 / 46.5 / 39.6 ps | 77.1 / 63.2 / 57.4 ps | clock-skew |
+| Port registers from the mean at SS (limit 33.9 ps) | -22.1 to +8.7 ps | -28.8 to +10.0 ps | clock-skew |
+| Setup / hold, top | +32.8 / +6.7 ps | +31.0 / +4.9 ps | sign-off slack check |
+| Setup / hold, slice | +25.1 / +9.0 ps | +25.1 / +9.0 ps | sign-off slack check |
+| Flat timing, setup at SS / hold at FF | +16.50 / +6.32 ps | +16.50 / +5.21 ps | flat-timing |
+| Idle power share (limit 15%) | 6.35% | 5.94% | idle-power |
+| SLVT share, top / overall (limit 25%) | 10.24% / 13.98% | 10.16% / 14.03% | vt-share |
+| Spares at the top (limits 25 um, 2%) | 20.1 um, 0.97% | 20.4 um, 1.01% | spares |
+| Sign-off's drop, VDD / VSS (share 2.3%) | 2.19% / 1.95% | 2.19% / 1.95% | sign-off ir check |
+| Spread drop, VDD / VSS (share 2.3%) | 2.368% / 2.264% (over) | 1.452% / 1.828% | ir-spread |
+| Reorder-macro rails without a via | 36 of 704 | 0 | macro-rail-vias |
+| Global-route overflow, first / after repair | 1 / 16 tracks | 6 / 8 tracks | route log (open) |
 
-Sign-off's whole run of the rebuilt top (`signoff run signoff/dlx_top.toml`,
-its own output folder) ended `SIGNOFF FAIL`: 28 checks passed, among them
-every check of the layout and the default DRC draw, and the `levels` and
-`record` checks failed. The first wants the slice's own sign-off run in the
-same build, which was not made there; the second compares the figures with
-`runs/signoff.csv`, which holds release 1.1's (cell area and wire length
-differ beyond its tolerance).
-Both forms of A1 were rebuilt on the new top with the same ECO scripts (the
-spares found by query: the same groups, with the flag's flop now on top
-chain 3) and pass equivalence, scan shift and the base-layer comparison; the
-A0 scan shift passes on all 40 chains. The A0 base-layer record of the top
-was written again from the rebuilt top. Sign-off's DRC draws with seeds 1
-to 5 (`--only drc --seed N`, each its own folder) pass on it with no
-violation. CI (`make ci`) passed on a clean
-clone of commit 0a23de4: 8 of 8 steps in 61 minutes. Later commits change
-documents and records, share code among the project's reports (their
-outputs rerun unchanged) and drop two unused hold margins from the route and
-ECO scripts, with which both levels rebuild byte for byte. Not yet run on the rebuilt top: a whole `make signoff`
-from a clean checkout, the release bars, the A1 bench and its planted faults
-outside CI and the A1 sign-off runs; release 1.2 waits on them. The record is `runs/r23_hold_recovery.rst`.
+The figures of R24 come from its `make signoff` unless the row names R23:
+the hold-buffer and clock-cell counts are R23's reports on the layout that
+R24 rebuilt unchanged. The causes, the trials and the path excerpts are in
+`runs/r23_hold_recovery.rst`, and the release run in
+`runs/r24_release_1_2.rst`.
 
-Release 1.0 (commit c841640, runs R17 to R20) stays buildable from its
-commit, and its records stand. Changes from 1.0:
+### Earlier releases
+
+Release 1.1 (commit 40eba7f, run R22) and release 1.0 (commit c841640, runs
+R17 to R20) stay buildable from their commits, and their records stand.
+Release 1.1 was signed off at every configuration in the same way (`make
+signoff` ended `29 passed, 1 failed`, the spread drop check over the top's
+share; every release run passed). Changes from 1.0 to 1.1:
 
 - Commit 4105107, after release 1.0, changed three power scripts (the
   idle-power, slice-power and spread drop scripts now share one session
@@ -169,28 +164,28 @@ step are listed in `tools/README.rst`.
 
 ## Targets and measured results
 
-Figures are those of run R22 unless another run is named.
+Figures are those of run R24 (release 1.2) unless another run is named.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +25.1 ps, hold +9.0 ps; top: setup +32.8 ps, hold +6.7 ps (sign-off, both modes, every corner); flat timing of the top with four slices: setup +16.50 ps at SS, hold +6.32 ps at FF | R22 | met |
-| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | met at every corner in sign-off's shift mode at both levels | R22 | met |
-| Port budgets and port skew | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns; scan ports no functional budget | met in sign-off's sdc, slack and clocks checks at both levels | R22 | met |
-| Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check, R22 | met |
+| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +25.1 ps, hold +9.0 ps; top: setup +31.0 ps, hold +4.9 ps (sign-off, both modes, every corner); flat timing of the top with four slices: setup +16.50 ps at SS, hold +5.21 ps at FF | R24 | met |
+| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | met at every corner in sign-off's shift mode at both levels | R24 | met |
+| Port budgets and port skew | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns; scan ports no functional budget | met in sign-off's sdc, slack and clocks checks at both levels | R24 | met |
+| Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check, R24 | met |
 | Slice latency | 44 cycles at 64 bits, 60 at 32 (41 at the built 80) | 38 to 39 at 80, 41 to 42 at 64, 57 at 32 (slice unit harness); bounded end to end in the bench | RTL unit runs, `make width32` | met in simulation |
-| Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | floorplan-report, R22 | met |
-| Top outline | about 1.6:1, channels at most 12 um | 339.7 x 213.0 um, 1.59:1, channels 10.0 um | floorplan-report, R22 | met |
-| Pin sides | PCS west, memory east, link and register north | all pins on their edges; the slices' scan chains leave west beside the channel under each slice | floorplan-report, R22 | met |
-| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | slice wires on M2-M6, top on M2-M7, grid on M1-M9; no router violation at either level | R22 | met |
-| SLVT share | at most 25% of cells | 15.35% slice, 10.24% top, 13.98% overall | vt-share, R22 | met |
-| Skew across the hierarchy | 120 ps at every corner | 59.0 ps at SS, 46.5 at TT, 39.6 at FF (flat routed design) | clock-skew, R22 | met |
-| Clock limits derived from timing | port registers within 33.9 ps of the mean, four slices' leaves 52.2 ps, one slice 35 ps, slice pins 17.2 ps | port registers 22.1 ps before to 8.7 ps after the mean at SS; the four slices' leaves 34.2 ps apart from their pins, one slice at most 32.1 ps; slice pins 5.2 ps apart; insertion to the top's registers 282.4 ps mean at SS, 224.1 at TT, 194.4 at FF (published in the integration notes) | clock-skew, R22 | met |
-| Power at steady full rate | no limit; the idle budget is held against it | slice 50.96 mW (its own sign-off); top with its four slices 317.1 mW (sign-off, each slice charged 51 mW); the busiest slice at the top 50.51 mW (`u_slice1`, slice-power); the idle-power check's full-rate window: standard cells 135.66 mW and macros 109.88 mW of Liberty power, 245.5 mW, against sign-off's 317.1 mW, which adds 56 mW to the macros and counts every slice at 51 mW | R22 | recorded |
-| Idle standard-cell power | at most 15% of full-rate power | 8.61 of 135.66 mW, 6.35%, on the same window | idle-power, R22 | met |
-| Static IR drop at steady full rate | 3% per rail: slice 0.7%, top 2.3% | sign-off: slice 0.47% VDD, 0.50% VSS; top 2.19% VDD, 1.95% VSS, each slice drawing 51 mW; both levels 2.66% VDD, 2.45% VSS (ir-split). The project's spread drop check, with each slice's current spread along its pins: 2.37% VDD (over the share), 2.26% VSS | R22 | met in sign-off; the spread check is over the top's share on VDD (open items) |
-| Spares | a group within 25 um of any point, at most 2% of cell area | slice 19 groups, 23.2 um, 0.40%; top 76 groups, 20.1 um, 0.97% | spares, R22 | met |
+| Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | floorplan-report, R24 | met |
+| Top outline | about 1.6:1, channels at most 12 um | 339.7 x 213.0 um, 1.59:1, channels 10.0 um | floorplan-report, R24 | met |
+| Pin sides | PCS west, memory east, link and register north | all pins on their edges; the slices' scan chains leave west beside the channel under each slice | floorplan-report, R24 | met |
+| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | slice wires on M2-M6, top on M2-M7, grid on M1-M9; no router violation at either level | R24 | met |
+| SLVT share | at most 25% of cells | 15.35% slice, 10.16% top, 14.03% overall | vt-share, R24 | met |
+| Skew across the hierarchy | 120 ps at every corner | 77.1 ps at SS, 63.2 at TT, 57.4 at FF (flat routed design) | clock-skew, R24 | met |
+| Clock limits derived from timing | port registers within 33.9 ps of the mean, four slices' leaves 52.2 ps, one slice 35 ps, slice pins 17.2 ps | port registers 28.8 ps before to 10.0 ps after the mean at SS; the four slices' leaves 34.3 ps apart from their pins, one slice at most 32.1 ps; slice pins 10.5 ps apart; insertion to the top's registers 262.0 ps mean at SS, 204.6 at TT, 175.7 at FF (published in the integration notes) | clock-skew, R24 | met |
+| Power at steady full rate | no limit; the idle budget is held against it | slice 50.96 mW (its own sign-off); top with its four slices 314.9 mW (sign-off, each slice charged 51 mW); the busiest slice at the top 50.51 mW (`u_slice1`, slice-power); the idle-power check's full-rate window: standard cells 133.45 mW and macros 109.86 mW of Liberty power, 243.3 mW, against sign-off's 314.9 mW, which adds 56 mW to the macros and counts every slice at 51 mW | R24 | recorded |
+| Idle standard-cell power | at most 15% of full-rate power | 7.92 of 133.45 mW, 5.94%, on the same window | idle-power, R24 | met |
+| Static IR drop at steady full rate | 3% per rail: slice 0.7%, top 2.3% | sign-off: slice 0.47% VDD, 0.50% VSS; top 2.19% VDD, 1.95% VSS, each slice drawing 51 mW; both levels 2.66% VDD, 2.44% VSS (ir-split). The project's spread drop check, with each slice's current spread along its pins: 1.45% VDD, 1.83% VSS, within the share (2.37% VDD over it in release 1.1, R22) | R24 | met |
+| Spares | a group within 25 um of any point, at most 2% of cell area | slice 19 groups, 23.2 um, 0.40%; top 76 groups, 20.4 um, 1.01% | spares, R24 | met |
 | Revision A1 | spares only, no cell added, moved or resized, each change within 30 gates | slice change 4 gates (spare group 18), top change 8 gates (groups 75 and 33); frozen check (base layers, placement, pins, outline, clock tree) passes at both levels and in both forms; A1 sign-off: slice setup +25.1 ps, hold +9.0 ps, 49.82 mW; top in both forms setup +32.8 ps, hold +6.7 ps, 317.1 mW | R22 | met |
-| Cells | planned 58,000 per slice, 35,000 top | 34,040 per slice at 80 bits (the planned size is corrected to about 34,000 in the specification); top 37,782 (sign-off's count of the synthesized netlists) | R22 | recorded |
+| Cells | planned 58,000 per slice, 35,000 top | 34,040 per slice at 80 bits (the planned size is corrected to about 34,000 in the specification); top 37,782 (sign-off's count of the synthesized netlists) | R24 | recorded |
 
 Release 1.0 judged power and drop on the whole `workload` run (7,164
 cycles, about a third of them without frames), on which the top read
@@ -203,18 +198,18 @@ released 1.0 layouts read 317.0 mW and 2.34% VDD, 1.62% VSS at the top and
 
 | Check | Result | Where |
 |---|---|---|
-| Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, both levels, R22 and CI |
-| Coverage of the frozen RTL | lines 99.4% (978 of 984), branches 99.1% (323 of 326), over the twelve runs, no exclusion; the branch missed in replay control is unreachable (proof); slice 100% and 100% | sign-off coverage check at the top, R22 (the same figures as R18) and CI |
-| Mutants | slice: 30 of 30 overall, 17 of 20 in control logic; top: 28 of 30 and 18 of 20 (bars 26 of 30 and 14 of 20); every survivor has a test, below | sign-off mutant check, R17, R18; passes in R22; the top's also in CI |
-| Surviving mutants that change only power or idle state | each of the five, applied by hand to a copy of the RTL, fails the workload run on an assertion | `make survivors`, R22 |
-| Reachability proofs | a stall refusal of `head` always sees a later number; a start of frame always finds a free slice at the built width; each fails where its branch can be reached | `make proof`, R22, CI |
-| Gate-level simulation | routed netlists pass the bench from random and all-ones starts | sign-off gatesim, R22 |
-| Equivalence | routed netlists equal to the RTL at both levels; both forms of A1 equal to their patched RTL | sign-off equiv and rtl, R22; `make a1-equiv`, `make a1-on-a0-equiv`, R22; CI |
-| Four-state start | no control output unknown after reset; fails on a planted missing reset | `make xcheck`, R22, CI |
-| Scan shift | 8 slice chains of 330 and 331 flops; 40 chains through the top and slices, in A0 and both forms of A1; fails on a broken chain | `make scan-shift a1-scan-shift a1-on-a0-scan-shift`, R22 |
-| Revision A1 bench | twelve runs pass on the patched RTL and bench, in both forms; the three runs that hold the new checks fail on the A0 RTL (run by hand) | `make a1-bench a1-on-a0-bench`, R22 |
-| Revision A1 bench checks of review rows 23 and 24 and of the resets | 8 of 8 planted faults caught, each by its named run and message, in both forms | `make a1-bench-faults a1-on-a0-bench-faults`, R22, CI |
-| DRC of the top | sign-off samples 150 of the die's 748 windows a run; the default draw passes on the R22 layout in every top configuration | R22 |
+| Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, both levels, R24 and CI |
+| Coverage of the frozen RTL | lines 99.4% (978 of 984), branches 99.1% (323 of 326), over the twelve runs, no exclusion; the branch missed in replay control is unreachable (proof); slice 100% and 100% | sign-off coverage check at the top, R24 (the same figures as R18) and CI |
+| Mutants | slice: 30 of 30 overall, 17 of 20 in control logic; top: 28 of 30 and 18 of 20 (bars 26 of 30 and 14 of 20); every survivor has a test, below | sign-off mutant check, R17, R18; passes in R24 with the same figures; the top's also in CI |
+| Surviving mutants that change only power or idle state | each of the five, applied by hand to a copy of the RTL, fails the workload run on an assertion | `make survivors`, R24 |
+| Reachability proofs | a stall refusal of `head` always sees a later number; a start of frame always finds a free slice at the built width; each fails where its branch can be reached | `make proof`, R24, CI |
+| Gate-level simulation | routed netlists pass the bench from random and all-ones starts | sign-off gatesim, R24 |
+| Equivalence | routed netlists equal to the RTL at both levels; both forms of A1 equal to their patched RTL | sign-off equiv and rtl, R24; `make a1-equiv`, `make a1-on-a0-equiv`, R24; CI |
+| Four-state start | no control output unknown after reset; fails on a planted missing reset | `make xcheck`, R24, CI |
+| Scan shift | 8 slice chains of 330 and 331 flops; 40 chains through the top and slices, in A0 and both forms of A1; fails on a broken chain | `make scan-shift a1-scan-shift a1-on-a0-scan-shift`, R24 |
+| Revision A1 bench | twelve runs pass on the patched RTL and bench, in both forms; the three runs that hold the new checks fail on the A0 RTL (run by hand, R22) | `make a1-bench a1-on-a0-bench`, R24 |
+| Revision A1 bench checks of review rows 23 and 24 and of the resets | 8 of 8 planted faults caught, each by its named run and message, in both forms | `make a1-bench-faults a1-on-a0-bench-faults`, R24, CI |
+| DRC of the top | sign-off samples 150 of the die's 748 windows a run; the default draw passes on the layout of release 1.2 in every top configuration (R24), and the draws with seeds 1 to 5 on the same layout (R23) | R23, R24 |
 | Reference model self-test | 28 passed | `make model-test`, CI |
 | Protocol models | both find no error: messages 3.5 million states, write-back 1.4 million | `make model` (outside CI) |
 
@@ -248,32 +243,31 @@ on the floorplan of release 1.1 (36 rails, R23).
 `signoff/pending` lists one miss of the project's own, under a key that
 sign-off does not judge; no sign-off check is pending. What remains open:
 
-- Global routing of the top does not end without overflow. On main (R23) the
-  first route ends 6 tracks over on 6 gcell edges and the second, after the
-  route stage's setup repair, 8 on 8, each edge over by one track on M3 or
-  M6 with free tracks beside it, at the memory pins, before the reorder
-  macros' west pins and north-west of the macro stack; release 1.1 read 1
-  and 16 (R22). Detailed routing leaves no violation and sign-off's routing
-  check passes. Four changes in R21 and three in R23 (a wider east strip,
-  density caps, a longer congestion search) did not remove it.
-- Release 1.2 is not yet made: the rebuilt top of R23 has not been through a
-  whole `make signoff` from a clean checkout, the release bars, or the A1
-  bench, planted faults (outside CI) and sign-off runs (section "Since
-  release 1.1").
-- Release 1.1's spread drop check read 2.37% on VDD at a reorder macro, over
-  the top's 2.3% share (R22); on main it reads 1.45% and 1.83% (R23), and its
-  pending row is removed. Release 1.1's abutting reorder macros leave 36 M4
-  rails without a via; main has none.
+- Global routing of the top does not end without overflow. In release 1.2
+  (R23, rebuilt unchanged in R24) the first route ends 6 tracks over on 6
+  gcell edges and the second, after the route stage's setup repair, 8 on 8,
+  each edge over by one track on M3 or M6 with free tracks beside it, at the
+  memory pins, before the reorder macros' west pins and north-west of the
+  macro stack; release 1.1 read 1 and 16 (R22). Detailed routing leaves no
+  violation and sign-off's routing check passes. Four changes in R21 and
+  three in R23 (a wider east strip, density caps, a longer congestion
+  search) did not remove it. The best first-route figure is R22's 1 track,
+  the best after repair R23's 8.
 - Of the clock-tree changes that run R14 proposed, stronger unit clock gates
   were tried and dropped (R23), the macro gates went one tree level higher
   rather than beside their macros, and smaller leaves were not tried.
 - Sign-off's DRC of the top samples 150 of the die's 748 windows a run; no
-  full-die run was made. On main's top the default draw and the draws with
-  seeds 1 to 5 pass (R23).
+  full-die run was made. On the top of release 1.2 the default draw (R24,
+  every top configuration) and the draws with seeds 1 to 5 (R23) pass.
 - The register-file macros have typical-only timing views and the kit's
   power models, so figures through them are estimates.
 - The slice's A1 change waits on the host vendor's approval; both forms of
-  A1 are signed off in release 1.1.
+  A1 are signed off in release 1.2 (R24).
+
+The spread drop check of release 1.1 read 2.37% on VDD at a reorder macro,
+over the top's 2.3% share (R22), where abutting macros left 36 M4 rails
+without a via; release 1.2 reads 1.45% and 1.83% with every rail on a via,
+and that pending row is removed.
 
 ## Building
 
