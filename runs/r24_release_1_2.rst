@@ -56,7 +56,7 @@ signoff-dlx_slice_a1           SIGNOFF PASS, 29 checks
 signoff-dlx_top_a1             **killed** by the kernel for want of memory, about 20
                                minutes in (14 checks had passed); run again
                                alone on the same build (``make
-                               signoff-dlx_top_a1``, 09:32 to about 10:30):
+                               signoff-dlx_top_a1``, 09:32 to 10:29):
                                SIGNOFF PASS, 30 checks
 a1-on-a0-equiv                 the A1 top on the A0 slice equivalent to the RTL
                                with the top's patch
