@@ -87,7 +87,6 @@ module dlx_regs
   logic [REG_ADDR_BITS-1:0] hold_address;
   logic [REG_DATA_BITS-1:0] hold_data;
   logic                     ack_seen;
-  logic                     core_running_seen;
   logic [1:0]               settle_count;
   logic                     ack_level;
   logic                     core_running;
@@ -114,13 +113,6 @@ module dlx_regs
     .rst_n    (reg_rst_n),
     .async_in (ack_level),
     .sync_out (ack_seen)
-  );
-
-  dlx_sync u_running_sync (
-    .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
-    .async_in (core_running),
-    .sync_out (core_running_seen)
   );
 
   // Handshake
@@ -154,7 +146,7 @@ module dlx_regs
         // the host lets go of reg_req, so that a core reset while reg_ack is
         // high cannot make the core perform the access a second time.
         PORT_WAIT: begin
-          if (ack_seen && core_running_seen) begin
+          if (ack_seen) begin
             port_state    <= PORT_DONE;
             request_level <= 1'b0;
             reg_ack       <= 1'b1;
@@ -180,6 +172,7 @@ module dlx_regs
   // ===========================================================================
 
   logic                     request_seen;
+  logic                     request_new;
   logic                     access_pending;
   logic                     access_write;
   logic [REG_ADDR_BITS-1:2] access_address;
@@ -196,26 +189,35 @@ module dlx_regs
     end
   end
 
+  // The request synchronizer, the acknowledge level and the read data keep
+  // their state through a core reset. The reg_clk side sees the core reset
+  // only two edges late, so it can still take an acknowledge given before
+  // the reset, and must then find the read data of that access. An access
+  // already answered is therefore not performed again after the reset.
   dlx_sync u_request_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (request_level),
     .sync_out (request_seen)
   );
 
   // The held address and data are stable while the request level is high,
   // so they are sampled once the synchronized level shows it.
+  assign request_new = core_running && request_seen && !ack_level && !access_pending;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       access_pending <= 1'b0;
-      ack_level      <= 1'b0;
-    end else if (access_pending) begin
-      access_pending <= 1'b0;
-      ack_level      <= 1'b1;
-    end else if (request_seen && !ack_level) begin
-      access_pending <= 1'b1;
+    end else begin
+      access_pending <= request_new;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (access_pending && core_rst_n) begin
+      ack_level <= 1'b1;
     end else if (!request_seen) begin
-      ack_level      <= 1'b0;
+      ack_level <= 1'b0;
     end
   end
 
@@ -224,7 +226,7 @@ module dlx_regs
       access_write   <= 1'b0;
       access_address <= '0;
       access_data    <= '0;
-    end else if (request_seen && !ack_level && !access_pending) begin
+    end else if (request_new) begin
       access_write   <= hold_write;
       access_address <= hold_address[REG_ADDR_BITS-1:2];
       access_data    <= hold_data[15:0];
@@ -325,9 +327,7 @@ module dlx_regs
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      read_hold <= '0;
-    end else if (access_pending) begin
+    if (access_pending && core_rst_n) begin
       read_hold <= read_value;
     end
   end

@@ -70,8 +70,8 @@ reason = "raw resets reach only their two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.request_level", "u_regs.ack_level", "u_regs.core_running"]
-reason = "four-phase request and acknowledge levels and the core-running level"
+from   = ["u_regs.request_level", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,7 +81,7 @@ reason = "request words held in reg_clk while the request level is up, taken int
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.read_hold"]
-reason = "read data held in core_clk while the acknowledge level is up, taken into reg_clk only on the synchronized acknowledge level"
+reason = "read data written in core_clk only before the acknowledge level rises and held until the request level falls, neither cleared by a core reset, taken into reg_clk only on the synchronized acknowledge level"
 
 # Unread register-port bits
 [[allow]]
