@@ -93,6 +93,7 @@ class Receiver:
         self.generation += 1
         self.head = 0
         self.slots = [Slot() for _ in range(WINDOW)]
+        self.refusal_waiting = False
         self.link_enable = False
         self.link_up = False
         self.ack = SEQ_MODULUS - 1
@@ -150,7 +151,10 @@ class Receiver:
             raise ProtocolError("frame resolved twice")
         frame.resolved = True
 
+        head_claim = frame.claimed and frame.claimed_number == self.head
         if not frame.failed:
+            if head_claim:
+                self.refusal_waiting = False
             if frame.result.corrected_bits:
                 self.counters["corrected"] += 1
                 self.counters["bits"] += frame.result.corrected_bits
@@ -179,6 +183,9 @@ class Receiver:
             self._count_failure(frame.tag_number)
         else:
             self.counters["unident"] += 1
+        if head_claim and self.refusal_waiting:
+            self.refusal_waiting = False
+            self._count_failure(self.head)
         self._settle()
 
     def deliver(self, received):
@@ -218,8 +225,11 @@ class Receiver:
     def stall_expire(self):
         if not self.stall_running():
             raise ProtocolError("the stall timer is not running")
+        # A refusal that finds head claimed waits for the claim to resolve
         if self.slot(self.head).state == FREE:
             self._count_failure(self.head)
+        elif self.slot(self.head).state == CLAIMED:
+            self.refusal_waiting = True
         self._settle()
 
     # NAK queue
@@ -254,6 +264,7 @@ class Receiver:
                 if command is not None:
                     self.commands.append((self.head, command))
         self.counters["released"] += 1
+        self.refusal_waiting = False
         slot.clear()
         self.ack = self.head
         self.acks.append(self.head)

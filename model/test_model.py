@@ -318,6 +318,27 @@ def test_poisoned_slot_does_not_take_a_good_replay():
         [(0, c) for c in frame0.commands if c is not None]
 
 
+def test_refusal_waits_for_a_failing_claim_of_head():
+    rng = random.Random(21)
+    receiver = link_up_receiver()
+    encoded0 = random_frame(rng, 0).encode()
+    receiver.deliver(random_frame(rng, 1).encode())
+    assert receiver.stall_running()
+
+    # Each copy claims head and fails unidentified, and each expiry meets
+    # the claim, so every refusal waits for the copy to resolve
+    for attempt in range(4):
+        copy = receiver.arrive(failing_copy(rng, encoded0, header_errors=(8, 11), want_number=0))
+        receiver.claim(copy)
+        assert receiver.slot(0).state == CLAIMED
+        receiver.stall_expire()
+        assert receiver.slot(0).attempts == attempt
+        receiver.resolve(copy)
+    assert receiver.naks == [0, 0, 0]
+    assert released_numbers(receiver) == [0, 1]
+    assert receiver.lines[0] == (0, line_beats(POISON_LINE, poison=True), True)
+
+
 def test_fourth_failure_poisons_and_late_replay_is_discarded():
     rng = random.Random(13)
     receiver = link_up_receiver()

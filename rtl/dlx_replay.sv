@@ -75,6 +75,9 @@ module dlx_replay
 
   logic              head_moved;
   logic              refuse;
+  logic              refusal;
+  logic              refusal_tried;
+  logic              head_claimed;
   logic [SLICES-1:0] claim_in_window;
   logic [SLICES-1:0] tag_in_window;
 
@@ -189,7 +192,7 @@ module dlx_replay
       end
 
       // Stall refusal of head
-      if (refuse && !head_moved && head_select[i] && state == SLOT_FREE) begin
+      if (refusal && !head_moved && head_select[i] && state == SLOT_FREE) begin
         if (attempts != 2'd3) begin
           attempts = attempts + 2'd1;
           nak      = 1'b1;
@@ -212,6 +215,30 @@ module dlx_replay
       next_attempts[i]    = attempts;
       next_turned_away[i] = turned_away;
       next_nak[i]         = nak;
+    end
+  end
+
+  // A refusal that finds head claimed waits for that claim to resolve. It
+  // applies once the slot is free again and is dropped if the frame was
+  // good, so copies that keep failing unidentified in step with the timer
+  // cannot hold head for ever. A refusal tried in the cycle before is still
+  // waiting exactly when head's slot is now claimed.
+  always_comb begin
+    head_claimed = 1'b0;
+    for (int i = 0; i < WINDOW; i++) begin
+      if (head_select[i] && slot_state[i] == SLOT_CLAIMED) begin
+        head_claimed = 1'b1;
+      end
+    end
+  end
+
+  assign refusal = refuse || (refusal_tried && head_claimed);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      refusal_tried <= 1'b0;
+    end else begin
+      refusal_tried <= refusal && !head_moved;
     end
   end
 

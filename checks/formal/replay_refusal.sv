@@ -213,7 +213,7 @@ module replay_refusal
   // ===========================================================================
 
   always_ff @(posedge core_clk) begin
-    if (reset_seen && u_replay.refuse && !u_replay.head_moved) begin
+    if (reset_seen && u_replay.refusal && !u_replay.head_moved) begin
       assert (u_replay.later_done[head[SLOT_BITS-1:0]]);
     end
   end
@@ -221,8 +221,8 @@ module replay_refusal
   // Refusals are reached, also of a free head after three replays
   always_ff @(posedge core_clk) begin
     if (reset_seen && rst_n) begin
-      cover (u_replay.refuse && !u_replay.head_moved);
-      cover (u_replay.refuse && !u_replay.head_moved && u_replay.slot_state[head[SLOT_BITS-1:0]] == 2'd0
+      cover (u_replay.refusal && !u_replay.head_moved);
+      cover (u_replay.refusal && !u_replay.head_moved && u_replay.slot_state[head[SLOT_BITS-1:0]] == 2'd0
              && u_replay.slot_attempts[head[SLOT_BITS-1:0]] == 2'd3);
     end
   end

@@ -72,6 +72,9 @@ var
 
   released : boolean;
 
+  -- A stall refusal that met a claimed head and waits for its resolve
+  refusal_tried : boolean;
+
 -- -----------------------------------------------------------------------------
 -- Functions
 -- -----------------------------------------------------------------------------
@@ -186,6 +189,7 @@ begin
   undefine reading_slot;
   undefine reading_label;
   released := false;
+  refusal_tried := false;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -241,9 +245,11 @@ ruleset expire : boolean; drain_ready : boolean do
     n         : seq_t;
     nak_slot  : slot_t;
     nak_valid : boolean;
+    refusal   : boolean;
   begin
     released := false;
     port_busy := reading;
+    refusal := expire | (refusal_tried & slots[slot_of(head_seq())].state = CLAIMED);
 
     -- Row reads of the release
     if reading then
@@ -358,10 +364,12 @@ ruleset expire : boolean; drain_ready : boolean do
       end;
     end;
 
-    -- Stall timer
-    if expire & slots[slot_of(head_seq())].state = FREE then
+    -- Stall timer. A refusal that finds head claimed is tried again in the
+    -- next cycle while the claim stands.
+    if refusal & slots[slot_of(head_seq())].state = FREE then
       count_failure(head_seq());
     end;
+    refusal_tried := refusal & !release;
 
     -- Release frees its slot and moves head
     if release then
