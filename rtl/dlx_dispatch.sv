@@ -54,6 +54,11 @@ module dlx_dispatch
 
   localparam int FREE_WORD = first_free_word();
 
+  // Last word that reads section b
+  function automatic int section_last_word(int b);
+    return (BEAT_BITS * (b + 1) - 1) / W;
+  endfunction
+
   // ===========================================================================
   // Pin flops and reset
   // ===========================================================================
@@ -142,13 +147,18 @@ module dlx_dispatch
   logic [1:0]            capture_slice;
   logic [1:0]            capture_beat;
   logic [SLICES-1:0]     slice_free;
+  logic [SLICES-1:0]     slice_open;
+  logic [SLICES-1:0]     section_read;
   logic [SLICES-1:0]     assign_now;
   logic [SLICES-1:0]     complete_now;
   logic [SLICES-1:0]     capture_hold;
   logic                  any_free;
+  logic                  any_open;
   logic [1:0]            free_index;
   logic                  sof_beat;
   logic                  body_beat;
+  logic                  beat_taken;
+  logic                  beat_lost;
   logic                  abandon;
   logic                  start_frame;
   logic                  last_beat;
@@ -157,19 +167,37 @@ module dlx_dispatch
   logic [WORD_COUNT-1:0] feed_word   [SLICES];
 
   // Free slices
+  // A free slice has sent every word that the new frame's beats can reach
+  // even when they follow back to back. Otherwise a slice that has sent
+  // section 0 takes the frame, and each later beat must then find its
+  // section read out. At W = 32 this keeps frames whose beats are spread
+  // over their eight cycles.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       slice_free[s] = !queued[s] && (!feed_active[s] || feed_word[s] >= WORD_COUNT'(FREE_WORD));
+      slice_open[s] = !queued[s] && (!feed_active[s] || feed_word[s] >= WORD_COUNT'(section_last_word(0)));
     end
   end
 
   always_comb begin
-    any_free   = 1'b0;
+    any_free   = |slice_free;
+    any_open   = |slice_open;
     free_index = 2'd0;
     for (int s = SLICES - 1; s >= 0; s--) begin
-      if (slice_free[s]) begin
-        any_free   = 1'b1;
+      if (any_free ? slice_free[s] : slice_open[s]) begin
         free_index = 2'(s);
+      end
+    end
+  end
+
+  // Section of the beat in capture read out by the slice's previous frame
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      section_read[s] = !feed_active[s];
+      for (int b = 1; b < BEATS; b++) begin
+        if (capture_beat == 2'(b) && feed_word[s] >= WORD_COUNT'(section_last_word(b))) begin
+          section_read[s] = 1'b1;
+        end
       end
     end
   end
@@ -190,9 +218,11 @@ module dlx_dispatch
   // Beat decode
   assign sof_beat    = beat_valid && beat_sof;
   assign body_beat   = beat_valid && !beat_sof && capturing && link_seen;
+  assign beat_taken  = body_beat && section_read[capture_slice];
+  assign beat_lost   = body_beat && !section_read[capture_slice];
   assign abandon     = sof_beat && capturing;
-  assign start_frame = sof_beat && link_seen && any_free;
-  assign last_beat   = body_beat && capture_beat == 2'(BEATS - 1);
+  assign start_frame = sof_beat && link_seen && any_open;
+  assign last_beat   = beat_taken && capture_beat == 2'(BEATS - 1);
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -212,7 +242,7 @@ module dlx_dispatch
       capture_slice <= free_index;
       capture_beat  <= 2'd1;
     end else if (body_beat) begin
-      capturing     <= !last_beat;
+      capturing     <= beat_taken && !last_beat;
       capture_beat  <= capture_beat + 2'd1;
     end else if (!link_seen) begin
       capturing     <= 1'b0;
@@ -227,7 +257,7 @@ module dlx_dispatch
       event_down  <= 1'b0;
     end else begin
       event_frame <= last_beat;
-      event_drop  <= abandon || (sof_beat && link_seen && !any_free);
+      event_drop  <= abandon || (sof_beat && link_seen && !any_open) || beat_lost;
       event_down  <= sof_beat && !link_seen;
     end
   end
@@ -249,7 +279,7 @@ module dlx_dispatch
       if (b == 0) begin : g_first
         assign write_section = assign_now[s];
       end else begin : g_body
-        assign write_section = body_beat && capture_slice == 2'(s) && capture_beat == 2'(b);
+        assign write_section = beat_taken && capture_slice == 2'(s) && capture_beat == 2'(b);
       end
 
       dlx_clock_gate u_gate (
