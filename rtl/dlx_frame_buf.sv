@@ -81,11 +81,12 @@ module dlx_frame_buf
       .write_data (macro_write_data[m])
     );
 
-    // No macro clock edge without an access outside reset, which no port
-    // shows (survivor 92 of the top's mutant check, run R12). $past skips
-    // the first edge, which a random start of the gate's latch can let through.
+    // No macro clock edge without an access outside reset and shift, which
+    // no port shows (survivor 92 of the top's mutant check, run R12). $past
+    // skips the first edge, which a random start of the gate's latch can let
+    // through.
     always_ff @(posedge macro_clk[m]) begin
-      if ($past(rst_n) & rst_n) begin
+      if ($past(rst_n) & rst_n & !scan_en) begin
         assert (macro_write[m] | macro_read[m]);
       end
     end
