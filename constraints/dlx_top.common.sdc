@@ -50,7 +50,8 @@ set_false_path -hold                                -from [get_clocks core_clk] 
 # =============================================================================
 
 # Each raw reset reaches only the first stage of its own reset synchronizer,
-# which takes both edges asynchronously. The wire is bounded to one core
-# period and has no hold check, because the board gives the reset no timing.
+# whose two plain flops sample both edges in the reset's own clock. The pin
+# is asynchronous to that clock, so the wire is bounded to one core period
+# and has no hold check, because the board gives the reset no timing.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold                                -from [get_ports {core_rst_n reg_rst_n}]

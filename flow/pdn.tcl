@@ -12,7 +12,7 @@ set_voltage_domain -power VDD -ground VSS
 # Slice: rails to M6 pins
 # =============================================================================
 
-# The slice owns 1% of the 3% static drop. Rails on M1 and M2 reach an M5
+# The slice owns 0.7% of the 3% static drop. Rails on M1 and M2 reach an M5
 # strap pair every 4.32 um (90 tracks), and M6 straps every 16 rows, which
 # are the slice's supply pins for the top. Each frame-buffer macro draws
 # 3 mW through its M4 rails, which two core straps per rail left 1.13% below

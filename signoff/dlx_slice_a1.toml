@@ -55,8 +55,8 @@ load_ff   = 5
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
