@@ -15,6 +15,11 @@ eco_change poison_flag
 set site    [eco_registers {u_regs.access_address*}]
 set address [eco_bus u_regs.access_address 2 15]
 
+# The read term's AO22 lies on bit 1's read path, so it is taken first, from
+# the group nearest the register that it feeds.
+set hold_register [eco_register {u_regs.read_hold[1]}]
+set read_gate     [eco_spare ao22 [list $hold_register]]
+
 set set_gate [eco_spare inv $site]
 set poison_n [eco_find_net {poison u_replay.count_poison} {!$poison} $set_gate]
 set poison   [eco_gate $set_gate [list A $poison_n] poisoned_release]
@@ -37,21 +42,19 @@ set next    [eco_gate [eco_spare ao22 $site] [list A1 $running A2 $poison B1 $ru
 eco_join $flag_gate D $next
 set flag    [eco_gate [eco_spare inv $site] [list A $flag_n] poisoned_line]
 
-# Read term of bit 1. It joins the read multiplexer where the terms of the
-# configuration registers meet, which has more slack than the counters'
-# branch. Both inputs of the AO22's second pair take those terms, so no
-# constant is needed.
-set term_gate [eco_spare ao22 $site]
-set config [eco_find_net [list address $address \
-    enable u_regs.correct_enable quiet {u_regs.quiet_cycles[1]} stall {u_regs.stall_timeout[1]}] \
-    {($address == 1 && $enable) || ($address == 2 && $quiet) || ($address == 3 && $stall)} $term_gate]
-set loads [eco_loads $config]
-if {[llength $loads] != 1} {
-    error "the configuration terms of bit 1 have [llength $loads] loads, not one"
-}
-lassign [lindex $loads 0] config_or config_pin
-set term [eco_gate $term_gate [list A1 $status A2 $flag B1 $config B2 $config] status_bit_1]
-eco_join $config_or $config_pin $term
+# Read term of bit 1. The read multiplexer of bit 1 has no term for the
+# STATUS address, so the flag's term joins at the D input of read_hold[1],
+# which then takes 1 in an access of STATUS with the flag set and its A0
+# input otherwise. The term takes the core reset level, because read_hold
+# loads only outside reset.
+set value [eco_net $hold_register D]
+set load_gate [eco_spare nand2 $site]
+set pending [eco_find_net {pending u_regs.access_pending} {$pending} $load_gate]
+set load_n [eco_gate $load_gate [list A $pending B $running] status_load_n]
+set flag_read_n [eco_gate [eco_spare nand2 $site] [list A $status B $flag] status_flag_n]
+set term [eco_gate [eco_spare nor2 $site] [list A $load_n B $flag_read_n] status_bit_1]
+set read_next [eco_gate $read_gate [list A1 $value A2 $value B1 $term B2 $term] status_read_next]
+eco_join $hold_register D $read_next
 
 # =============================================================================
 # Scan
