@@ -6,7 +6,8 @@
 // complete at most every four cycles, so at most three slices are busy at
 // once. The door-drop term of CNT_DROP for a frame with no free slice is then
 // never taken, which is why sign-off's mutant check cannot catch a change to
-// it (survivor 29 of the top, run R12).
+// it (survivor 29 of the top, run R12). Every beat then also finds its
+// section read out, so no frame is dropped after its beat 0.
 module dispatch_free
   import dlx_pkg::*;
 (
@@ -72,6 +73,7 @@ module dispatch_free
   always_ff @(posedge core_clk) begin
     if (reset_seen) begin
       assert (u_dispatch.any_free);
+      assert (!u_dispatch.beat_lost);
     end
   end
 
