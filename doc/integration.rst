@@ -453,9 +453,11 @@ configuration, the counters and LINK_EN. Frames that were not released before
 the reset are lost and are counted by the far end, and lines and commands of
 released frames that the memory side had not yet taken are lost, since the
 streams stop at the reset. The link then starts again with steps 3 to 5 above.
-Firmware must not write CTRL with LINK_EN set while a core reset can begin,
-because the write can land after the reset with QUIET at its reset value
-(Walleyen-DLX Specification, section 5.9).
+Firmware must not write CTRL with LINK_EN set while a core reset can begin.
+A write acknowledged more than 6 ``reg_clk`` cycles after ``core_rst_n``
+falls is performed after the reset, with QUIET at its reset value, and one
+acknowledged earlier may be cleared by the reset (Walleyen-DLX Interface,
+section 10.2).
 
 A register reset alone clears only the handshake state of the ``reg_clk``
 side. The core, its configuration and counters, and the link keep running.

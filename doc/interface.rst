@@ -323,7 +323,10 @@ not 0       0               Double error, the check fails
 
 The frame's tag is ``{check_ok, seq[7:0]}``, nine bits. When the check fails,
 ``seq`` holds the raw bits 0 to 7. The tag only names a failed frame for its
-NAK, and the slot of a frame is chosen by its BCH-corrected number.
+NAK, and the slot of a frame is chosen by its BCH-corrected number. A failed
+frame claims by bits 0 to 7 of its word 0 with the bits flipped at the roots
+found there, and unflipped when L > 10 (L of 10 or more with the slice change
+of revision A1) or CORRECT_EN is 0.
 
 
 3 PCS input
@@ -348,12 +351,39 @@ The block handles beats as follows:
   starts a new frame.
 * A beat without ``pcs_sof`` that arrives outside a frame is ignored and not
   counted.
-* A frame whose beat 0 finds no free slice is dropped and counted in
-  CNT_DROP. This never happens at the decode widths of 64 and 80. At W = 32 it
-  happens when frames arrive faster than one every eight cycles, and at W = 48
-  faster than one every 5.5 cycles on average.
+* A frame can be dropped for want of a slice, and is then counted in
+  CNT_DROP. This never happens at the decode widths of 64 and 80. At W = 32
+  and 48 it is decided beat by beat, as described below. Frames whose
+  ``pcs_sof`` beats and last beats both come at least eight cycles apart are
+  never dropped at W = 32.
 
 Frames are never dropped for the content of their header.
+
+At W = 32 and 48 each slice holds one frame, whose beat b fills section b of
+its staging, and reads the frame out to its slice one word a cycle, word w
+in cycle L + 1 + w. Here L is the cycle in which the frame's last beat is
+presented, or one cycle later when the slice is still sending its previous
+frame in cycle L + 1. Section b is read by words up to E(b) =
+floor((256b + 255) / W), so a new frame's beat b may be written once the
+slice's previous frame has reached word E(b). With L of the previous frame on
+the slice, a slice accepts beat b presented in cycle P when P >= L + E(b),
+and is idle when P >= L + WORDS. The figures are given below.
+
+==========  =====  =================  ==========
+Width       WORDS  E(0) to E(3)       F
+==========  =====  =================  ==========
+W = 32      32     7, 15, 23, 31      28
+W = 48      22     5, 10, 15, 21      18
+==========  =====  =================  ==========
+
+A frame's beat 0 presented in cycle P goes to the lowest-numbered slice that
+is idle or has P >= L + F, where F is the largest of E(b) - b, so that beats
+that follow back to back find every section read. Without such a slice it
+goes to the lowest-numbered slice with P >= L + E(0). A slice whose last
+frame is complete but not yet being sent takes no new frame. With no slice
+left, the frame is dropped at beat 0. A later beat b of a frame that went to
+a slice with P < L + E(b) is dropped with the rest of its frame, and the
+frame is counted in CNT_DROP once.
 
 
 4 Memory streams
@@ -623,8 +653,9 @@ STATUS          23:16  ACK_SEQ        RO      255       Value of ``lnk_ack_seq``
 STATUS          31:24  reserved       RO      0
 ==============  =====  =============  ======  ========  ============================================
 
-A slice samples CORRECT_EN with each frame's last input word and decodes the
-whole frame with that value. A change of QUIET or STALL_TIMEOUT applies to a count
+A frame is decoded with CORRECT_EN as it stands WORDS + 1 or WORDS + 2
+``core_clk`` cycles after the cycle of its last beat at ``pcs_*``, WORDS + 2
+when its slice is still sending the previous frame then. A change of QUIET or STALL_TIMEOUT applies to a count
 already running. The values are used as written, and firmware sets both longer
 than the link round trip.
 
@@ -641,7 +672,8 @@ slot.
 ================  ============================================================
 Counter           Increments by
 ================  ============================================================
-CNT_FRAMES        1 when the fourth beat of an accepted frame is captured
+CNT_FRAMES        1 when the fourth beat of a frame that was given a slice is
+                  captured. A frame dropped at the dispatcher is not counted
 CNT_CORRECTED     1 for each frame that passes with at least one corrected bit
 CNT_BITS          The corrected-bit count (1 to 10) of each frame that passes
 CNT_FAILED        1 for each frame that fails in a slice. A stall refusal is
@@ -649,9 +681,10 @@ CNT_FAILED        1 for each frame that fails in a slice. A stall refusal is
 CNT_UNIDENT       1 for each failed frame whose tag check failed
 CNT_DISCARD       1 for each frame that finds its number outside the window or
                   its slot not FREE
-CNT_DROP          1 for each frame whose beat 0 finds no free slice, and 1 for
-                  each partial frame abandoned by a new ``pcs_sof``. Stray
-                  beats without ``pcs_sof`` are not counted
+CNT_DROP          1 for each frame dropped at the dispatcher (section 3): at
+                  its beat 0, at a later beat, or abandoned by a new
+                  ``pcs_sof``. Stray beats without ``pcs_sof`` are not
+                  counted
 CNT_DOWN          1 for each beat with ``pcs_sof`` dropped while ``lnk_up`` is 0
 CNT_NAK           1 for each cycle with ``lnk_nak_valid`` at 1
 CNT_POISON        1 for each poisoned line released
@@ -774,8 +807,9 @@ the first and ``out_last`` on the last, and frames leave in the order they
 entered. There is no back-pressure. The last word leaves at most WORDS + 28
 cycles after the last input word, for every frame. That is 41 at W = 80, 44 at
 W = 64, 50 at W = 48 and 60 at W = 32 (Walleyen-DLX Specification, section
-3.2). The words of a failed frame are sent in full, but their content is not
-specified.
+3.2). The words of a failed frame are sent in full. Their content is not
+specified, except for bits 0 to 7 of word 0, by which the frame claims
+(section 2.4).
 
 
 9 Scan ports
@@ -811,9 +845,11 @@ Port                         During a core reset                 During a regist
 ``lnk_nak_seq``              0                                   Unaffected
 ``lnk_ack_seq``              255                                 Unaffected
 ``reg_req``                  Held, not acknowledged              Must be held at 0 by the host
-``reg_ack``                  Stays 0 for a waiting access        0
-``reg_rdata``                0, or the data of an access         0
-                             already acknowledged
+``reg_ack``                  0 for a waiting access, 1 for an    0
+                             access performed before the reset
+                             (section 10.2)
+``reg_rdata``                0, or the data of an acknowledged   0
+                             access
 ===========================  ==================================  ===================================
 
 A core reset clears all core state, including the configuration, the counters
@@ -830,10 +866,13 @@ The first access after each reset behaves as follows:
   accepted until then. A register access may start in the first ``reg_clk``
   cycle after ``core_rst_n`` rises. It is acknowledged once the core is out of
   reset, and reads the reset values.
-* An access that has not been acknowledged when the core reset begins waits
-  and is performed after the reset, against the registers as they are after
-  it. An access whose ``reg_ack`` has already risen is never performed again,
-  even while ``reg_req`` is still 1. Firmware must not write CTRL with LINK_EN
+* An access whose ``reg_ack`` rises within 6 ``reg_clk`` cycles after
+  ``core_rst_n`` falls may have been performed before the reset, which then
+  clears what it wrote. A later one waits and is performed after the reset,
+  against the registers as they are after it. A read returns the register as
+  it stood before the reset or its value after it (section 6.1). An access
+  whose ``reg_ack`` has already risen is never performed again, even while
+  ``reg_req`` is still 1. Firmware must not write CTRL with LINK_EN
   set while a core reset can begin, because such a write can land after the
   reset with QUIET at its reset value.
 * After a register reset, ``reg_req`` may be raised in the first ``reg_clk``
@@ -880,15 +919,21 @@ below.
        counted in CNT_FAILED and charged to no number.
    * - A stall refusal in the same cycle as a claim, resolve or charged
        failure of ``head``
-     - The slice events apply first. The refusal applies only if the slot is
-       then FREE, so a charged failure and a refusal in one cycle both count.
-       A refusal in a cycle in which ``head`` moves is dropped.
+     - The slice events apply first. The refusal applies if the slot is then
+       FREE, so a charged failure and a refusal in one cycle both count. If
+       the slot is then CLAIMED, nothing is charged and the refusal waits
+       for that claim to resolve. It applies in the cycle in which the slot
+       becomes FREE again, after that cycle's slice events, and is dropped
+       if the slot becomes PRESENT. A refusal in a cycle in which ``head``
+       moves is dropped.
    * - A NAK queued in the cycle in which its number is selected for sending
      - The NAK is sent and the number stays pending, so it is sent again.
    * - A register access during a core reset
-     - ``reg_ack`` stays 0 until the core is out of reset. The access then
-       completes against the reset state. An access already acknowledged
-       is not performed again (section 10.2).
+     - An access whose ``reg_ack`` rises within 6 ``reg_clk`` cycles after
+       ``core_rst_n`` falls may have been performed before the reset, which
+       then clears what it wrote. A later one waits until the core is out of
+       reset and completes against the reset state. An access already
+       acknowledged is not performed again (section 10.2).
    * - A register access during a register reset
      - Not allowed. The host holds ``reg_req`` at 0. An access cut short by
        the reset may or may not take effect.
@@ -902,9 +947,12 @@ below.
    * - A write of CTRL with LINK_EN already set, or with bit 0 at 0
      - LINK_EN is unchanged and the quiet count is not restarted.
    * - A write of QUIET or STALL_TIMEOUT while its count runs
-     - The new value applies to the count in progress.
+     - The new value applies to the count in progress. A value at or below
+       the cycles already counted ends the count in the next cycle, so
+       ``lnk_up`` rises or the stall timer expires at once.
    * - A write of CORRECT_EN while frames are in a slice
-     - Each frame keeps the value sampled with its last input word.
+     - Each frame is decoded with the value that it was given (section
+       7.2).
    * - A counter increment at 2^32 - 1
      - The counter stays at 2^32 - 1.
 
@@ -991,7 +1039,9 @@ Where two requests meet on the flag, the outcome is as listed below.
    * - A poisoned release counted in the access cycle of a read of STATUS
      - The read returns POISONED as it was before the release.
    * - A clearing write and a core reset
-     - The write waits and is performed after the reset, on a flag at 0
+     - A write whose ``reg_ack`` rises within 6 ``reg_clk`` cycles after
+       ``core_rst_n`` falls may have been performed before the reset. A
+       later one waits and is performed after the reset, on a flag at 0
        (section 10.2).
    * - A clearing write of a flag at 0
      - No effect.

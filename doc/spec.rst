@@ -361,8 +361,8 @@ e(w+3)         ``out_*``         Word visible at the slice outputs
 
 Frames leave a slice in the order they entered it. The words of one frame
 leave in WORDS consecutive cycles. A failed frame still sends all its words.
-Those words may carry flips at roots found before the failure was known, and
-none when L > 10 or correction is off.
+Those words carry flips at the roots found in them, and none when L > 10 (L of
+10 or more with the slice change of revision A1) or correction is off.
 
 4.3 Reorder buffer
 ------------------
@@ -454,9 +454,14 @@ the address and data stable, and passes the request as a level through a
 ``dlx_sync``. The core side samples the held address and data once the
 synchronized request shows, performs the access one cycle later, holds the
 read data stable and returns the acknowledge as a level through a second
-``dlx_sync``. A third ``dlx_sync`` passes a level that is 1 while the core is
-running. Address, write data and read data cross under the qualification of
-these levels and need no synchronizer. The configuration registers and the
+``dlx_sync``. Address, write data and read data cross under the qualification
+of these levels and need no synchronizer. The core side's request
+synchronizer, acknowledge level and read data keep their state through a core
+reset, which the ``reg_clk`` side learns of only two edges late. An access
+that the core performed just before the reset is therefore acknowledged with
+its own read data within three ``reg_clk`` cycles of the reset, and is not
+performed again. Any other access waits, and the core performs none until the
+cycle after its reset ends. The configuration registers and the
 eleven 32-bit saturating counters live on the core side. The stages are given
 below.
 
@@ -503,12 +508,13 @@ time-out.
 5.2 Claim at write-back
 -----------------------
 
-A frame claims its slot at its first output word, by the decoded number n in
-bits 0 to 7 of the corrected word 0. If n is in the window and slot n is FREE,
+A frame claims its slot at its first output word, by the number n in bits 0
+to 7 of word 0 as the slice sends it. For a failed frame these bits carry the
+flips at the roots found in word 0 (section 4.2). If n is in the window and slot n is FREE,
 the slot becomes CLAIMED by that frame, and the frame's words are written into
 the slot's rows. Otherwise the frame writes nothing and is counted in
-CNT_DISCARD, and if slot n was CLAIMED by another frame, its ``turned_away``
-flag is set. Only a FREE slot can be claimed, so a slot that is PRESENT or
+CNT_DISCARD, and if n is in the window and slot n was CLAIMED by another
+frame, its ``turned_away`` flag is set. Only a FREE slot can be claimed, so a slot that is PRESENT or
 POISONED keeps its content until it is released.
 
 5.3 Resolve and NAK
@@ -554,8 +560,18 @@ For a refusal that proof always holds, because the timer runs only while a
 later number is PRESENT or POISONED and that number keeps its state until it
 is released after ``head``. The branch of replay control that NAKs a refused
 ``head`` without the proof is therefore never taken, which ``make proof``
-shows by induction, and it is kept in the frozen RTL. If the slot is CLAIMED, a frame is still arriving, nothing is charged and the
-timer restarts. A refusal is not counted in CNT_FAILED. An idle link never
+shows by induction, and it is kept in the RTL.
+
+If slot ``head`` is CLAIMED at the refusal, a frame is still arriving. Nothing
+is charged, the timer restarts, and the refusal waits for that claim to
+resolve. It takes effect in the cycle in which the slot becomes FREE again,
+after the slice events of that cycle, so a failed claim that is charged
+through its tag and the refusal both count. It is dropped if the frame is
+corrected and the slot becomes PRESENT, or if ``head`` moves. A CLAIMED
+``head`` is never refused, so a good copy that is still arriving is released
+under its own number. Without the wait, copies that fail unidentified and
+arrive in step with the timer would hold every expiry and the whole window
+behind ``head``. A refusal is not counted in CNT_FAILED. An idle link never
 causes a refusal.
 
 5.5 Poison
@@ -808,8 +824,7 @@ FREE, the NAK queue is empty, the counters are 0, the configuration returns to
 its reset values and LINK_EN is cleared. ``lnk_up`` is 0, ``lnk_ack_seq`` is
 255, ``lnk_nak_valid`` and both stream valids are 0, and PCS beats are
 dropped. The slices are reset with the top. The ``reg_clk`` side keeps
-running, and its handshake waits for the synchronized level that shows the
-core running again.
+running, and its handshake waits for the core's acknowledge (section 4.6).
 
 A register reset alone clears the handshake state of the ``reg_clk`` side. The
 core keeps running, and the configuration and counters keep their values. The
@@ -1071,8 +1086,11 @@ the rest.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - ``shift``
-     - 2 ns
-     - 2.98 ns
+     - 2.5 ns
+     - 2.48 ns
+
+In ``shift`` the tester has 2 ns at the top's pins, and the top keeps 500 ps
+for its wiring to the slice, so the slice sees 2.5 ns outside.
 
 The slice keeps 257.9 ps for its output flop and buffer, about twice what RVT
 cells need. These budgets are not locked. They are written into the slice
@@ -1374,7 +1392,7 @@ Interface, section 12.
 Change       Level  RTL patch                         Gates  Spare groups
 ===========  =====  ================================  =====  ============
 Ten errors   slice  ``a1_slice_root_count.patch``     4      18
-Poison flag  top    ``a1_top_poison_status.patch``    8      75 and 74
+Poison flag  top    ``a1_top_poison_status.patch``    11     75 and 33
 ===========  =====  ================================  =====  ============
 
 ``make a1-rtl`` applies the patches to a copy of the frozen RTL, so that make
@@ -1382,10 +1400,8 @@ still rebuilds A0, and the A1 netlists must be equivalent to the patched
 copy. The ECO step of each level starts from its routed A0 database. Generated
 names change from one A0 build to the next, so the step finds every cell and
 net by query from the registers named here. Instance and net names, places
-and figures below are those of the R12 databases. On the A0 databases of
-runs R17 (slice) and R18 (top), which are released, the step found the same
-spare groups, except that the AO22 of the read term came from group 33,
-13.1 um from its anchors. Run record R19 gives the cells and figures found there.
+and figures below are those of the R12 databases for the slice and of the
+release 1.3 databases (run R25) for the top.
 
 A rebuild of A0 need not place every cell where the released A0 stands, and
 the masks below M1 of the released A0 must be used again unchanged. A1 is
@@ -1504,26 +1520,29 @@ The spare flop nearest to it is also clocked from a gated leaf.
 status register.
 
 The flag is the scan flop of that group, on the clock leaf
-``clknet_leaf_49_core_clk`` with ``read_hold``, ``access_pending`` and
-``core_running``. In the A0 database this leaf is driven from the
-``core_clk`` port through eight clock buffers and no clock gate, since the
-register block is not gated (section 7.4), so the flag takes every
-``core_clk`` edge, with the register port idle and in reset alike. The ASAP7
-scan flop has no reset pin, and no register of the block has one (section
-7.2). The flag is cleared through its D input like its neighbours. Its next
-state is gated by ``net3910``, the top's registered core reset level, which
-the A0 database drives through buffers from ``core_rst_q`` and which also
-feeds the D input of ``u_regs.core_running``. It is 0 throughout a core
-reset. The RTL patch codes the flag with the same synchronous reset.
+``clknet_leaf_41_core_clk`` with registers of ``access_address`` and of the
+counters. In the A0 database this leaf is driven from the ``core_clk`` port
+through clock buffers and no clock gate, since the register block is not
+gated (section 7.4), so the flag takes every ``core_clk`` edge, with the
+register port idle and in reset alike. The ASAP7 scan flop has no reset pin,
+and no register of the block has one (section 7.2). The flag is cleared
+through its D input like its neighbours. Its next state is gated by the top's
+registered core reset level, which the A0 database drives through buffers
+from ``core_rst_q`` and which also feeds the D input of
+``u_regs.core_running``. It is 0 throughout a core reset. The RTL patch codes
+the flag with the same synchronous reset.
 
 In the A0 netlist the reserved bit has neither a tie cell nor a register
 removed as constant. ``read_hold[1]`` and ``reg_rdata[1]`` are live
 registers, because bit 1 also carries CORRECT_EN, QUIET[1], STALL_TIMEOUT[1]
 and bit 1 of every counter, and the read multiplexer of bit 1 simply has no
-term for the STATUS address. The flag's term is therefore added to that
-multiplexer at the OR that collects the configuration registers' terms (input
-B of the AO21 ``_42122_``), which had 153.7 ps of setup slack, rather than on
-the counters' branch, which is the bit's critical path with 51.9 ps.
+term for the STATUS address. Synthesis builds that multiplexer as a product
+of sums, with the configuration registers' terms in different gates, so no
+single net collects them. The flag's term therefore joins at the D input of
+``read_hold[1]``, through an AO22 that passes the A0 input, or a 1 when an
+access of STATUS is performed with the flag set. The term takes the core
+reset level as well as the access strobe, because ``read_hold`` loads only
+outside reset (section 4.6).
 
 11.3 Spare cells and nets
 -------------------------
@@ -1549,44 +1568,46 @@ The D input of ``u_chien.count_correct_en`` is cut from the inverter of
 to ``spare_18_nor2_1``. The nets joined are d1 to d4 and the QN of
 ``root_correct_en``.
 
-The top's change uses the extra group at the status register and the group
-beside it, as listed below.
+The top's change uses the extra group at the status register and group 33,
+about 15 um south-east of it, as listed below.
 
 =====================  ======  ================  ===================================
 Spare                  Kind    Place, um         Function and inputs
 =====================  ======  ================  ===================================
-``spare_75_inv_0``     INV     (263.57, 207.63)  ``count_poison``, from its buffered
-                                                 QN (``net1884``)
-``spare_75_nand2_0``   NAND2   (262.22, 207.90)  write strobe (``_17775_``) and
+``spare_75_ao22_0``    AO22    (304.29, 207.09)  next ``read_hold[1]``: its A0 input
+                                                 (``_17468_``) on A1 and A2, the
+                                                 term on B1 and B2
+``spare_75_inv_0``     INV     (303.26, 207.36)  ``count_poison``, from its QN
+                                                 (``_13244_``)
+``spare_75_nand2_0``   NAND2   (302.02, 207.36)  write strobe (``net11049``) and
                                                  STATUS select (``_17453_``)
-``spare_75_nor2_0``    NOR2    (263.03, 208.17)  clear: the NAND2 and the QN of
-                                                 ``access_data[1]``
-``spare_75_nor2_1``    NOR2    (263.36, 208.17)  hold: the flag's QN and the clear
-``spare_75_ao22_0``    AO22    (264.71, 208.17)  next state: the core reset level
-                                                 (``net3910``, 1 outside reset)
+``spare_75_nor2_0``    NOR2    (302.72, 207.63)  clear: the NAND2 and the QN of
+                                                 ``access_data[1]`` (``_00492_``)
+``spare_75_nor2_1``    NOR2    (302.94, 207.36)  hold: the flag's QN and the clear
+``spare_33_ao22_0``    AO22    (309.80, 196.83)  next state: the core reset level
+                                                 (``net7853``, 1 outside reset)
                                                  with the set and with the hold
-``spare_75_flop_0``    SDFHx1  (264.92, 207.90)  the flag, clocked as placed from
-                                                 ``clknet_leaf_49_core_clk``, SE on
+``spare_75_flop_0``    SDFHx1  (304.78, 207.09)  the flag, clocked as placed from
+                                                 ``clknet_leaf_41_core_clk``, SE on
                                                  the scan enable of its neighbours
-                                                 (``net13842``), SI from the QN of
-                                                 ``read_hold[1]`` (``_00058_``)
-``spare_75_inv_1``     INV     (263.90, 207.90)  the flag, from its QN
-``spare_74_ao22_0``    AO22    (265.68, 206.82)  bit 1 read term: STATUS select with
-                                                 the flag, and the configuration
-                                                 terms (``_17510_``) on both B1
-                                                 and B2
+                                                 (``scan_en_0_25``), SI from the QN
+                                                 of ``access_address[11]``
+``spare_75_inv_1``     INV     (303.43, 207.36)  the flag, from its QN
+``spare_75_nand2_1``   NAND2   (302.35, 207.36)  load of ``read_hold``: the access
+                                                 pending level (``_17760_``) and the
+                                                 core reset level
+``spare_33_nand2_0``   NAND2   (307.53, 196.83)  STATUS select and the flag
+``spare_33_nor2_0``    NOR2    (307.96, 196.56)  the term: both NAND2s
 =====================  ======  ================  ===================================
 
-Input B of ``_42122_`` is cut from ``_17510_`` and joined to
-``spare_74_ao22_0``, whose second pair then passes the configuration terms
-unchanged, so no constant is needed. The SI input of ``read_hold[2]`` is cut
-from the QN of ``read_hold[1]`` and joined to the flag's QN. The flag's flop
-then stands between these two flops of its own clock leaf in top chain 3,
-which grows from 1,893 to 1,894 flops, so the chains of the top still differ
-by one flop at most. Scan patterns load and unload the flag like any other
-flop, and its gates are tested through it. The nets joined are ``net1884``,
-``_17775_``, ``_17453_``, the QN of ``access_data[1]``, ``net3910``,
-``_17510_``, ``net13842`` and ``_00058_``.
+The D input of ``read_hold[1]`` is cut from ``_17468_`` and joined to
+``spare_75_ao22_0``. That AO22 is taken first, from the group nearest
+``read_hold[1]`` (9.9 um), because it lies on the bit's read path. The SI
+input of ``counter[10][21]`` is cut from the QN of ``access_address[11]``
+and joined to the flag's QN. The flag's flop then stands between these two
+flops of its own clock leaf in top chain 3, which grows from 1,894 to 1,895
+flops. Scan patterns load and unload the flag like any other flop, and its
+gates are tested through it.
 
 The ECO step traces every chain of each level back from its ``scan_out`` pin
 and fails unless each holds its A0 count of flops plus the spare flops linked
@@ -1594,57 +1615,35 @@ into it. It writes the chain report of the A1 level from that trace, and
 ``make a1-scan-shift`` shifts through every chain of the A1 netlists against
 it.
 
-The nets and chain above are those of the R12 databases. The step finds its
-spares, nets and scan neighbours by query, and on the released A0 top of
-runs R19 and R22 it found the flag's clock-leaf neighbours on top chain 5,
-which grows from 1,893 to 1,894 flops. In R22 the flag stands between
-``access_address[12]`` and ``read_hold[12]``. On the top of run R23, whose
-chains are ordered by clock gate, it found them on top chain 3, between
-``access_data[13]`` and ``access_data[12]``, with the same spare groups.
+The step finds its spares, nets and scan neighbours by query, so the names
+above change with each A0 build.
 
 11.4 Timing of the changes
 --------------------------
 
-The figures below come from the ECO steps of both levels run on copies of the
-R12 databases. Each A1 database, with the parasitics that its ECO step
-extracted, was timed with the constraints of each mode and 5% OCV, setup at
-SS and hold at FF, and the A0 figures come from the R12 databases timed the
-same way. A1 has since been signed off whole (runs R19, R22 and R24). On
-the R22 databases the ECO step reports at least 146.4 ps of setup at SS and
-25.9 ps of hold at FF through every gate and scan hop of the top's change,
-and 305.5 ps and 76.0 ps through the slice's. On the databases of release
-1.2 (run R24) it reports at least 84.4 ps of setup, through the read term's
-AO22 of group 33, and 25.6 ps of hold, on the scan hop into the flag's flop,
-through the top's change, and again 305.5 ps and 76.0 ps through the
-slice's.
+The ECO step of each level times its A1 database with the parasitics that it
+extracted, with the functional constraints and ``scan_en`` free, setup at SS
+and hold at FF, through every gate and scan hop of the change. The figures
+below are those of run R25. The A0 figure into ``read_hold[1]`` comes from
+the A0 top of the same run, timed the same way.
 
-=============================================  =====  =====  ======  ======
-Path                                           Mode   Check  A0, ps  A1, ps
-=============================================  =====  =====  ======  ======
-Slice, into ``count_correct_en``               func   setup  407.8   305.5
-Slice, into ``count_correct_en``               func   hold   56.7    76.0
-Slice, into ``count_correct_en``               shift  setup  4729.9  4627.6
-Slice, into ``count_correct_en``               shift  hold   56.7    76.0
-Slice, into ``out_fail``                       func   setup  46.8    46.7
-Top, into the flag                             func   setup  none    212.0
-Top, into the flag                             func   hold   none    19.0
-Top, into the flag                             shift  setup  none    4534.1
-Top, into the flag                             shift  hold   none    19.0
-Top, bit 1 configuration term of STATUS        func   setup  153.7   29.7
-Top, bit 1 configuration term of STATUS        shift  setup  4475.8  4351.8
-Top, into ``read_hold[1]``                     func   setup  51.9    29.7
-Top, scan hop into the flag's SI               shift  setup  none    4852.6
-Top, scan hop into the flag's SI               shift  hold   none    22.9
-Top, scan hop into the SI of ``read_hold[2]``  shift  setup  4853.1  4835.2
-Top, scan hop into the SI of ``read_hold[2]``  shift  hold   25.9    31.7
-=============================================  =====  =====  ======  ======
+=============================================  =====  ======  ======
+Path                                           Check  A0, ps  A1, ps
+=============================================  =====  ======  ======
+Slice, through every gate of the change        setup          305.5
+Slice, through every gate of the change        hold           76.0
+Top, into ``read_hold[1]``                     setup  100.3   10.9
+Top, into ``read_hold[1]``                     hold           60.9
+Top, through the term's NAND2 and NOR2         setup          37.8
+Top, into the flag                             setup          126.8
+Top, into the flag                             hold           79.5
+Top, scan hop into the flag's SI               setup          524.6
+Top, scan hop into the flag's SI               hold           25.3
+Top, scan hop into ``counter[10][21]``         setup          510.7
+Top, scan hop into ``counter[10][21]``         hold           32.0
+=============================================  =====  ======  ======
 
-The flag's hold path runs from ``count_poison``, whose leaf is 55 ps earlier
-than the flag's at FF. Both scan hops of the flag stay on its own leaf, and
-in A0 the hop into ``read_hold[2]`` came from ``read_hold[1]``. Because
-``_17510_`` drives both inputs of the AO22's second pair, its driver carries
-one more pin and the pair switches as one. The configuration term of bit 1
-then becomes the worst path into ``read_hold[1]``, still with 29.7 ps of
-setup slack. The worst setup and hold slack of each level is unchanged (slice
-16.5 and 9.4 ps, top 0.6 and 7.6 ps), and no slew, capacitance or fanout
-limit is broken at either level.
+The read term adds one AO22 and a wire of about 10 um to bit 1's read path,
+which takes ``read_hold[1]`` from the A0 figure to the worst setup of the A1
+top. The worst slack of the other endpoints is within 0.1 ps of A0's, and no
+slew, capacitance or fanout limit is broken at either level.
