@@ -844,7 +844,8 @@ Port                         During a core reset                 During a regist
 ``lnk_nak_valid``            0                                   Unaffected
 ``lnk_nak_seq``              0                                   Unaffected
 ``lnk_ack_seq``              255                                 Unaffected
-``reg_req``                  Held, not acknowledged              Must be held at 0 by the host
+``reg_req``                  Held, and acknowledged only for an  Must be held at 0 by the host
+                             access performed before the reset
 ``reg_ack``                  0 for a waiting access, 1 for an    0
                              access performed before the reset
                              (section 10.2)
