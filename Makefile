@@ -141,20 +141,27 @@ proof:
 
 # Both levels of both revisions from their sources to GDS and hand-off
 # views, the sign-off command on each, and the project's own checks of what
-# the command does not measure. Every step runs after a failure, and the
-# last line counts the verdicts.
+# the command does not measure. The steps run in three lanes side by side,
+# each led by one top-level sign-off run, because three of them fit in the
+# machine's memory and a fourth does not. Every step runs after a failure,
+# each lane keeps its own log, and the last line counts the verdicts.
 SIGNOFF_CONFIGS := dlx_slice dlx_top dlx_slice_a1 dlx_top_a1 dlx_top_a1_on_a0
-SIGNOFF_STEPS   := signoff-dlx_slice signoff-dlx_top slice-power xcheck survivors proof scan-shift flat-timing \
+SIGNOFF_LANE_1  := signoff-dlx_top signoff-dlx_slice slice-power xcheck survivors proof scan-shift flat-timing \
                    clock-skew vt-share spares spare-report ir-split ir-spread macro-rail-vias floorplan-report idle-power \
-                   a0-base-layers a1-equiv a1-bench a1-bench-faults a1-scan-shift a1-base-layers \
-                   signoff-dlx_slice_a1 signoff-dlx_top_a1 \
-                   a1-on-a0-equiv a1-on-a0-bench a1-on-a0-bench-faults a1-on-a0-scan-shift a1-on-a0-base-layers \
-                   signoff-dlx_top_a1_on_a0
+                   a0-base-layers
+SIGNOFF_LANE_2  := signoff-dlx_top_a1 signoff-dlx_slice_a1 a1-equiv a1-bench a1-bench-faults a1-scan-shift a1-base-layers
+SIGNOFF_LANE_3  := signoff-dlx_top_a1_on_a0 a1-on-a0-equiv a1-on-a0-bench a1-on-a0-bench-faults a1-on-a0-scan-shift \
+                   a1-on-a0-base-layers
+SIGNOFF_LANES   := 1 2 3
+SIGNOFF_STEPS   := $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
+
+# Threads of each sign-off run, so that the three lanes share the cores
+SIGNOFF_THREADS ?= 5
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/$*.signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.signoff
 
 # The A1 top on the A0 slice, built and judged as A1 is, in its own folder
 A1_ON_A0_STEPS := equiv bench bench-faults scan-shift base-layers handoff
@@ -167,14 +174,25 @@ a1-on-a0:
 $(addprefix a1-on-a0-,$(A1_ON_A0_STEPS)): a1-on-a0-%:
 	$(MAKE) --no-print-directory A1_SLICE=a0 a1-$*
 
+# $(1): lane
+define signoff_lane
+( for step in $(SIGNOFF_LANE_$(1)); do \
+      echo "=== $$step"; \
+      if $(MAKE) --no-print-directory $$step; then echo "signoff step passed: $$step"; \
+      else echo "signoff step failed: $$step"; fi; \
+  done ) > $(BUILD)/signoff/lane_$(1).log 2>&1 &
+endef
+
 signoff:
 	$(MAKE) --no-print-directory dlx_slice-gds dlx_slice-views dlx_top-gds a1 a1-synth a1-designs handoff \
 	    a1-on-a0 a1-on-a0-handoff
+	@mkdir -p $(BUILD)/signoff
+	@$(foreach lane,$(SIGNOFF_LANES),$(call signoff_lane,$(lane))) wait
+	@cat $(addprefix $(BUILD)/signoff/lane_,$(addsuffix .log,$(SIGNOFF_LANES)))
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff step passed: $$step"; \
-	    else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
+	    if grep -qx "signoff step passed: $$step" $(BUILD)/signoff/lane_*.log; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff step did not pass: $$step"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
