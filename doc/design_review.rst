@@ -350,11 +350,10 @@ are the ECO steps of both levels run on copies of the R12 databases.
        has no reset pin, so an asynchronous reset in the patch would fail
        equivalence.
      - Low
-     - None needed. In the A0 database the flag's leaf
-       ``clknet_leaf_49_core_clk`` is driven from ``core_clk`` through eight
-       buffers and no clock gate, and the flag is cleared through D by
-       ``net3910``, the top's registered core reset, like every register of
-       the block, none of which has a reset pin. The patch resets the flag
+     - None needed. In the A0 database the flag's leaf is driven from
+       ``core_clk`` through clock buffers and no clock gate, and the flag is
+       cleared through D by the top's registered core reset level, like
+       every register of the block, none of which has a reset pin. The patch resets the flag
        synchronously. Both stand in section 11.2.
      - ``make a1-equiv`` on the A1 top and the ECO runs (R19). The A1
        bench's ``errors`` run reads POISONED after a poisoned release with
@@ -381,3 +380,74 @@ are the ECO steps of both levels run on copies of the R12 databases.
        (section 11.2), which fails on the A0 RTL and on the planted fault
        ``a1_poison_set_line_taken`` (``make a1-bench-faults``). The flag is
        set three cycles before the first beat is offered.
+
+
+3 Faults found after release 1.2
+================================
+
+Four faults of the released RTL were found by working cases through it at
+the ports after release 1.2. Each was mended at its cause, and each is
+covered by a testbench run that fails on the RTL of release 1.2 and passes
+on release 1.3. They are listed below, numbered on from section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 25
+     - A read of QUIET is performed and ``core_rst_n`` falls before
+       ``reg_ack`` rises. The ``reg_clk`` side sees the acknowledge and the
+       running core two edges late, completes the access, and takes the
+       read data after the reset cleared it: ``reg_rdata`` is 0, a value
+       QUIET never holds. With a short reset the access can also be
+       performed again and its read data rewritten as it is taken.
+     - High
+     - The core side's request synchronizer, acknowledge level and read
+       data keep their state through a core reset, so an access performed
+       before it is acknowledged with its own data and is not performed
+       again (section 4.6). An access acknowledged within 6 ``reg_clk``
+       cycles of the fall may have been cleared by the reset
+       (Walleyen-DLX Interface, section 10.2).
+     - ``reset_access`` run: a read and a write in flight as ``core_rst_n``
+       falls, swept over the phase of the fall.
+   * - 26
+     - Copies of ``head`` that fail both the BCH decoding and the sequence
+       check arrive in step with the stall timer, each holding slot
+       ``head`` CLAIMED at the expiry. Every refusal is dropped, and
+       ``head`` and the window behind it wait for as long as such copies
+       come.
+     - High
+     - A refusal that meets a CLAIMED ``head`` waits for the claim to
+       resolve. It applies once the slot is FREE and is dropped if the
+       frame was good or ``head`` moved (section 5.4). The reference model
+       and the write-back model follow the rule.
+     - ``stall_step`` run, with the copy period equal to the refusal
+       period, and a good copy CLAIMED at an expiry. Model self-test.
+   * - 27
+     - At W = 32, frames arrive every eight cycles with their beats spread
+       over the eight (cycles 0, 1, 2 and 7, or 0, 5, 6 and 7). When a
+       frame's last beat comes late, its slice is still short of the word
+       bound that assumes back-to-back beats when the fifth frame after it
+       starts, all four slices count as busy, and CNT_DROP reads 4 of 24.
+     - Medium
+     - Without a slice that meets that bound, the lowest slice that has
+       sent section 0 takes the frame, and each later beat is taken only
+       once its section has been read out (Walleyen-DLX Interface,
+       section 3). The width-80 proof shows that no beat is lost there.
+     - ``gapped`` run in the width-32 bench (``make width32``), and ``make
+       proof``.
+   * - 28
+     - In shift mode ``scan_en`` holds every clock gate open, and the RTL
+       assertion that no frame-buffer macro clock edge comes without an
+       access fires at the first edge, which stops every RTL simulation of
+       shift mode.
+     - Low
+     - The assertion holds only with ``scan_en`` at 0 (section 7.4). The
+       other assertions of the RTL were checked against shift mode.
+     - ``shift`` run: a shift phase with the assertions on, then a reset
+       and normal traffic.
