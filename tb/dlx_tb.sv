@@ -39,6 +39,7 @@ module dlx_tb;
   localparam int  REG_HANDSHAKE   = 8;
   localparam int  REG_TIMEOUT     = 100;
   localparam real REG_PERIOD_NS   = 10.0;
+  localparam real SHIFT_PERIOD_NS = 5.0;
   localparam real REG_DRIVE_DELAY = 1.0;
   localparam real RESET_OFFSET_NS = 0.2;
   localparam int  FAILURE_PRINTS  = 30;
@@ -152,6 +153,7 @@ module dlx_tb;
 
   string  test_name;
   real    period_ns;
+  real    reg_period_ns;
   int cycle;
   int     failures;
 
@@ -197,10 +199,11 @@ module dlx_tb;
 
   // reg_clk starts off the core grid, so the two domains drift as in silicon
   initial begin
-    reg_clk = 1'b0;
+    reg_period_ns = REG_PERIOD_NS;
+    reg_clk       = 1'b0;
     #1.37;
     forever begin
-      #(REG_PERIOD_NS / 2.0);
+      #(reg_period_ns / 2.0);
       reg_clk = ~reg_clk;
     end
   end
@@ -210,6 +213,7 @@ module dlx_tb;
   bit     reg_in_reset;
   bit     link_enabled;
   bit     x_armed;
+  bit     scan_window;
 
   // ===========================================================================
   // Expected counters
@@ -588,6 +592,15 @@ module dlx_tb;
   task automatic sink_step();
     bit in_reset_window;
 
+    // No stream rules in shift mode
+    if (scan_window) begin
+      line_hold       = 1'b0;
+      cmd_hold        = 1'b0;
+      mem_line_ready <= next_ready(line_ready_mode, mem_line_ready);
+      mem_cmd_ready  <= next_ready(cmd_ready_mode, mem_cmd_ready);
+      return;
+    end
+
     in_reset_window = core_in_reset;
 
     // Stream rules: valid and data hold until taken
@@ -642,6 +655,11 @@ module dlx_tb;
 
   task automatic link_monitor_step();
     int distance;
+
+    if (scan_window) begin
+      link_was_up = 1'b0;
+      return;
+    end
 
     if (x_armed && $isunknown({mem_line_valid, mem_line_last, mem_cmd_valid, lnk_up, lnk_nak_valid,
                                 lnk_nak_seq, lnk_ack_seq, scan_out})) begin
@@ -767,21 +785,36 @@ module dlx_tb;
 
   int reg_req_cycle;
   int reg_ack_cycle;
+  int     reg_edges;
   int     reg_reset_edges;
   bit     reg_armed;
 
   always @(posedge reg_clk) begin
+    reg_edges      += 1;
     reg_reset_edges = reg_in_reset ? reg_reset_edges + 1 : 0;
-    if (reg_reset_edges > RESET_SETTLE) begin
-      check(reg_ack == 1'b0 && reg_rdata == 32'd0, "reg_ack or reg_rdata not cleared during register reset");
-      reg_armed = 1'b1;
+    if (!scan_window) begin
+      if (reg_reset_edges > RESET_SETTLE) begin
+        check(reg_ack == 1'b0 && reg_rdata == 32'd0, "reg_ack or reg_rdata not cleared during register reset");
+        reg_armed = 1'b1;
+      end
+      if (reg_armed && reg_ack === 1'b0) begin
+        check(reg_rdata === 32'd0, $sformatf("reg_rdata = %h while reg_ack is 0", reg_rdata));
+      end
+      if (x_armed && !reg_in_reset && $isunknown(reg_ack)) begin
+        fail("reg_ack unknown after reset");
+      end
     end
-    if (reg_armed && reg_ack === 1'b0) begin
-      check(reg_rdata === 32'd0, $sformatf("reg_rdata = %h while reg_ack is 0", reg_rdata));
-    end
-    if (x_armed && !reg_in_reset && $isunknown(reg_ack)) begin
-      fail("reg_ack unknown after reset");
-    end
+  end
+
+  // Rises of reg_ack, with the reg_clk edge that launched each
+  real reg_ack_rise_ns;
+  int  reg_ack_rise_edge;
+  int  reg_ack_rises;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_ns   = $realtime;
+    reg_ack_rise_edge = reg_edges;
+    reg_ack_rises    += 1;
   end
 
   // A reset of the register domain ends the access at once, as the far side
@@ -894,13 +927,17 @@ module dlx_tb;
   task automatic core_reset_assert();
     @(posedge core_clk);
     #(RESET_OFFSET_NS);
+    core_reset_fall();
+  endtask
+
+  function automatic void core_reset_fall();
     core_rst_n       = 1'b0;
     core_in_reset    = 1'b1;
     core_reset_start = cycle;
     link_enabled     = 1'b0;
     nak_since_reset  = 1'b0;
     session_restart();
-  endtask
+  endfunction
 
   task automatic core_reset_release();
     @(posedge core_clk);
@@ -2051,6 +2088,223 @@ module dlx_tb;
     check_counters("four-state start");
   endtask
 
+  function automatic string access_name(bit write);
+    string name;
+    name = "read";
+    if (write) begin
+      name = "write";
+    end
+    return name;
+  endfunction
+
+  // One access in flight as core_rst_n falls, DELAY core_clk edges and PHASE
+  // of a period after the first edge that follows the request. The outcome is
+  // 0 for an acknowledge before the fall, 1 for one launched by the first
+  // RESET_SETTLE reg_clk edges after it, and 2 for a later one.
+  task automatic reset_access_trial(input bit write, input logic [15:0] address, input logic [31:0] reset_value,
+                                    input logic [31:0] old_value, input logic [31:0] value, input int delay,
+                                    input real phase, input int hold, output int outcome);
+    logic [31:0] data;
+    logic [31:0] read_back;
+    bit          completed;
+    int          rises;
+    int          fall_edge;
+    real         fall_ns;
+    real         rise_ns;
+    real         ack_ns;
+    real         ack_bound_ns;
+    string       what;
+
+    what = $sformatf("%s of %h with core_rst_n low from %0d cycles + %.2f after the request for %0d cycles",
+                     access_name(write), address, delay, phase, hold);
+    outcome = -1;
+    reg_write(address, old_value);
+
+    rises       = reg_ack_rises;
+    reg_lenient = 1'b1;
+    fork
+      reg_access(write, address, value, data, completed);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge core_clk);
+        core_cycles(delay);
+        #(phase * period_ns);
+        fall_ns   = $realtime;
+        fall_edge = reg_edges;
+        core_reset_fall();
+        core_cycles(hold);
+        #(phase * period_ns);
+        rise_ns       = $realtime;
+        core_rst_n    = 1'b1;
+        core_in_reset = 1'b0;
+      end
+    join
+    reg_lenient = 1'b0;
+    if (!completed) begin
+      return;
+    end
+
+    // Acknowledge
+    ack_ns       = reg_ack_rise_ns;
+    ack_bound_ns = rise_ns + RESET_SETTLE * period_ns + (REG_HANDSHAKE + 1) * REG_PERIOD_NS;
+    if (ack_ns < fall_ns) begin
+      outcome = 0;
+    end else if (reg_ack_rise_edge - fall_edge <= RESET_SETTLE) begin
+      outcome = 1;
+    end else begin
+      outcome = 2;
+    end
+    check(reg_ack_rises - rises == 1, $sformatf("%s: reg_ack rose %0d times", what, reg_ack_rises - rises));
+    check(outcome != 2 || ack_ns > rise_ns,
+          $sformatf("%s: reg_ack rose %.2f ns after the fall, with core_rst_n still low", what, ack_ns - fall_ns));
+    check(ack_ns <= ack_bound_ns,
+          $sformatf("%s: reg_ack rose %.2f ns after core_rst_n rose, bound %.2f ns", what, ack_ns - rise_ns,
+                    ack_bound_ns - rise_ns));
+
+    // Read data
+    if (!write) begin
+      case (outcome)
+        0: check(data === old_value, $sformatf("%s: read %h before the fall, expected %h", what, data, old_value));
+        1: check(data === old_value || data === reset_value,
+                 $sformatf("%s: read %h %.2f ns after the fall, expected %h or %h", what, data, ack_ns - fall_ns,
+                           old_value, reset_value));
+        default: check(data === reset_value,
+                       $sformatf("%s: read %h %.2f ns after the fall, expected %h", what, data, ack_ns - fall_ns,
+                                 reset_value));
+      endcase
+    end
+
+    // Next access, which also reads what the trial left
+    reg_read(address, read_back);
+    if (!write || outcome == 0) begin
+      check(read_back === reset_value,
+            $sformatf("%s: reads %h afterwards, expected %h", what, read_back, reset_value));
+    end else if (outcome == 1) begin
+      check(read_back === value || read_back === reset_value,
+            $sformatf("%s: reads %h afterwards, acknowledged %.2f ns after the fall, expected %h or %h", what, read_back,
+                      ack_ns - fall_ns, value, reset_value));
+    end else begin
+      check(read_back === value,
+            $sformatf("%s: reads %h afterwards, acknowledged %.2f ns after the fall, expected %h", what, read_back,
+                      ack_ns - fall_ns, value));
+    end
+  endtask
+
+  // Fall of core_rst_n moved across one access, from before the core samples
+  // the request until the access is acknowledged before the fall
+  task automatic reset_access_sweep(bit write, logic [15:0] address, logic [31:0] reset_value, int hold, int step);
+    localparam int DELAY_LIMIT = 200;
+    real           phases [4] = '{0.30, 0.55, 0.80, 0.10};
+    int            outcome;
+    int            counts [3];
+    int            early;
+    int            trials;
+    string         what;
+
+    what   = $sformatf("%s sweep of %h with a %0d-cycle reset", access_name(write), address, hold);
+    counts = '{0, 0, 0};
+    early  = 0;
+    trials = 0;
+    for (int delay = 0; delay <= DELAY_LIMIT && early < 2; delay += step) begin
+      reset_access_trial(write, address, reset_value, 32'(16'h1234 + 16'(delay)), 32'(16'h0ABC + 16'(delay)), delay,
+                         phases[trials % 4], hold, outcome);
+      trials += 1;
+      if (outcome >= 0) begin
+        counts[outcome] += 1;
+      end
+      early = (outcome == 0) ? early + 1 : 0;
+    end
+    $display("%s: %0d trials, acknowledged %0d before the fall, %0d within %0d reg_clk cycles of it, %0d later",
+             what, trials, counts[0], counts[1], RESET_SETTLE, counts[2]);
+    check(counts[0] > 0 && counts[1] + counts[2] > 0,
+          $sformatf("%s: the sweep did not reach acknowledges on both sides of the fall", what));
+    check(hold * period_ns <= RESET_SETTLE * REG_PERIOD_NS || counts[2] > 0,
+          $sformatf("%s: no access waited for the end of the reset", what));
+  endtask
+
+  // Register accesses in flight as a core reset begins
+  task automatic test_reset_access();
+    localparam int LONG_HOLD = 120;
+
+    reset_access_sweep(1'b0, ADDR_QUIET, QUIET_RESET, 20, 2);
+    reset_access_sweep(1'b0, ADDR_QUIET, QUIET_RESET, 16, 4);
+    reset_access_sweep(1'b0, ADDR_QUIET, QUIET_RESET, LONG_HOLD, 6);
+    reset_access_sweep(1'b1, ADDR_QUIET, QUIET_RESET, 20, 4);
+    reset_access_sweep(1'b1, ADDR_QUIET, QUIET_RESET, LONG_HOLD, 6);
+    reset_access_sweep(1'b1, ADDR_STALL, STALL_RESET, 16, 5);
+
+    // Traffic after the last reset
+    reg_expect(ADDR_CTRL, CTRL_RESET, "CTRL after the reset sweeps");
+    add_frames(40, 4);
+    enable_link(DEFAULT_QUIET, DEFAULT_STALL);
+    wait_drained(3000, "traffic after the reset sweeps");
+    check_counters("after the reset sweeps");
+    check_status("after the reset sweeps");
+  endtask
+
+  task automatic shift_cycles(int count);
+    repeat (count) begin
+      @(posedge core_clk);
+      #(RESET_OFFSET_NS);
+      scan_in = 40'({$urandom, $urandom});
+    end
+  endtask
+
+  // Shift mode between two stretches of traffic. Shifting loads every flop of
+  // both domains, so both are reset before the link is brought up again. The
+  // functional outputs are not specified in shift mode, where a netlist drives
+  // them from its chains, so the monitors skip them until the resets have acted.
+  task automatic test_shift();
+    localparam int SHIFT_CYCLES = 300;
+    real           functional_period_ns;
+
+    enable_link(DEFAULT_QUIET, DEFAULT_STALL);
+    add_frames(20, 4);
+    wait_drained(2000, "frames before shift");
+    check_counters("before shift");
+
+    // Shift at the functional rates, then with both clocks at 200 MHz
+    scan_window = 1'b1;
+    @(posedge core_clk);
+    #(RESET_OFFSET_NS);
+    scan_en = 1'b1;
+    shift_cycles(SHIFT_CYCLES);
+    functional_period_ns = period_ns;
+    period_ns            = SHIFT_PERIOD_NS;
+    reg_period_ns        = SHIFT_PERIOD_NS;
+    shift_cycles(SHIFT_CYCLES);
+    period_ns     = functional_period_ns;
+    reg_period_ns = REG_PERIOD_NS;
+    shift_cycles(8);
+    @(posedge core_clk);
+    #(RESET_OFFSET_NS);
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Both resets
+    core_reset_assert();
+    reg_reset_assert();
+    repeat (RESET_SETTLE + 1) @(posedge reg_clk);
+    scan_window = 1'b0;
+    repeat (RESET_HOLD) @(posedge reg_clk);
+    core_reset_release();
+    reg_reset_release();
+
+    // Reset values, then traffic
+    reg_lenient = 1'b1;
+    reg_expect(ADDR_CTRL, CTRL_RESET, "CTRL in the first access after shift");
+    reg_lenient = 1'b0;
+    reg_expect(ADDR_QUIET, QUIET_RESET, "QUIET after shift");
+    reg_expect(ADDR_STALL, STALL_RESET, "STALL_TIMEOUT after shift");
+    reg_expect(ADDR_STATUS, 32'h00FF_0000, "STATUS after shift");
+    check_counters("after shift");
+    add_frames(40, BCH_T);
+    enable_link(DEFAULT_QUIET, DEFAULT_STALL);
+    wait_drained(4000, "frames after shift");
+    check_counters("frames after shift");
+    check_status("frames after shift");
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2105,6 +2359,11 @@ module dlx_tb;
     steady_to_ns      = 0.0;
     failures          = 0;
     x_armed           = 1'b0;
+    scan_window       = 1'b0;
+    reg_edges         = 0;
+    reg_ack_rise_ns   = 0.0;
+    reg_ack_rise_edge = 0;
+    reg_ack_rises     = 0;
     link_enabled      = 1'b0;
     link_was_up       = 1'b0;
     link_rise_cycle   = 0;
@@ -2128,6 +2387,7 @@ module dlx_tb;
       "workload":      watchdog_cycles = 20000;
       "neighbour":     watchdog_cycles = 150000;
       "xcheck":        watchdog_cycles = 6000;
+      "reset_access":  watchdog_cycles = 100000;
       default:         watchdog_cycles = 60000;
     endcase
     fork
@@ -2159,6 +2419,8 @@ module dlx_tb;
       "quiet_restart": test_quiet_restart();
       "neighbour":     test_neighbour();
       "xcheck":        test_xcheck();
+      "reset_access":  test_reset_access();
+      "shift":         test_shift();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
