@@ -4,7 +4,7 @@
 
 --- a/tb/dlx_tb.sv
 +++ b/tb/dlx_tb.sv
-@@ -221,6 +221,7 @@
+@@ -225,6 +225,7 @@
    int     poisoned_base;
    int     releases;
    int     poisoned_lines;
@@ -12,7 +12,7 @@
  
    // Released and poisoned counts follow the acknowledges and poisoned lines
    // seen at the ports, from the last clear of those counters.
-@@ -539,6 +540,7 @@
+@@ -543,6 +544,7 @@
        frame.line_done_cycle = cycle;
        lines_done           += 1;
        poisoned_lines       += int'(frame.expect_poison);
@@ -20,7 +20,7 @@
        sb_line_beat          = 0;
        sb_line_index        += 1;
        if (latency_check && frame.sends == 1) begin
-@@ -635,14 +637,27 @@
+@@ -648,10 +650,14 @@
    logic [7:0] ack_last;
    int         naks;
    int         nak_count [256];
@@ -35,6 +35,9 @@
  
    task automatic link_monitor_step();
      int distance;
+@@ -661,6 +667,15 @@
+       return;
+     end
  
 +    // Acknowledge pin and register port activity, in core reset too
 +    if (!$isunknown(lnk_ack_seq) && lnk_ack_seq !== ack_pin) begin
@@ -48,7 +51,7 @@
      if (x_armed && $isunknown({mem_line_valid, mem_line_last, mem_cmd_valid, lnk_up, lnk_nak_valid,
                                  lnk_nak_seq, lnk_ack_seq, scan_out})) begin
        fail("control output unknown after reset");
-@@ -681,8 +696,9 @@
+@@ -699,8 +714,9 @@
        check(distance <= outstanding(),
              $sformatf("lnk_ack_seq = %0d acknowledges a number not sent (oldest unacknowledged %0d, %0d outstanding)",
                        lnk_ack_seq, 8'(tx_base), outstanding()));
@@ -60,7 +63,7 @@
      end
  
      // NAK number before the first NAK
-@@ -883,6 +899,7 @@
+@@ -916,6 +932,7 @@
      ack_last         = 8'd255;
      releases         = 0;
      poisoned_lines   = 0;
@@ -68,7 +71,7 @@
      foreach (nak_count[n]) begin
        nak_count[n] = 0;
      end
-@@ -975,9 +992,55 @@
+@@ -1012,9 +1029,55 @@
    task automatic check_status(string where);
      logic [31:0] value;
      reg_read(ADDR_STATUS, value);
@@ -127,7 +130,7 @@
    endtask
  
    // Each counter cleared by its own write only
-@@ -1085,6 +1148,24 @@
+@@ -1122,6 +1185,24 @@
      return group;
    endfunction
  
@@ -152,7 +155,7 @@
    // Correctable, failing, mistagged, poisoned and unidentified frames
    task automatic test_errors();
      dlx_tb_frame frame;
-@@ -1092,6 +1173,8 @@
+@@ -1129,6 +1210,8 @@
      int          target;
      int          earlier_naks;
      int          naks_before [$];
@@ -161,7 +164,7 @@
  
      enable_link(DEFAULT_QUIET, DEFAULT_STALL);
  
-@@ -1183,6 +1266,7 @@
+@@ -1220,6 +1303,7 @@
      check(nak_count[session_frames[first].number] == 3,
            $sformatf("poisoned frame %0d drew %0d NAKs, expected 3", first, nak_count[session_frames[first].number]));
      check(poisoned_lines == 1, $sformatf("%0d poisoned lines, expected 1", poisoned_lines));
@@ -169,7 +172,7 @@
  
      // Poison waits for a later number
      frame = new_frame();
-@@ -1222,6 +1306,40 @@
+@@ -1259,6 +1343,40 @@
                        nak_count[frame.number] - naks_before[k]));
      end
  
@@ -210,7 +213,7 @@
      // Failures resolving among back-to-back releases. A spacing of five
      // cycles walks their phase against the releases, and neither timer may
      // stand in for a lost charge.
-@@ -1330,9 +1448,11 @@
+@@ -1367,9 +1485,11 @@
      check_counters("backpressure");
    endtask
  
@@ -223,7 +226,7 @@
      int      release_cycle;
      int          start;
  
-@@ -1390,6 +1510,125 @@
+@@ -1427,6 +1547,125 @@
            $sformatf("first frame sent at cycle %0d, lnk_up seen at %0d", session_frames[0].last_send_cycle,
                      link_rise_cycle));
      check_counters("after second core reset");
@@ -349,7 +352,7 @@
    endtask
  
    // Register reset alone in three phases of an access
-@@ -1426,6 +1665,10 @@
+@@ -1463,6 +1702,10 @@
    endtask
  
    task automatic test_reg_reset();
@@ -360,7 +363,7 @@
      enable_link(DEFAULT_QUIET, DEFAULT_STALL);
      add_frames(600, 4);
      while (!(tx_next >= 50)) @(posedge core_clk);
-@@ -1435,6 +1678,142 @@
+@@ -1472,6 +1715,142 @@
      reg_expect(ADDR_CTRL, 32'h3, "CTRL kept through register reset");
      wait_drained(8000, "traffic across register resets");
      check_counters("register reset");
@@ -503,7 +506,7 @@
    endtask
  
    // Word of a slice's feed from which the slice is free again: the largest,
-@@ -1778,6 +2157,107 @@
+@@ -1815,6 +2194,107 @@
      check_counters("stall expiry sweep");
      poison_batches();
      check_counters("poison batches");
