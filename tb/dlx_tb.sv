@@ -243,6 +243,9 @@ module dlx_tb;
     bit           spaced;
   } raw_beat_t;
 
+  // Cycles of beats 1 to 3 after beat 0, within a frame interval
+  typedef enum {BEATS_TOGETHER, BEATS_LAST_APART, BEATS_FIRST_APART, BEATS_MIXED} beat_pattern_e;
+
   dlx_tb_frame session_frames [$];
   dlx_tb_frame old_frames [$];
   int          replay_queue [$];
@@ -261,6 +264,9 @@ module dlx_tb;
   frame_t      tx_bits;
   int          tx_beat;
   int      tx_last_sof;
+  int          tx_raw_from;
+  int          tx_offsets [BEATS];
+  beat_pattern_e tx_pattern;
 
   function automatic dlx_tb_frame new_frame();
     dlx_tb_frame frame;
@@ -301,6 +307,49 @@ module dlx_tb;
       account(sent);
       push_raw_frame(sent.bits, BEATS);
     end
+  endfunction
+
+  // One copy of a sent frame, beat 0 driven in a given cycle and the other
+  // beats back to back. The transmitter holds the raw queue until then.
+  function automatic void send_copy_at(dlx_tb_frame frame, int sof_cycle);
+    transmission_t sent;
+
+    check(sof_cycle > cycle && raw_queue.size() == 0 && tx_beat == 0,
+          $sformatf("copy of %s due at cycle %0d cannot be placed", frame_label(frame), sof_cycle));
+    sent                  = frame.transmit();
+    frame.last_send_cycle = sof_cycle;
+    frame.last_beat_cycle = sof_cycle + BEATS;
+    account(sent);
+    tx_raw_from = sof_cycle;
+    for (int b = 0; b < BEATS; b++) begin
+      raw_queue.push_back('{sof: (b == 0), data: sent.bits[256*b +: 256], spaced: 1'b0});
+    end
+  endfunction
+
+  function automatic void plan_beats();
+    int middle;
+
+    for (int b = 0; b < BEATS; b++) begin
+      tx_offsets[b] = b;
+    end
+    case (tx_pattern)
+      BEATS_LAST_APART: begin
+        tx_offsets[BEATS-1] = tx_spacing - 1;
+      end
+      BEATS_FIRST_APART: begin
+        for (int b = 1; b < BEATS; b++) begin
+          tx_offsets[b] = tx_spacing - BEATS + b;
+        end
+      end
+      BEATS_MIXED: begin
+        middle              = tx_spacing - BEATS;
+        tx_offsets[1]       = 1 + int'($urandom_range(middle));
+        tx_offsets[2]       = tx_offsets[1] + 1 + int'($urandom_range(middle + 1 - tx_offsets[1]));
+        tx_offsets[BEATS-1] = tx_spacing - 1;
+      end
+      default: begin
+      end
+    endcase
   endfunction
 
   function automatic void schedule_replay(int index, bit by_timeout);
@@ -353,6 +402,7 @@ module dlx_tb;
     tx_bits     = sent.bits;
     tx_beat     = 1;
     tx_last_sof = cycle;
+    plan_beats();
     sof_beats  += 1;
     pcs_valid  <= 1'b1;
     pcs_sof    <= 1'b1;
@@ -406,7 +456,9 @@ module dlx_tb;
     end
 
     // Beats, with idle cycles inside a frame when asked for
-    if (tx_beat != 0 && $urandom_range(99) < tx_gap_percent) begin
+    if (tx_beat != 0 && cycle - tx_last_sof < tx_offsets[tx_beat]) begin
+      pcs_valid <= 1'b0;
+    end else if (tx_beat != 0 && $urandom_range(99) < tx_gap_percent) begin
       pcs_valid <= 1'b0;
     end else if (tx_beat != 0) begin
       pcs_valid <= 1'b1;
@@ -417,7 +469,7 @@ module dlx_tb;
         tx_beat += 1;
       end
     end else if (raw_queue.size() > 0) begin
-      if (!raw_queue[0].sof || !raw_queue[0].spaced || cycle - tx_last_sof >= tx_spacing) begin
+      if (cycle >= tx_raw_from && (!raw_queue[0].sof || !raw_queue[0].spaced || cycle - tx_last_sof >= tx_spacing)) begin
         raw        = raw_queue.pop_front();
         pcs_valid <= 1'b1;
         pcs_sof   <= raw.sof;
@@ -2043,6 +2095,200 @@ module dlx_tb;
     end
   endtask
 
+  // Frames at the block's own rate whose beats are spread over the frame
+  // interval, beat 0 and beat 3 each exactly FRAME_INTERVAL cycles after the
+  // frame before. Below W = 64 a frame may find every slice still feeding
+  // the frame before, and no frame may be dropped for it.
+  task automatic gapped_phase(beat_pattern_e pattern, int frames);
+    logic [31:0] dropped;
+    int          first;
+    int          off_rate;
+    int          resent;
+
+    wait_transmitter_idle();
+    tx_pattern = pattern;
+    first      = session_frames.size();
+    add_frames(frames, 0);
+    wait_transmitter_idle();
+    tx_pattern = BEATS_TOGETHER;
+    wait_drained(frames * FRAME_INTERVAL + 6000, $sformatf("gapped beats, %s", pattern.name()));
+    reg_read(counter_address(CNT_DROP), dropped);
+    check(dropped == 32'd0, $sformatf("gapped beats, %s: CNT_DROP = %0d after %0d frames", pattern.name(), dropped,
+                                      session_frames.size()));
+    check_counters($sformatf("gapped beats, %s", pattern.name()));
+
+    off_rate = 0;
+    resent   = 0;
+    for (int k = first; k < session_frames.size(); k++) begin
+      resent += int'(session_frames[k].sends != 1);
+      if (k > first) begin
+        off_rate += int'(session_frames[k].last_send_cycle - session_frames[k - 1].last_send_cycle != FRAME_INTERVAL);
+      end
+    end
+    check(resent == 0, $sformatf("gapped beats, %s: %0d of %0d frames sent more than once", pattern.name(), resent,
+                                 frames));
+    check(off_rate == 0, $sformatf("gapped beats, %s: %0d frames did not start %0d cycles after the one before",
+                                   pattern.name(), off_rate, FRAME_INTERVAL));
+  endtask
+
+  task automatic test_gapped();
+    localparam int FRAMES = 32;
+
+    tx_timeout = 100000;
+    enable_link(DEFAULT_QUIET, DEFAULT_STALL);
+    $display("gapped beats: a frame every %0d cycles", FRAME_INTERVAL);
+    gapped_phase(BEATS_TOGETHER, FRAMES);
+    gapped_phase(BEATS_LAST_APART, FRAMES);
+    gapped_phase(BEATS_FIRST_APART, FRAMES);
+    gapped_phase(BEATS_MIXED, 2 * FRAMES);
+    check(naks == 0, $sformatf("%0d NAKs for frames without errors", naks));
+    check(tx_timeouts == 0, $sformatf("transmitter timed out %0d times", tx_timeouts));
+    check_status("gapped beats");
+  endtask
+
+  // Lost head whose copies keep failing unidentified. Each copy is placed so
+  // that its claim holds slot head across a stall expiry, the good one in the
+  // first part and failing ones, one per refusal period, in the second. A
+  // NAK marks each refusal that was applied. Times of slot events are taken
+  // at the NAK that they would draw, so a copy whose last beat enters in
+  // cycle L resolves at L + fail_delay and claims WORDS - 1 cycles earlier.
+  task automatic test_stall_step();
+    localparam int STALL         = 160;
+    localparam int COPIES        = 12;
+    localparam int NEVER         = 1 << 20;
+    localparam int RELEASE_DELAY = 8;
+    dlx_tb_frame   frame;
+    int            earlier;
+    int            first_beat;
+    int            fail_delay;
+    int            refusal_at [3];
+    int            refusal_period;
+    int            step_period;
+    int            expiry;
+    int            sof_cycle;
+    int            copies;
+    int            seen;
+    int            refusals [$];
+    int            copy_beats [$];
+    int            release_cycle;
+    int            previous;
+    int            bound;
+    int            poisoned_before;
+    int            limit;
+
+    tx_timeout = NEVER;
+    enable_link(DEFAULT_QUIET, STALL);
+    add_frames(4, 0);
+    wait_drained(2000, "stall step lead-in");
+
+    // Failure delay
+    frame = new_frame();
+    frame.faults.push_back(fault(FAULT_FAIL));
+    add_frames(2, 0);
+    earlier = nak_count[frame.number];
+    while (!(frame.sends == 1)) @(posedge core_clk);
+    first_beat = frame.last_beat_cycle;
+    while (!(nak_count[frame.number] - earlier == 1)) @(posedge core_clk);
+    fail_delay = nak_last_cycle[frame.number] - first_beat;
+    wait_drained(2000, "stall step failure delay");
+
+    // Lost head refused three times
+    frame = new_frame();
+    frame.faults.push_back(fault(FAULT_UNIDENT));
+    frame.replay_delay = NEVER;
+    add_frames(2, 0);
+    earlier = nak_count[frame.number];
+    for (int k = 0; k < 3; k++) begin
+      while (!(nak_count[frame.number] - earlier == k + 1)) @(posedge core_clk);
+      refusal_at[k] = nak_last_cycle[frame.number];
+    end
+    refusal_period = refusal_at[1] - refusal_at[0];
+    $display("stall step: STALL_TIMEOUT %0d, refusal period %0d cycles, failure delay %0d cycles", STALL,
+             refusal_period, fail_delay);
+    check(refusal_at[2] - refusal_at[1] == refusal_period,
+          $sformatf("stall refusals of %0d after %0d and %0d cycles", frame.number, refusal_period,
+                    refusal_at[2] - refusal_at[1]));
+    check(refusal_period >= STALL && refusal_period <= STALL + 7,
+          $sformatf("stall refusals %0d cycles apart at STALL_TIMEOUT %0d", refusal_period, STALL));
+
+    // Good copy claimed across the fourth expiry, which would poison
+    expiry = refusal_at[2] + refusal_period;
+    send_copy_at(frame, expiry - fail_delay + WORDS / 2 - BEATS);
+    wait_drained(2000, "good copy claimed at the stall expiry");
+    check(nak_count[frame.number] - earlier == 3,
+          $sformatf("%s claimed at the stall expiry drew %0d NAKs, expected 3", frame_label(frame),
+                    nak_count[frame.number] - earlier));
+
+    // Failing copies in step with the stall timer. A refusal that finds the
+    // slot CLAIMED restarts the timer in its own cycle, two cycles (event and
+    // select stages) before an applied refusal's NAK restarts it, so the
+    // copies come two cycles faster than the refusals.
+    step_period     = refusal_period - 2;
+    poisoned_before = poisoned_lines;
+    frame           = new_frame();
+    repeat (COPIES + 1) begin
+      frame.faults.push_back(fault(FAULT_UNIDENT));
+    end
+    frame.expect_poison = 1'b1;
+    frame.replay_delay  = NEVER;
+    add_frames(3, 0);
+    earlier = nak_count[frame.number];
+    while (!(nak_count[frame.number] - earlier == 1)) @(posedge core_clk);
+    refusals.push_back(nak_last_cycle[frame.number]);
+    seen = 1;
+
+    // Copies until head is acknowledged, as the far end would send them
+    copies = 0;
+    limit  = refusals[0] + (COPIES + 6) * refusal_period;
+    while (tx_base <= frame.index && cycle < limit) begin
+      sof_cycle = refusals[0] + refusal_period + copies * step_period - fail_delay + WORDS / 2 - BEATS;
+      if (copies < COPIES && cycle >= sof_cycle - 2) begin
+        send_copy_at(frame, sof_cycle);
+        copy_beats.push_back(sof_cycle + BEATS);
+        copies += 1;
+      end
+      @(posedge core_clk);
+      while (nak_count[frame.number] - earlier > seen) begin
+        refusals.push_back(nak_last_cycle[frame.number]);
+        seen += 1;
+      end
+    end
+    release_cycle = cycle;
+    check(tx_base > frame.index, $sformatf("%s not released by cycle %0d", frame_label(frame), limit));
+
+    // A copy that claims after head is released finds its number outside the window
+    foreach (copy_beats[k]) begin
+      expected[CNT_DISCARD] += int'(copy_beats[k] + fail_delay - (WORDS - 1) > release_cycle);
+    end
+
+    $display("stall step: %0d copies every %0d cycles, %0d refusals, release %0d cycles after the first", copies,
+             step_period, refusals.size(), release_cycle - refusals[0]);
+
+    // Every expiry refuses head, at once or once the claim it met resolves
+    bound    = refusal_period + WORDS;
+    previous = refusals[0];
+    for (int k = 1; k < refusals.size(); k++) begin
+      check(refusals[k] - previous <= bound,
+            $sformatf("head %0d not refused between cycles %0d and %0d, refusal period %0d plus a claim of %0d",
+                      frame.number, previous, refusals[k], refusal_period, WORDS));
+      previous = refusals[k];
+    end
+    check(release_cycle - previous <= bound + RELEASE_DELAY,
+          $sformatf("head %0d not poisoned between cycles %0d and %0d, refusal period %0d plus a claim of %0d",
+                    frame.number, previous, release_cycle, refusal_period, WORDS));
+    check(refusals.size() == 3, $sformatf("%s drew %0d NAKs before poison, expected 3", frame_label(frame),
+                                          refusals.size()));
+    check(release_cycle - refusals[0] <= 3 * bound + RELEASE_DELAY,
+          $sformatf("%s poisoned %0d cycles after its first refusal, bound %0d", frame_label(frame),
+                    release_cycle - refusals[0], 3 * bound + RELEASE_DELAY));
+
+    wait_drained(3000, "copies in step with the stall timer");
+    check(poisoned_lines - poisoned_before == 1,
+          $sformatf("%0d poisoned lines, expected 1", poisoned_lines - poisoned_before));
+    check_counters("stall step");
+    check_status("stall step");
+  endtask
+
   // Four-state start: control outputs known once reset has acted
   task automatic test_xcheck();
     enable_link(DEFAULT_QUIET, DEFAULT_STALL);
@@ -2097,6 +2343,8 @@ module dlx_tb;
     ready_percent     = 100;
     tx_beat           = 0;
     tx_last_sof       = 0;
+    tx_raw_from       = 0;
+    tx_pattern        = BEATS_TOGETHER;
     tx_timeouts       = 0;
     tx_window_stalls  = 0;
     sof_beats         = 0;
@@ -2127,6 +2375,8 @@ module dlx_tb;
     case (test_name)
       "workload":      watchdog_cycles = 20000;
       "neighbour":     watchdog_cycles = 150000;
+      "gapped":        watchdog_cycles = 40000;
+      "stall_step":    watchdog_cycles = 20000;
       "xcheck":        watchdog_cycles = 6000;
       default:         watchdog_cycles = 60000;
     endcase
@@ -2158,6 +2408,8 @@ module dlx_tb;
       "poison_race":   test_poison_race();
       "quiet_restart": test_quiet_restart();
       "neighbour":     test_neighbour();
+      "gapped":        test_gapped();
+      "stall_step":    test_stall_step();
       "xcheck":        test_xcheck();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
