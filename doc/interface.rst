@@ -379,7 +379,8 @@ W = 48      22     5, 10, 15, 21      18
 A frame's beat 0 presented in cycle P goes to the lowest-numbered slice that
 is idle or has P >= L + F, where F is the largest of E(b) - b, so that beats
 that follow back to back find every section read. Without such a slice it
-goes to the lowest-numbered slice with P >= L + E(0). A slice whose last
+goes to the slice with P >= L + E(0) and the earliest L, the lowest-numbered
+of equals. A slice whose last
 frame is complete but not yet being sent takes no new frame. With no slice
 left, the frame is dropped at beat 0. A later beat b of a frame that went to
 a slice with P < L + E(b) is dropped with the rest of its frame, and the

@@ -179,14 +179,30 @@ module dlx_dispatch
     end
   end
 
+  // Without a free slice, the open slice furthest into its feed takes the
+  // frame, because its sections are the first to be read out.
+  logic [1:0]            open_index;
+  logic [WORD_COUNT-1:0] open_word;
+
   always_comb begin
     any_free   = |slice_free;
     any_open   = |slice_open;
     free_index = 2'd0;
     for (int s = SLICES - 1; s >= 0; s--) begin
-      if (any_free ? slice_free[s] : slice_open[s]) begin
+      if (slice_free[s]) begin
         free_index = 2'(s);
       end
+    end
+    open_index = 2'd0;
+    open_word  = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_open[s] && feed_word[s] > open_word) begin
+        open_index = 2'(s);
+        open_word  = feed_word[s];
+      end
+    end
+    if (!any_free) begin
+      free_index = open_index;
     end
   end
 
