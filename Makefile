@@ -83,8 +83,11 @@ survivors:
 	done
 
 # Width-32 build: the bench's workload at 32 bits per cycle, where the slice
-# latency limit is 60 cycles and the block takes a frame every 8 cycles
-WIDTH32 := $(BUILD)/width32
+# latency limit is 60 cycles and the block takes a frame every 8 cycles, and
+# the runs that spread each frame's beats over its eight cycles and step
+# failing copies with the stall timer
+WIDTH32      := $(BUILD)/width32
+WIDTH32_RUNS := workload gapped stall_step
 
 width32:
 	rm -rf $(WIDTH32) && mkdir -p $(WIDTH32)
@@ -94,10 +97,14 @@ width32:
 	cd $(WIDTH32) && verilator --binary --timing -j $(TOOL_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module dlx_tb --Mdir obj -o bench $(SIM_CELL_MODEL) -f tb/dlx_tb.f > build.log 2>&1 \
 	    || { tail -20 build.log; exit 1; }
-	(cd $(WIDTH32) && ./obj/bench +test=workload +period_ns=0.6779 > workload.log 2>&1)
-	grep -E "^(latency|FIGURE|BENCH)" $(WIDTH32)/workload.log
-	! grep -q "BENCH FAIL" $(WIDTH32)/workload.log
-	grep -qx "BENCH PASS" $(WIDTH32)/workload.log
+	@for run in $(WIDTH32_RUNS); do \
+	    (cd $(WIDTH32) && timeout 300 ./obj/bench +test=$$run +period_ns=0.6779 > $$run.log 2>&1); \
+	    grep -E "^(latency|FIGURE|BENCH)" $(WIDTH32)/$$run.log; \
+	done
+	@for run in $(WIDTH32_RUNS); do \
+	    ! grep -q "BENCH FAIL" $(WIDTH32)/$$run.log && grep -qx "BENCH PASS" $(WIDTH32)/$$run.log \
+	        || { echo "width32: run $$run did not pass"; exit 1; }; \
+	done
 
 # Proofs that two branches are never taken: the stall refusal of a head with
 # three replays and no later number done, and a start of frame that finds no

@@ -56,7 +56,11 @@
       "+test=poison_race",
       "+test=quiet_restart",
       "+test=neighbour",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=reset_access",
+      "+test=shift",
+      "+test=stall_step",
+      "+test=gapped"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"
