@@ -1392,7 +1392,7 @@ Interface, section 12.
 Change       Level  RTL patch                         Gates  Spare groups
 ===========  =====  ================================  =====  ============
 Ten errors   slice  ``a1_slice_root_count.patch``     4      18
-Poison flag  top    ``a1_top_poison_status.patch``    11     75 and 33
+Poison flag  top    ``a1_top_poison_status.patch``    11     75, 73, 32
 ===========  =====  ================================  =====  ============
 
 ``make a1-rtl`` applies the patches to a copy of the frozen RTL, so that make
@@ -1520,8 +1520,8 @@ The spare flop nearest to it is also clocked from a gated leaf.
 status register.
 
 The flag is the scan flop of that group, on the clock leaf
-``clknet_leaf_41_core_clk`` with registers of ``access_address`` and of the
-counters. In the A0 database this leaf is driven from the ``core_clk`` port
+``clknet_leaf_54_core_clk`` with registers of ``access_address``,
+``access_data`` and ``access_pending`` and with registers of replay control. In the A0 database this leaf is driven from the ``core_clk`` port
 through clock buffers and no clock gate, since the register block is not
 gated (section 7.4), so the flag takes every ``core_clk`` edge, with the
 register port idle and in reset alike. The ASAP7 scan flop has no reset pin,
@@ -1568,46 +1568,47 @@ The D input of ``u_chien.count_correct_en`` is cut from the inverter of
 to ``spare_18_nor2_1``. The nets joined are d1 to d4 and the QN of
 ``root_correct_en``.
 
-The top's change uses the extra group at the status register and group 33,
-about 15 um south-east of it, as listed below.
+The top's change uses the extra group at the status register and groups 73
+and 32, about 13 um and 15 um from it, as listed below.
 
 =====================  ======  ================  ===================================
 Spare                  Kind    Place, um         Function and inputs
 =====================  ======  ================  ===================================
-``spare_75_ao22_0``    AO22    (304.29, 207.09)  next ``read_hold[1]``: its A0 input
-                                                 (``_17468_``) on A1 and A2, the
+``spare_32_ao22_0``    AO22    (290.68, 197.37)  next ``read_hold[1]``: its A0 input
+                                                 (``_17488_``) on A1 and A2, the
                                                  term on B1 and B2
-``spare_75_inv_0``     INV     (303.26, 207.36)  ``count_poison``, from its QN
+``spare_75_inv_0``     INV     (243.81, 208.44)  ``count_poison``, from its QN
                                                  (``_13244_``)
-``spare_75_nand2_0``   NAND2   (302.02, 207.36)  write strobe (``net11049``) and
-                                                 STATUS select (``_17453_``)
-``spare_75_nor2_0``    NOR2    (302.72, 207.63)  clear: the NAND2 and the QN of
+``spare_75_nand2_0``   NAND2   (242.51, 208.44)  write strobe (``net11204``) and
+                                                 STATUS select (``_17426_``)
+``spare_75_nor2_0``    NOR2    (243.16, 208.44)  clear: the NAND2 and the QN of
                                                  ``access_data[1]`` (``_00492_``)
-``spare_75_nor2_1``    NOR2    (302.94, 207.36)  hold: the flag's QN and the clear
-``spare_33_ao22_0``    AO22    (309.80, 196.83)  next state: the core reset level
-                                                 (``net7853``, 1 outside reset)
+``spare_75_nor2_1``    NOR2    (243.49, 208.44)  hold: the flag's QN and the clear
+``spare_75_ao22_0``    AO22    (244.78, 208.44)  next state: the core reset level
+                                                 (``net13145``, 1 outside reset)
                                                  with the set and with the hold
-``spare_75_flop_0``    SDFHx1  (304.78, 207.09)  the flag, clocked as placed from
-                                                 ``clknet_leaf_41_core_clk``, SE on
+``spare_75_flop_0``    SDFHx1  (245.27, 208.44)  the flag, clocked as placed from
+                                                 ``clknet_leaf_54_core_clk``, SE on
                                                  the scan enable of its neighbours
-                                                 (``scan_en_0_25``), SI from the QN
-                                                 of ``access_address[11]``
-``spare_75_inv_1``     INV     (303.43, 207.36)  the flag, from its QN
-``spare_75_nand2_1``   NAND2   (302.35, 207.36)  load of ``read_hold``: the access
-                                                 pending level (``_17760_``) and the
+                                                 (``net15762``), SI from the QN of
+                                                 ``access_data[2]``
+``spare_75_inv_1``     INV     (243.97, 208.44)  the flag, from its QN
+``spare_75_nand2_1``   NAND2   (242.84, 208.44)  load of ``read_hold``: the access
+                                                 pending level (``net8839``) and the
                                                  core reset level
-``spare_33_nand2_0``   NAND2   (307.53, 196.83)  STATUS select and the flag
-``spare_33_nor2_0``    NOR2    (307.96, 196.56)  the term: both NAND2s
+``spare_73_nand2_0``   NAND2   (231.88, 207.09)  STATUS select and the flag
+``spare_73_nor2_0``    NOR2    (232.52, 207.09)  the term: both NAND2s
 =====================  ======  ================  ===================================
 
-The D input of ``read_hold[1]`` is cut from ``_17468_`` and joined to
-``spare_75_ao22_0``. That AO22 is taken first, from the group nearest
-``read_hold[1]`` (9.9 um), because it lies on the bit's read path. The SI
-input of ``counter[10][21]`` is cut from the QN of ``access_address[11]``
-and joined to the flag's QN. The flag's flop then stands between these two
-flops of its own clock leaf in top chain 3, which grows from 1,894 to 1,895
-flops. Scan patterns load and unload the flag like any other flop, and its
-gates are tested through it.
+The D input of ``read_hold[1]`` is cut from ``_17488_`` and joined to
+``spare_32_ao22_0``. That AO22 is taken first, from the group nearest
+``read_hold[1]`` (15.1 um), because it lies on the bit's read path. The SI
+input of ``count_bits[3]`` of replay control is cut from the QN of
+``access_data[2]`` and joined to the flag's QN. The flag's flop then stands
+between these two flops of its own clock leaf in top chain 2, which grows
+from 1,893 to 1,894 flops, so the seven long chains of the top still differ
+by one flop at most. Scan patterns load and unload the flag like any other
+flop, and its gates are tested through it.
 
 The ECO step traces every chain of each level back from its ``scan_out`` pin
 and fails unless each holds its A0 count of flops plus the spare flops linked
@@ -1632,18 +1633,19 @@ Path                                           Check  A0, ps  A1, ps
 =============================================  =====  ======  ======
 Slice, through every gate of the change        setup          305.5
 Slice, through every gate of the change        hold           76.0
-Top, into ``read_hold[1]``                     setup  100.3   10.9
-Top, into ``read_hold[1]``                     hold           60.9
-Top, through the term's NAND2 and NOR2         setup          37.8
-Top, into the flag                             setup          126.8
-Top, into the flag                             hold           79.5
-Top, scan hop into the flag's SI               setup          524.6
-Top, scan hop into the flag's SI               hold           25.3
-Top, scan hop into ``counter[10][21]``         setup          510.7
-Top, scan hop into ``counter[10][21]``         hold           32.0
+Top, into ``read_hold[1]``                     setup  102.4   14.5
+Top, into ``read_hold[1]``                     hold           58.6
+Top, through the term's NAND2 and NOR2         setup          117.2
+Top, into the flag                             setup          214.4
+Top, into the flag                             hold           53.9
+Top, scan hop into the flag's SI               setup          510.7
+Top, scan hop into the flag's SI               hold           33.3
+Top, scan hop into ``count_bits[3]``           setup          508.6
+Top, scan hop into ``count_bits[3]``           hold           34.0
 =============================================  =====  ======  ======
 
-The read term adds one AO22 and a wire of about 10 um to bit 1's read path,
-which takes ``read_hold[1]`` from the A0 figure to the worst setup of the A1
-top. The worst slack of the other endpoints is within 0.1 ps of A0's, and no
+The read term adds one AO22 and a wire of about 15 um to bit 1's read path,
+which takes ``read_hold[1]`` from 102.4 ps to 14.5 ps. The worst setup and
+hold of the A1 top are A0's within 0.1 ps (11.5 and 5.4 ps in the ECO
+stage's report), and no
 slew, capacitance or fanout limit is broken at either level.
