@@ -448,6 +448,7 @@ on release 1.3. They are listed below, numbered on from section 2.
        shift mode.
      - Low
      - The assertion holds only with ``scan_en`` at 0 (section 7.4). The
-       other assertions of the RTL were checked against shift mode.
+       other assertions of the RTL hold through the ``shift`` run, which
+       keeps them on.
      - ``shift`` run: a shift phase with the assertions on, then a reset
        and normal traffic.

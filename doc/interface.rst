@@ -820,7 +820,10 @@ In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz. Top chain k
 runs from ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 7. Chain k of
 ``u_slice<s>`` runs from ``scan_in[8s+8+k]`` to ``scan_out[8s+8+k]``. In the
 RTL ``scan_out`` is 0, and the chains exist only in the netlist after layout.
-A chain may invert its data. In ``func`` mode ``scan_en`` is 0.
+A chain may invert its data. In ``func`` mode ``scan_en`` is 0. The
+functional outputs are not specified while ``scan_en`` is 1, and because the
+chains hold flops of both clock domains, both resets must be applied after a
+shift phase before the block is used again.
 
 
 10 Resets at the ports
