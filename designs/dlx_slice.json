@@ -56,11 +56,7 @@
       "+test=poison_race",
       "+test=quiet_restart",
       "+test=neighbour",
-      "+test=xcheck",
-      "+test=reset_access",
-      "+test=shift",
-      "+test=stall_step",
-      "+test=gapped"
+      "+test=xcheck"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

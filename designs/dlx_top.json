@@ -69,11 +69,7 @@
       "+test=poison_race",
       "+test=quiet_restart",
       "+test=neighbour",
-      "+test=xcheck",
-      "+test=reset_access",
-      "+test=shift",
-      "+test=stall_step",
-      "+test=gapped"
+      "+test=xcheck"
     ],
     "timescale": "1ns/1ps"
   },

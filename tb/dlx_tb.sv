@@ -2551,6 +2551,22 @@ module dlx_tb;
     check_status("frames after shift");
   endtask
 
+  // Second test of a run: a core reset clears the block and the bench's
+  // frame state, and the transmitter and sinks return to their defaults
+  task automatic next_test();
+    core_reset_assert();
+    core_cycles(RESET_SETTLE + 16);
+    core_reset_release();
+    core_cycles(8);
+    line_ready_mode   = READY_ON;
+    cmd_ready_mode    = READY_ON;
+    ready_percent     = 100;
+    tx_correct_enable = 1'b1;
+    tx_timeout        = TX_TIMEOUT;
+    tx_spacing        = FRAME_INTERVAL;
+    tx_gap_percent    = 0;
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2633,6 +2649,7 @@ module dlx_tb;
 
     case (test_name)
       "workload":      watchdog_cycles = 20000;
+      "core_reset":    watchdog_cycles = 160000;
       "neighbour":     watchdog_cycles = 150000;
       "gapped":        watchdog_cycles = 40000;
       "stall_step":    watchdog_cycles = 20000;
@@ -2660,12 +2677,24 @@ module dlx_tb;
       "workload":      test_workload();
       "errors":        test_errors();
       "backpressure":  test_backpressure();
-      "core_reset":    test_core_reset();
+      "core_reset":    begin
+        test_core_reset();
+        next_test();
+        test_reset_access();
+      end
       "reg_reset":     test_reg_reset();
       "registers":     test_registers();
       "window":        test_window();
-      "idle":          test_idle();
-      "poison_race":   test_poison_race();
+      "idle":          begin
+        test_idle();
+        next_test();
+        test_shift();
+      end
+      "poison_race":   begin
+        test_poison_race();
+        next_test();
+        test_stall_step();
+      end
       "quiet_restart": test_quiet_restart();
       "neighbour":     test_neighbour();
       "gapped":        test_gapped();
