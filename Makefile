@@ -149,16 +149,22 @@ proof:
 # Both levels of both revisions from their sources to GDS and hand-off
 # views, the sign-off command on each, and the project's own checks of what
 # the command does not measure. The steps run in three lanes side by side,
-# each led by one top-level sign-off run, because three of them fit in the
+# each with one top-level sign-off run, because three of them fit in the
 # machine's memory and a fourth does not. Every step runs after a failure,
 # each lane keeps its own log, and the last line counts the verdicts.
 SIGNOFF_CONFIGS := dlx_slice dlx_top dlx_slice_a1 dlx_top_a1 dlx_top_a1_on_a0
-SIGNOFF_LANE_1  := signoff-dlx_top signoff-dlx_slice slice-power xcheck survivors proof scan-shift flat-timing \
+SIGNOFF_LANE_1  := signoff-dlx_slice signoff-dlx_top slice-power xcheck survivors proof scan-shift flat-timing \
                    clock-skew vt-share spares spare-report ir-split ir-spread macro-rail-vias floorplan-report idle-power \
                    a0-base-layers
-SIGNOFF_LANE_2  := signoff-dlx_top_a1 signoff-dlx_slice_a1 a1-equiv a1-bench a1-bench-faults a1-scan-shift a1-base-layers
-SIGNOFF_LANE_3  := signoff-dlx_top_a1_on_a0 a1-on-a0-equiv a1-on-a0-bench a1-on-a0-bench-faults a1-on-a0-scan-shift \
-                   a1-on-a0-base-layers
+SIGNOFF_LANE_2  := signoff-dlx_slice_a1 signoff-dlx_top_a1 a1-equiv a1-bench a1-bench-faults a1-scan-shift a1-base-layers
+SIGNOFF_LANE_3  := a1-on-a0-equiv a1-on-a0-bench a1-on-a0-bench-faults a1-on-a0-scan-shift a1-on-a0-base-layers \
+                   signoff-dlx_top_a1_on_a0
+
+# A top's sign-off judges its slices' GDS only after a run of the slice's own
+# has judged it, so each top run waits for that step's verdict in any lane.
+SIGNOFF_AFTER_signoff-dlx_top          := signoff-dlx_slice
+SIGNOFF_AFTER_signoff-dlx_top_a1       := signoff-dlx_slice_a1
+SIGNOFF_AFTER_signoff-dlx_top_a1_on_a0 := signoff-dlx_slice
 SIGNOFF_LANES   := 1 2 3
 SIGNOFF_STEPS   := $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))
 
@@ -181,9 +187,16 @@ a1-on-a0:
 $(addprefix a1-on-a0-,$(A1_ON_A0_STEPS)): a1-on-a0-%:
 	$(MAKE) --no-print-directory A1_SLICE=a0 a1-$*
 
+rparen := )
+
 # $(1): lane
 define signoff_lane
 ( for step in $(SIGNOFF_LANE_$(1)); do \
+      case $$step in \
+          $(foreach step,$(SIGNOFF_STEPS),$(if $(SIGNOFF_AFTER_$(step)),$(step)$(rparen) after=$(SIGNOFF_AFTER_$(step)) ;;)) \
+          *) after= ;; \
+      esac; \
+      while test -n "$$after" && ! grep -qE "^signoff step (passed|failed): $$after$$" $(BUILD)/signoff/lane_*.log; do sleep 30; done; \
       echo "=== $$step"; \
       if $(MAKE) --no-print-directory $$step; then echo "signoff step passed: $$step"; \
       else echo "signoff step failed: $$step"; fi; \
@@ -194,6 +207,7 @@ signoff:
 	$(MAKE) --no-print-directory dlx_slice-gds dlx_slice-views dlx_top-gds a1 a1-synth a1-designs handoff \
 	    a1-on-a0 a1-on-a0-handoff
 	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/lane_*.log
 	@$(foreach lane,$(SIGNOFF_LANES),$(call signoff_lane,$(lane))) wait
 	@cat $(addprefix $(BUILD)/signoff/lane_,$(addsuffix .log,$(SIGNOFF_LANES)))
 	@passed=0; failed=0; \
