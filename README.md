@@ -11,7 +11,7 @@ codewords. Command slots follow in order on their own stream. The top
 (`dlx_top`) holds the dispatcher, the four slices, the reorder buffer with
 eight 128x64 register files, replay control, the drain and the register block.
 
-![Top level after routing (release 1.2, runs R23 and R24): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_routed.png)
+![Top level after routing (release 1.3, run R25): four slices north to south, dispatcher west, reorder macros east](runs/dlx_top_routed.png)
 
 ## State
 
@@ -23,6 +23,57 @@ routed A0 databases built from spare cells, is built on them by script in two
 forms: with the changes of both levels, and with the top's change alone on
 the A0 slice (`A1_SLICE=a0`), the form that ships if the host vendor does not
 approve the slice's change.
+
+### Release 1.3: built, not yet signed off
+
+The main branch holds release 1.3, which mends four faults of the release 1.2
+RTL. The RTL freeze of commit 6c8a979 is lifted for these four changes alone:
+
+| Fault in release 1.2 | Mend | Test that fails on release 1.2 |
+|---|---|---|
+| A read that meets the start of a core reset returns 0 | the core side's handshake state and read data are kept through a core reset (commit 5ae76d9) | bench `reset_access` (in the `core_reset` run) |
+| Failing copies of `head` in step with the stall timer hold every refusal off | a refusal that meets a CLAIMED `head` waits for the claim to resolve (commit 3d69704) | bench `stall_step` (in the `poison_race` run and `make width32`), model self-test |
+| At W = 32, frames every eight cycles with spread beats are dropped | a slice takes a frame section by section, the open slice furthest into its feed first (commits b2832a1 and a460ddd) | bench `gapped` in `make width32` |
+| An RTL assertion stops every simulation of shift mode | the frame buffer's macro clock assertion holds only with `scan_en` at 0 (commit ebcc5a0) | bench `shift` (in the `idle` run) |
+
+Each new test fails on the release 1.2 RTL and passes on release 1.3. Sign-off's bench takes at most twelve runs, so
+`reset_access` runs as the second part of the `core_reset` run, `shift` of
+the `idle` run and `stall_step` of the `poison_race` run; all twelve runs
+pass at W = 80, and `workload`, `gapped` and `stall_step` at W = 32. The slice's synthesized netlist and layout are unchanged. The top was
+synthesized, laid out and given its A1 change again, in both forms (run R25).
+The A1 top's ECO now joins the flag's read term at the D input of
+`read_hold[1]`, since the rebuilt read multiplexer has no single net for the
+configuration terms; the release 1.2 script stays in `eco/release_1_2`,
+outside the build and CI, and runs from a checkout of commit ae0300f. The
+documents state the changed rules (Walleyen-DLX Interface, sections 3, 7, 10
+and 11; Specification, sections 4.6, 5.4 and 11), and the design review
+lists the four faults.
+
+Run R25 signed off `dlx_slice`, `dlx_top` and `dlx_top_a1` on the working
+build of the layout of commit f197102, not a clean clone, while the bench
+still listed sixteen runs. Every check passed but three: sign-off's design
+check, which takes at most twelve runs (the new tests now run inside three
+of the twelve, commit 6bf7925, whose lock, design and bench checks pass at
+both levels), the levels check, since the slice's run had failed that design
+check, and the record check, whose figures the release's `--record` run
+renews. Its figures against release 1.2 are given below.
+
+| Figure | Release 1.2 (R24) | Release 1.3 (R25) | Check |
+|---|---|---|---|
+| Setup / hold, top | +31.0 / +4.9 ps | +16.4 / +5.2 ps | sign-off slack check |
+| Setup / hold, A1 top | +32.8 / +6.7 ps (R22) | +16.3 / +5.2 ps | sign-off slack check |
+| Setup / hold, slice | +25.1 / +9.0 ps | +25.1 / +9.0 ps | sign-off slack check |
+| Top's synthesized cells | 37,782 | 38,015 | sign-off's `synth_cells` |
+| Top's standard-cell area | 8,638.6 um2 | 8,900.8 um2 | sign-off's `cell_area_um2` |
+| Top's power, full-rate window | 314.9 mW | 317.0 mW | sign-off power check |
+| Global-route overflow, first / after repair | 6 / 8 tracks | 2 / 1 tracks | route log (open) |
+| A1 top change | 8 gates, groups 75 and 33 | 11 gates, groups 75, 73 and 32 | ECO step |
+
+`make signoff` from a clean checkout and the release bars on the five
+configurations have not been run on release 1.3. Until they pass, release 1.2
+is the signed-off release, and the rest of this README gives its figures.
+
+### Release 1.2
 
 **Release 1.2 is the design of commit ae0300f**, whose layout scripts are
 those of commit acd547f. One `make signoff` from a clean clone of that
@@ -148,10 +199,11 @@ share; every release run passed). Changes from 1.0 to 1.1:
 - The A0 base-layer record of the top was written again from the rebuilt
   top (commit 40eba7f); the slice's rows are unchanged.
 
-The RTL is **frozen at commit 6c8a979**. Every RTL change since names the
-report that called for it: the assertions of commit fae8f61, called for by
-sign-off's mutant reports of run R12, which leave both synthesized netlists
-unchanged. The records are in `runs/`, indexed in `runs/index.rst`, with
+The RTL was **frozen at commit 6c8a979** through release 1.2. Every RTL change
+since names the report that called for it: the assertions of commit fae8f61,
+called for by sign-off's mutant reports of run R12, which leave both
+synthesized netlists unchanged, and the four mends of release 1.3 above, each
+with the bench run that shows its fault. The records are in `runs/`, indexed in `runs/index.rst`, with
 excerpts of the sign-off reports in `runs/excerpts/`. The tools that run each
 step are listed in `tools/README.rst`.
 
@@ -243,16 +295,23 @@ on the floorplan of release 1.1 (36 rails, R23).
 `signoff/pending` lists one miss of the project's own, under a key that
 sign-off does not judge; no sign-off check is pending. What remains open:
 
-- Global routing of the top does not end without overflow. In release 1.2
-  (R23, rebuilt unchanged in R24) the first route ends 6 tracks over on 6
-  gcell edges and the second, after the route stage's setup repair, 8 on 8,
-  each edge over by one track on M3 or M6 with free tracks beside it, at the
-  memory pins, before the reorder macros' west pins and north-west of the
-  macro stack; release 1.1 read 1 and 16 (R22). Detailed routing leaves no
+- Release 1.3 has not been signed off: `make signoff` from a clean checkout
+  and the release bars on the five configurations are still to run on it.
+  Run R25 gives the sign-off runs made on the working build.
+- At W = 32 the bench runs `errors`, `backpressure` and `window` fail on
+  release 1.2 and 1.3 alike; their checks assume the timing of the built
+  width, and `make width32` runs `workload`, `gapped` and `stall_step` only.
+
+- Global routing of the top does not end without overflow. In release 1.3
+  (R25) the first route ends 2 tracks over on 2 gcell edges and the second,
+  after the route stage's setup repair, 1 on 1, each edge over by one track
+  with free tracks beside it, at the east-edge memory pins and before the
+  reorder macros' west pins; release 1.2 read 6 and 8 (R23, R24) and
+  release 1.1 1 and 16 (R22). Detailed routing leaves no
   violation and sign-off's routing check passes. Four changes in R21 and
   three in R23 (a wider east strip, density caps, a longer congestion
   search) did not remove it. The best first-route figure is R22's 1 track,
-  the best after repair R23's 8.
+  the best after repair R25's 1.
 - Of the clock-tree changes that run R14 proposed, stronger unit clock gates
   were tried and dropped (R23), the macro gates went one tree level higher
   rather than beside their macros, and smaller leaves were not tried.
@@ -278,8 +337,8 @@ versions and the steps they run in `tools/README.rst`, and the machine's
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model self-test, sign-off's lock, design, bench and coverage checks at both levels, the four-state run, the width-32 bench, mutants, the reachability proofs, the A1 bench's planted faults, and the flow at full size through routing and the ECO stage with the floorplan and route checks, sign-off's early and layout checks, equivalence of the routed netlists, and the revision A1 change of both levels with its route checks and equivalence |
-| `make signoff` | both levels of both revisions and the A1 top on the A0 slice from a clean checkout to GDS, views and hand-off views, the sign-off command on the five configurations with `--record`, and the project's own checks (four-state run, survivors, proofs, scan shift, flat timing, clock skew and insertion, SLVT share, spares and the spare-coverage report, slice power, IR-drop split, the spread drop check and the macro rail-via check, floorplan report, idle power, base layers, and for both forms of A1 equivalence, bench, planted faults, scan shift and base layers); the last line counts the verdicts. It runs outside CI |
+| `make ci` | the test command: reference model self-test, sign-off's lock, design, bench and coverage checks at both levels, the four-state run, the width-32 bench (`workload`, `gapped` and `stall_step`), mutants, the reachability proofs, the A1 bench's planted faults, and the flow at full size through routing and the ECO stage with the floorplan and route checks, sign-off's early and layout checks, equivalence of the routed netlists, and the revision A1 change of both levels with its route checks and equivalence |
+| `make signoff` | both levels of both revisions and the A1 top on the A0 slice from a clean checkout to GDS, views and hand-off views, the sign-off command on the five configurations with `--record`, and the project's own checks (four-state run, survivors, proofs, scan shift, flat timing, clock skew and insertion, SLVT share, spares and the spare-coverage report, slice power, IR-drop split, the spread drop check and the macro rail-via check, floorplan report, idle power, base layers, and for both forms of A1 equivalence, bench, planted faults, scan shift and base layers), in three lanes side by side, each with one top-level sign-off run, which waits for its slice's own run, logged in `build/signoff/lane_*.log`; the last line counts the verdicts. It runs outside CI |
 | `make dlx_slice-place`, `make dlx_top-place` | synthesis, floorplan, power grid, scan flops, spares and placement of a level |
 | `make dlx_slice-gds`, `make dlx_top-gds` | scan chains, clock tree, routing, ECO stage and GDS of a level |
 | `make handoff`, `make a1-on-a0-handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC by mode of both levels of both revisions, and of the A1 top on the A0 slice, in `build/handoff/` |
