@@ -387,7 +387,7 @@ are the ECO steps of both levels run on copies of the R12 databases.
 
 Four faults of the released RTL were found by working cases through it at
 the ports after release 1.2. Each was mended at its cause, and each is
-covered by a testbench run that fails on the RTL of release 1.2 and passes
+covered by a testbench test that fails on the RTL of release 1.2 and passes
 on release 1.3. They are listed below, numbered on from section 2.
 
 .. list-table::
@@ -413,8 +413,8 @@ on release 1.3. They are listed below, numbered on from section 2.
        again (section 4.6). An access acknowledged within 6 ``reg_clk``
        cycles of the fall may have been cleared by the reset
        (Walleyen-DLX Interface, section 10.2).
-     - ``reset_access`` run: a read and a write in flight as ``core_rst_n``
-       falls, swept over the phase of the fall.
+     - ``core_reset`` run, second part: a read and a write in flight as
+       ``core_rst_n`` falls, swept over the phase of the fall.
    * - 26
      - Copies of ``head`` that fail both the BCH decoding and the sequence
        check arrive in step with the stall timer, each holding slot
@@ -426,8 +426,9 @@ on release 1.3. They are listed below, numbered on from section 2.
        resolve. It applies once the slot is FREE and is dropped if the
        frame was good or ``head`` moved (section 5.4). The reference model
        and the write-back model follow the rule.
-     - ``stall_step`` run, with the copy period equal to the refusal
-       period, and a good copy CLAIMED at an expiry. Model self-test.
+     - ``poison_race`` run, second part, and ``stall_step`` in ``make
+       width32``: the copy period equal to the refusal period, and a good
+       copy CLAIMED at an expiry. Model self-test.
    * - 27
      - At W = 32, frames arrive every eight cycles with their beats spread
        over the eight (cycles 0, 1, 2 and 7, or 0, 5, 6 and 7). When a
@@ -448,7 +449,6 @@ on release 1.3. They are listed below, numbered on from section 2.
        shift mode.
      - Low
      - The assertion holds only with ``scan_en`` at 0 (section 7.4). The
-       other assertions of the RTL hold through the ``shift`` run, which
-       keeps them on.
-     - ``shift`` run: a shift phase with the assertions on, then a reset
-       and normal traffic.
+       other assertions of the RTL hold through that shift phase.
+     - ``idle`` run, second part: a shift phase with the assertions on, then
+       both resets and normal traffic.
