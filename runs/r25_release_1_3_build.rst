@@ -88,7 +88,9 @@ What was not run
 - A sign-off run with the twelve-run bench of commit 6bf7925; the three runs
   that changed were run in the simulator only, and not again on the RTL of
   release 1.2 as whole runs (their new parts were, as standalone tests).
-- ``make ci`` as a whole. Its steps that changed were run one by one: the
-  model self-test (29 passed), the width-32 bench, ``make proof``, ``make
-  xcheck`` and ``make a1-bench-faults`` passed; the A1 bench with the new
-  tests (``make a1-bench``) was not run.
+- ``make ci`` as a whole. Its steps that changed were run one by one and
+  passed: the model self-test (29 passed), the width-32 bench, ``make
+  proof``, ``make xcheck``, ``make bench``, ``make equiv``, and on commit
+  6bf7925 ``make a1-bench-faults`` and ``make a1-on-a0-bench-faults`` (8 of
+  8 each). The mutant check at the top was run only inside the sign-off runs
+  above.

@@ -49,7 +49,7 @@ documents state the changed rules (Walleyen-DLX Interface, sections 3, 7, 10
 and 11; Specification, sections 4.6, 5.4 and 11), and the design review
 lists the four faults.
 
-Run R25 signed off `dlx_slice`, `dlx_top` and `dlx_top_a1` on the working
+Run R25 ran sign-off on `dlx_slice`, `dlx_top` and `dlx_top_a1`, on the working
 build of the layout of commit f197102, not a clean clone, while the bench
 still listed sixteen runs. Every check passed but three: sign-off's design
 check, which takes at most twelve runs (the new tests now run inside three
