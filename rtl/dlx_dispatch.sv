@@ -35,29 +35,27 @@ module dlx_dispatch
   localparam int EXT_BITS   = WORDS * W;
   localparam int WORD_COUNT = $clog2(WORDS);
 
+  // Last word that reads section b
+  function automatic int section_last_word(int b);
+    return (BEAT_BITS * (b + 1) - 1) / W;
+  endfunction
+
   // Earliest word of a slice's current frame that may be on its way to the
   // slice when a new frame is assigned. Beat b of the new frame is written no
   // earlier than b cycles after its first beat, so every word that still
   // reads section b must be sent by then.
   function automatic int first_free_word();
     int result;
-    int last_word;
     result = 0;
     for (int b = 0; b < BEATS; b++) begin
-      last_word = (BEAT_BITS * (b + 1) - 1) / W;
-      if (last_word - b > result) begin
-        result = last_word - b;
+      if (section_last_word(b) - b > result) begin
+        result = section_last_word(b) - b;
       end
     end
     return result;
   endfunction
 
   localparam int FREE_WORD = first_free_word();
-
-  // Last word that reads section b
-  function automatic int section_last_word(int b);
-    return (BEAT_BITS * (b + 1) - 1) / W;
-  endfunction
 
   // ===========================================================================
   // Pin flops and reset
