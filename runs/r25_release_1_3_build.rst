@@ -60,7 +60,10 @@ Slice setup / hold, sign-off       +25.1 / +9.0 ps         +25.1 / +9.0 ps
 Sign-off on the working build
 -----------------------------
 
-The last lines of each run are given below. Every check not named as failed
+The check lines of the three runs are in ``runs/excerpts``
+(``r25_dlx_slice_signoff_trial.txt``, ``r25_dlx_top_signoff_trial.txt`` and
+``r25_dlx_top_a1_signoff_trial.txt``). The last lines of each run are given
+below. Every check not named as failed
 passed, DRC included (sign-off's drawn windows of the default draw).
 
 ::
