@@ -14,6 +14,8 @@ include checks/reports.mk
 include checks/power.mk
 include checks/ir.mk
 include checks/analysis.mk
+include tools/units.mk
+include checks/units.mk
 include eco/eco.mk
 include eco/layout.mk
 
@@ -222,7 +224,7 @@ signoff:
 # Continuous integration
 # =============================================================================
 
-CI_STEPS := model-test bench xcheck width32 mutants proof a1-bench-faults ci-flow
+CI_STEPS := model-test bench xcheck width32 mutants proof reorder-unit reorder-unit-fault a1-bench-faults ci-flow
 
 # Every step runs even after a failure, and the last line counts them
 ci:
