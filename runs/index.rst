@@ -39,6 +39,7 @@ R22  40eba7f  both       80     make signoff      +32.8     0           +6.7    
 R23  acd547f  dlx_top    80     routed, sign-off  +31.0     0           +4.9       6 *       0    51,112
 R24  ae0300f  both       80     make signoff      +31.0     0           +4.9       6 *       0    51,112
 R25  f197102  dlx_top    80     routed, sign-off  +16.4     0           +5.2       2 *       0    51,374
+R26  31c2fdd  both       80     make signoff      +16.4     0           +5.2       2 *       0    51,374
 ===  =======  =========  =====  ================  ========  ==========  =========  ========  ===  ==========
 
 Figures marked * are the synthesis tool's own estimate before buffering and
@@ -82,6 +83,8 @@ records are:
   the release bars at all five configurations (release 1.2).
 * ``r25_release_1_3_build.rst``: the top of release 1.3 laid out again
   after four RTL mends, A1 rebuilt on it, and sign-off on the working build.
+* ``r26_release_1_3.rst``: one ``make signoff`` from a clean checkout, and
+  the release bars at all five configurations (release 1.3).
 
 The slack of R7, R8 and of the sign-off rows of R10 and R12 is sign-off's
 own, from extracted parasitics at the worst corner, and their slice area is
@@ -99,5 +102,5 @@ record gives each grid's sign-off drop. The overflow of R22 to R24 is the
 first global route's; after the route stage's repair R22 ended 16 tracks
 over and R23 and R24 8, and R25 1. R24 rebuilt the layout of R23 byte for
 byte. R25's row is the release 1.3 layout of commit f197102, whose layout
-scripts later commits keep. ``signoff.csv`` holds the figures that the last
+scripts later commits keep, and R26 rebuilt it byte for byte. ``signoff.csv`` holds the figures that the last
 whole sign-off runs recorded.

@@ -32,48 +32,48 @@ dlx_slice_a1,wire_length_um,262777
 dlx_top,bench_cycles_per_frame,4
 dlx_top,bench_full_rate_from_ns,1270.91
 dlx_top,bench_full_rate_to_ns,3440.51
-dlx_top,cell_area_um2,8638.62
+dlx_top,cell_area_um2,8900.75
 dlx_top,core_area_um2,71180
 dlx_top,die_area_um2,72369.3
-dlx_top,excepted_endpoints,272
+dlx_top,excepted_endpoints,268
 dlx_top,exceptions,8
-dlx_top,hold_slack_ns,0.00494
+dlx_top,hold_slack_ns,0.005199
 dlx_top,max_delays_ns,0.6779
 dlx_top,period_ns,0.6779
-dlx_top,power_mw,314.914
-dlx_top,setup_slack_ns,0.031021
-dlx_top,synth_cells,37782
+dlx_top,power_mw,317.04
+dlx_top,setup_slack_ns,0.016367
+dlx_top,synth_cells,38015
 dlx_top,timed_endpoints,56472
-dlx_top,wire_length_um,434722
+dlx_top,wire_length_um,444238
 dlx_top_a1,bench_cycles_per_frame,4
 dlx_top_a1,bench_full_rate_from_ns,1270.91
 dlx_top_a1,bench_full_rate_to_ns,3440.51
-dlx_top_a1,cell_area_um2,8638.62
+dlx_top_a1,cell_area_um2,8900.75
 dlx_top_a1,core_area_um2,71180
 dlx_top_a1,die_area_um2,72369.3
-dlx_top_a1,excepted_endpoints,272
+dlx_top_a1,excepted_endpoints,268
 dlx_top_a1,exceptions,8
-dlx_top_a1,hold_slack_ns,0.00494
+dlx_top_a1,hold_slack_ns,0.005197
 dlx_top_a1,max_delays_ns,0.6779
 dlx_top_a1,period_ns,0.6779
-dlx_top_a1,power_mw,314.913
-dlx_top_a1,setup_slack_ns,0.03102
-dlx_top_a1,synth_cells,37936
+dlx_top_a1,power_mw,317.04
+dlx_top_a1,setup_slack_ns,0.016267
+dlx_top_a1,synth_cells,37946
 dlx_top_a1,timed_endpoints,56476
-dlx_top_a1,wire_length_um,434787
+dlx_top_a1,wire_length_um,444609
 dlx_top_a1_on_a0,bench_cycles_per_frame,4
 dlx_top_a1_on_a0,bench_full_rate_from_ns,1270.91
 dlx_top_a1_on_a0,bench_full_rate_to_ns,3440.51
-dlx_top_a1_on_a0,cell_area_um2,8638.62
+dlx_top_a1_on_a0,cell_area_um2,8900.75
 dlx_top_a1_on_a0,core_area_um2,71180
 dlx_top_a1_on_a0,die_area_um2,72369.3
-dlx_top_a1_on_a0,excepted_endpoints,272
+dlx_top_a1_on_a0,excepted_endpoints,268
 dlx_top_a1_on_a0,exceptions,8
-dlx_top_a1_on_a0,hold_slack_ns,0.00494
+dlx_top_a1_on_a0,hold_slack_ns,0.005197
 dlx_top_a1_on_a0,max_delays_ns,0.6779
 dlx_top_a1_on_a0,period_ns,0.6779
-dlx_top_a1_on_a0,power_mw,314.914
-dlx_top_a1_on_a0,setup_slack_ns,0.03102
-dlx_top_a1_on_a0,synth_cells,37936
+dlx_top_a1_on_a0,power_mw,317.04
+dlx_top_a1_on_a0,setup_slack_ns,0.016366
+dlx_top_a1_on_a0,synth_cells,37946
 dlx_top_a1_on_a0,timed_endpoints,56476
-dlx_top_a1_on_a0,wire_length_um,434787
+dlx_top_a1_on_a0,wire_length_um,444609
