@@ -13,26 +13,27 @@ registers are specified in the Walleyen-DLX Interface, and the design behind
 them in the Walleyen-DLX Specification.
 
 Two revisions are handed off. A0 is the layout that closure ends with, and A1
-changes it in metal only (section 8). The A0 top of release 1.2 is the
-layout of run R23, which run R24 rebuilt byte for byte from a clean checkout,
-and it holds the slice layout of run R12; release 1.1 held the top of run
-R22, whose outline, pins and bumps it keeps. Outline, pins, bumps, clock tree and
-port budgets are the same in both, so the figures of A0 below hold for A1
-unless section 8 says otherwise. Each figure names the run that made it.
+changes it in metal only (section 8). The A0 top of release 1.3 is the
+layout of run R25, which run R26 rebuilt byte for byte from a clean checkout,
+and it holds the slice layout of run R12. Releases 1.1 and 1.2 held the tops
+of runs R22 and R23, whose outline, pins and bumps it keeps. Outline, pins,
+bumps, clock tree and port budgets are the same in A0 and A1, so the figures
+of A0 below hold for A1 unless section 8 says otherwise. Each figure names
+the run that made it.
 
 
 1 Outline and layers
 ====================
 
 The outline of both levels is given below. The top's figures are those of the
-floorplan report of run R23, at an aspect of 1.59:1 with a core space of
+floorplan report of run R26, at an aspect of 1.59:1 with a core space of
 1.08 um on each side. The slice's layout is that of run R12, built again in
-runs R22 to R24 and equal to it below M1.
+runs R22 to R26 and equal to it below M1.
 
 =============  ================  =============  ==================  ============
 Level          Die               Die area       Core                Run
 =============  ================  =============  ==================  ============
-``dlx_top``    339.7 x 213.0 um  72,369 um2     337.6 x 210.9 um    R23
+``dlx_top``    339.7 x 213.0 um  72,369 um2     337.6 x 210.9 um    R26
 ``dlx_slice``  249.5 x 40.2 um   10,039 um2     247.4 x 38.07 um    R12
 =============  ================  =============  ==================  ============
 
@@ -69,7 +70,7 @@ and grid cover its whole area, so the chip routes no wire across it.
 
 Pins are placed on M4 on the east and west edges and on M5 on the north and
 south edges. They are listed below by edge, with the counts of the floorplan
-report of run R23, 737 in all. The place of each pin is given in the
+report of run R26, 737 in all. The place of each pin is given in the
 abstract (section 9).
 
 .. list-table::
@@ -130,7 +131,7 @@ Clock          Edge    ``func``                        ``shift``
 The constraints give both clocks 20 ps of setup and 8 ps of hold uncertainty,
 and 5% early and late variation on cells and nets. They drive all inputs from
 a BUFx4 cell of the kit and load all outputs with 5 fF. The ``core_clk`` pin
-stands below the slices' clock pins (x = 168.3 um in runs R22 and R23), so that
+stands below the slices' clock pins (x = 168.3 um in runs R22 to R26), so that
 the trunk runs straight north to them. The tree is built inside the block
 from the pin to the leaves of both levels.
 
@@ -147,7 +148,7 @@ the block.
 The insertion delays from the ``core_clk`` pin are given below in ps, as the
 mean with the earliest and latest arrival in parentheses. They were measured
 without on-chip variation by the clock tree check on the flat routed design
-of run R23 (top and four slices with their parasitics, functional mode). The
+of run R26 (top and four slices with their parasitics, functional mode). The
 first row is the figure that the chip balances against.
 
 .. list-table::
@@ -159,41 +160,45 @@ first row is the figure that the chip balances against.
      - TT
      - FF
    * - Registers of the top (port budget reference)
-     - 262.0 (229.4 to 291.9)
-     - 204.6 (180.6 to 229.0)
-     - 175.7 (155.0 to 197.6)
+     - 342.5 (306.1 to 360.1)
+     - 272.0 (245.1 to 285.7)
+     - 236.0 (214.4 to 247.7)
    * - Port registers of the top (582)
-     - 254.8 (234.6 to 271.5)
-     - 199.9 (186.8 to 209.7)
-     - 172.5 (162.8 to 180.4)
+     - 340.6 (329.5 to 359.6)
+     - 271.8 (263.5 to 285.2)
+     - 236.9 (229.2 to 247.3)
    * - ``core_clk`` pins of the four slices
-     - 107.9 (102.8 to 112.8)
-     - 83.7 (79.9 to 87.4)
-     - 71.4 (68.3 to 74.6)
+     - 173.2 (171.2 to 175.3)
+     - 139.5 (137.5 to 141.5)
+     - 122.6 (120.6 to 124.6)
    * - Registers and macros of the four slices
-     - 251.5 (232.3 to 272.5)
-     - 196.1 (185.2 to 216.2)
-     - 167.9 (158.5 to 188.2)
+     - 316.9 (300.9 to 333.0)
+     - 251.9 (242.9 to 268.4)
+     - 219.0 (210.9 to 236.3)
    * - All register and macro clock pins of both levels
-     - 257.3 (218.5 to 291.9)
-     - 200.8 (168.7 to 229.0)
-     - 172.2 (142.9 to 197.6)
+     - 331.1 (291.4 to 360.1)
+     - 263.0 (230.5 to 285.7)
+     - 228.4 (199.6 to 247.7)
 
-Release 1.1 (run R22) reached the top's registers 282.4, 224.1 and 194.4 ps
-after the pin at SS, TT and FF. In run R23 the reorder macros' clock gates
-hang one tree level higher (Walleyen-DLX Specification, section 8.3).
+The tree of release 1.3 reaches the top's registers 80 ps later at SS than
+that of release 1.2, which read 262.0, 204.6 and 175.7 ps at SS, TT and FF
+(runs R23 and R24). The clock tree script is unchanged, and the tree was
+built again on the resynthesized top. It now takes five buffers from the pin
+to each slice's ``core_clk`` pin. The cause of the longer insertion has not
+been traced. The chip must balance against the figures above, not those of
+release 1.2.
 
 Insertion delay is not limited. The same check holds the skew limits of the
 Walleyen-DLX Specification, section 8.3, on late arrivals with the 5% derate,
-and met all of them at each corner in run R23. Its figures are given
+and met all of them at each corner in run R26. Its figures are given
 below in ps.
 
 ===========================================  ================  =============  =============  ============
 Figure                                       Limit             SS             TT             FF
 ===========================================  ================  =============  =============  ============
-Skew over all sinks of both levels           120               77.1           63.2           57.4
-Port registers from the mean                 33.9 either side  -28.8 to 10.0  -18.6 to 5.4   -13.5 to 5.0
-Spread of the four slice ``core_clk`` pins   17.2              10.5           7.9            6.6
+Skew over all sinks of both levels           120               72.2           58.0           50.5
+Port registers from the mean                 33.9 either side  -13.6 to 17.9  -8.9 to 13.8   -7.1 to 11.9
+Spread of the four slice ``core_clk`` pins   17.2              4.3            4.2            4.2
 ===========================================  ================  =============  =============  ============
 
 No insertion delay is published for ``reg_clk``. The register port's budgets
@@ -252,9 +257,9 @@ The scan ports carry no functional transfer, so they have no budget in
 driven from flops, and each input lands in a flop next to its pin, except
 the two ready inputs, which also enable their stream's output register in the
 same cycle (Walleyen-DLX Interface, section 1). Sign-off met all budgets in
-both modes at each corner in runs R22 to R24. The flat timing of run R24,
-top and slices together, met setup with +16.50 ps at SS and hold with
-+5.21 ps at FF (run R22: +16.50 ps and +6.32 ps).
+both modes at each corner in runs R22 to R26. The flat timing of run R26,
+top and slices together, met setup with +12.61 ps at SS and hold with
++5.40 ps at FF (release 1.2, run R24: +16.50 ps and +5.21 ps).
 
 
 4 Power and supply
@@ -284,21 +289,22 @@ given below in mW.
      - mW
      - Run
    * - Top with its four slices, each slice counted at 51 mW
-     - 314.9
-     - R23
+     - 317.0
+     - R26
    * - Slice, its own sign-off run
      - 50.96
-     - R22
-   * - Busiest slice at the top on the same stretch (``u_slice1``), with
+     - R26
+   * - Busiest slice at the top on the same stretch (``u_slice0``), with
        sign-off's extracted parasitics
-     - 50.51
-     - R23, slice-power
-   * - Top's own cells and macros, with the power added to its macros
-     - 110.9
-     - R23, slice-power
+     - 50.83
+     - R26, slice-power
+   * - Top's own cells, and its macros at their Liberty power
+     - 81.07
+     - R26, slice-power
 
 The figure to plan the block's share of the chip's supply with is the top's
-314.9 mW; release 1.1 read 317.1 mW (run R22). Release 1.0 published 243.4 mW, the average of the whole
+317.0 mW. Release 1.2 read 314.9 mW (run R24) and release 1.1 317.1 mW (run
+R22). Release 1.0 published 243.4 mW, the average of the whole
 ``workload`` run with each slice counted at 38 mW (run R18); that run holds
 the reset, the register writes, the wait for the link, the drain and the
 counter reads, in about a third of its cycles no frame enters, and it is no
@@ -306,28 +312,29 @@ longer used.
 
 The idle-power check compares the same full-rate window with an idle window
 of 600 cycles with both clocks running and no frames, with Liberty power
-alone on the macros. Its figures are given below in mW (run R23).
+alone on the macros. Its figures are given below in mW (run R26).
 
 =======================================  ===========  =======
 Part                                     Full rate    Idle
 =======================================  ===========  =======
-Top, cells outside the slices            30.23        6.89
-``u_slice0``, cells                      28.02        0.26
-``u_slice1``, cells                      28.59        0.26
-``u_slice2``, cells                      28.42        0.26
-``u_slice3``, cells                      18.20        0.26
-Standard cells in all                    133.45       7.92
-Register-file macros, Liberty power      109.86       2.06
+Top, cells outside the slices            32.34        7.71
+``u_slice0``, cells                      28.91        0.26
+``u_slice1``, cells                      27.76        0.26
+``u_slice2``, cells                      28.29        0.26
+``u_slice3``, cells                      17.69        0.26
+Standard cells in all                    134.98       8.74
+Register-file macros, Liberty power      109.90       2.06
 =======================================  ===========  =======
 
-Idle standard-cell power is 5.94% of full-rate standard-cell power, against
-a limit of 15% (6.35% and 135.66 mW at full rate in run R22). A slice's root clock gate closes when it holds no frame, and
-``u_slice3`` draws less at full rate because it takes fewer frames from the
-dispatcher. With the macros' Liberty power the full-rate window reads
-243.3 mW. Sign-off's 314.9 mW on the same window adds 56 mW to the macros
-(3 mW to each of the eight frame-buffer macros and 4 mW to each of the eight
-reorder macros) and counts every slice at 51 mW, although ``u_slice3`` draws
-35.6 mW at the top (slice-power, runs R22 and R23).
+Idle standard-cell power is 6.47% of full-rate standard-cell power, against
+a limit of 15% (release 1.2, run R24: 5.94%). A slice's root clock gate
+closes when it holds no frame, and ``u_slice3`` draws less at full rate
+because it takes fewer frames from the dispatcher. With the macros' Liberty
+power the full-rate window reads 244.9 mW. Sign-off's 317.0 mW on the same
+window adds 56 mW to the macros (3 mW to each of the eight frame-buffer
+macros and 4 mW to each of the eight reorder macros) and counts every slice
+at 51 mW, although ``u_slice3`` draws 35.1 mW at the top (slice-power,
+run R26).
 
 4.2 Supply and bumps
 --------------------
@@ -345,7 +352,7 @@ VDD    12.33 + 25k, k = 0 to 13 (to 337.33)    21.90, 71.90, 121.90, 171.90     
 VSS    6.08 + 25k, k = 0 to 13 (to 331.08)     42.58, 92.58, 142.58, 192.58      56
 =====  ======================================  ================================  =====
 
-The places are those that the floorplan wrote in runs R12 to R23, unchanged
+The places are those that the floorplan wrote in runs R12 to R26, unchanged
 between them. A bump's pad is 8 um across and lands on 8 um of its 2.0 um M9
 strap, and the drop analysis takes each bump as three supply sources 4 um
 apart along the strap. The chip's bump array must keep these places and this
@@ -375,19 +382,19 @@ drops that sign-off's ir check measured at steady full rate (section 4.1).
      - 4.9 mV
      - 0.47%
      - 0.50%
-     - R22
+     - R26
    * - ``dlx_top``, bumps to top cells and slice pins
      - 2.3%
      - 16.1 mV
      - 2.19%
      - 1.95%
-     - R23
+     - R26
    * - Both levels
      - 3%
      - 21 mV
      - 2.66%
      - 2.44%
-     - R23, ir-split
+     - R26, ir-split
 
 In the top's analysis each slice draws 51 mW at its supply pins, fed at the
 middle of each of its M6 pins, and each reorder macro draws 4 mW over its
@@ -395,8 +402,8 @@ Liberty power. The worst points are the middle of a VDD pin of ``u_slice0``
 and of a VSS pin of ``u_slice3``. The analysis takes each bump as an ideal
 source, so the drop in the package and the bumps is not in these figures.
 The project's spread drop check, which spreads each slice's current along
-its pins, reads 1.45% on VDD and 1.83% on VSS, at a reorder macro
-(``u_reorder.g_macro[6]``), within the top's 2.3% share (run R23). In
+its pins, reads 1.46% on VDD and 1.84% on VSS, at a reorder macro
+(``u_reorder.g_macro[6]``), within the top's 2.3% share (run R26). In
 release 1.1 it read 2.37% on VDD (run R22): where two reorder macros abut,
 their grid then left 36 of their 704 M4 rails without a via, and every rail
 now has one (Walleyen-DLX Specification, section 9.5). On the whole ``workload`` run of release 1.0 the top
@@ -484,7 +491,7 @@ Port bits                  Chains
 =========================  =================================================
 
 The chain lengths of A0 are listed below, as the scan-shift check measured them
-on the netlists of run R23. It shifted 2,150 cycles through all 40 chains and
+on the netlists of run R26. It shifted 2,150 cycles through all 40 chains and
 compared each chain's output with its polarity.
 
 .. list-table::
@@ -496,15 +503,15 @@ compared each chain's output with its polarity.
      - Clock
      - Flops
      - Inverts
-   * - Top chains 0 to 5
-     - 0 to 5
+   * - Top chains 0 to 2, 4 and 5
+     - 0 to 2, 4 and 5
      - ``core_clk``
      - 1,893 each
      - yes
-   * - Top chain 6
-     - 6
+   * - Top chains 3 and 6
+     - 3 and 6
      - ``core_clk``
-     - 1,894
+     - 1,894 each
      - no
    * - Top chain 7
      - 7
@@ -527,7 +534,7 @@ number of flops inverts its data. No chain mixes clock domains, which is why
 the ``reg_clk`` registers form top chain 7, and synchronizer flops are not
 scanned. The top's flops are ordered clock gate by clock gate before they are
 cut into chains, so that a chain changes gate only where a gate's group ends.
-In A1 top chain 3 holds one flop more (section 8). The chains exist
+In A1 top chain 2 holds one flop more (section 8). The chains exist
 only in the layout netlists. In the RTL ``scan_out`` is tied to 0.
 
 
@@ -603,14 +610,14 @@ must make the revision known to firmware by other means.
 
 Each form has its own frozen check against the A0 top, base-layer
 comparison, equivalence, bench, planted faults and scan shift, and passes
-its whole sign-off run and the release bars on the top of release 1.2 (run
-R24), as it did on the top of release 1.1 (run R22).
+its whole sign-off run and the release bars on the top of release 1.3 (run
+R26), as it did on the tops of releases 1.1 and 1.2 (runs R22 and R24).
 
-The flag's flop is linked into top chain 3, which then holds 1,894 flops and,
-with an even count, no longer inverts (run R23; on the top of release 1.1 it
-was chain 5). The other chains keep their A0 length. The timing of the
-changed paths at SS is given in the Walleyen-DLX Specification, section 11.4.
-Sign-off times the whole A1 layouts (runs R22 and R24).
+The flag's flop is linked into top chain 2, which then holds 1,894 flops and,
+with an even count, no longer inverts (run R25; on the tops of releases 1.1
+and 1.2 it was chains 5 and 3). The other chains keep their A0 length. The
+timing of the changed paths at SS is given in the Walleyen-DLX
+Specification, section 11.4. Sign-off times the whole A1 layouts (run R26).
 
 
 9 Hand-off views
@@ -675,26 +682,28 @@ project at each release.
    * - Slice change of A1
      - Waits on the host vendor's approval. Both forms of A1 are signed off
        (section 8)
-     - R24
+     - R26
    * - Global-route overflow of the top
-     - 6 tracks on 6 gcell edges after the first global route and 8 on 8
+     - 2 tracks on 2 gcell edges after the first global route and 1 on 1
        after the route stage's setup repair, each over by one track with
-       free tracks beside it, at the memory pins, before the reorder macros'
-       west pins and north-west of the macro stack. Detailed routing left no
-       violation
-     - R23, R24
+       free tracks beside it, at the east-edge memory pins and before the
+       reorder macros' west pins. Detailed routing left no violation
+     - R25, R26
+   * - Clock insertion of the top
+     - 80 ps later at SS than in release 1.2, with the same clock tree
+       script (section 3.2). The cause has not been traced
+     - R26
    * - DRC of the top
      - Sign-off's deck runs on 150 of the die's 748 windows in each draw.
-       The default draw passed in every top configuration (R24) and the
-       draws with seeds 1 to 5 on the same layout (R23); no full-die run was
-       made
-     - R23, R24
+       The default draw passed in every top configuration (R26); no
+       full-die run was made
+     - R26
    * - Register-file macros
      - Their timing, power and drop rest on the kit's register-file models,
        with a typical timing view only, and are estimates
      - all runs
 
 Both levels of both revisions, and the A1 top on the A0 slice, pass their
-whole sign-off runs and the release bars (run R24, release 1.2; run R22,
-release 1.1). Power and
-static drop are signed off at steady full rate at both levels.
+whole sign-off runs and the release bars (run R26, release 1.3; runs R24 and
+R22, releases 1.2 and 1.1). Power and static drop are signed off at steady
+full rate at both levels.

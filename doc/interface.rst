@@ -981,8 +981,9 @@ poisoned lines in every revision, so firmware that must also run on A0 takes
 poisoned lines from CNT_POISON.
 
 The flag's register is on a top scan chain found on the A0 layout, chain 5
-of release 1.1 and chain 3 of the top of run R23, which holds one flop more
-in A1 than in A0 (Walleyen-DLX Specification, section 11.3).
+of release 1.1, chain 3 of release 1.2 and chain 2 of release 1.3 (run R25),
+which holds one flop more in A1 than in A0 (Walleyen-DLX Specification,
+section 11.3).
 
 12.1 Poisoned-line flag
 -----------------------

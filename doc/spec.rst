@@ -1027,17 +1027,17 @@ Leaves of one slice                                Each other                   
 Chip integration balances its clock against the mean arrival at the top's
 registers, from which the port budgets count. The insertion delays from the
 ``core_clk`` port are published below without on-chip variation, as the
-clock tree check measured them on the top of run R23, in ps. The top of
-release 1.1 (run R22) reached its registers 282.4, 224.1 and 194.4 ps after
-the port on average at SS, TT and FF.
+clock tree check measured them on the top of run R26, in ps. The tops of
+releases 1.1 and 1.2 (runs R22 and R24) reached their registers 282.4 and
+262.0 ps after the port on average at SS.
 
 ======  =======================  ===============  ===============  ===============
 Corner  Top registers, mean      Port registers   Slice pins       Every sink
         (earliest to latest)
 ======  =======================  ===============  ===============  ===============
-SS      262.0 (229.4 to 291.9)   234.6 to 271.5   102.8 to 112.8   218.5 to 291.9
-TT      204.6 (180.6 to 229.0)   186.8 to 209.7    79.9 to 87.4    168.7 to 229.0
-FF      175.7 (155.0 to 197.6)   162.8 to 180.4    68.3 to 74.6    142.9 to 197.6
+SS      342.5 (306.1 to 360.1)   329.5 to 359.6   171.2 to 175.3   291.4 to 360.1
+TT      272.0 (245.1 to 285.7)   263.5 to 285.2   137.5 to 141.5   230.5 to 285.7
+FF      236.0 (214.4 to 247.7)   229.2 to 247.3   120.6 to 124.6   199.6 to 247.7
 ======  =======================  ===============  ===============  ===============
 
 The limits are checked at every corner on the flat routed design, top and four
@@ -1307,8 +1307,8 @@ in abutting columns, and a macro grid with a halo on every edge ended each
 macro's M5 straps 1.2 um inside its abutting edges, which left 36 of the 704
 rails of the eight macros without a via (runs R13 and R23). The top's macro
 grid keeps its halo on the pin edges only, so that every rail has a via, which
-the project's rail-via check holds. On the top of run R23 the spread drop
-check reads 1.45% on VDD and 1.83% on VSS at the reorder macros, against
+the project's rail-via check holds. On the top of run R26 the spread drop
+check reads 1.46% on VDD and 1.84% on VSS at the reorder macros, against
 2.37% and 2.26% on the top of release 1.1 (run R22).
 
 
@@ -1445,7 +1445,7 @@ Views        ``make a1-on-a0-handoff``
 
 With ``A1_SLICE=a0`` the build has a folder of its own (``build/a1_on_a0``),
 so both forms of A1 stand side by side, and ``make signoff`` builds, checks
-and signs off both (runs R22 and R24).
+and signs off both (runs R22, R24 and R26).
 
 11.1 Ten-error frames
 ---------------------

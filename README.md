@@ -24,10 +24,37 @@ forms: with the changes of both levels, and with the top's change alone on
 the A0 slice (`A1_SLICE=a0`), the form that ships if the host vendor does not
 approve the slice's change.
 
-### Release 1.3: built, not yet signed off
+### Release 1.3
 
-The main branch holds release 1.3, which mends four faults of the release 1.2
-RTL. The RTL freeze of commit 6c8a979 is lifted for these four changes alone:
+**Release 1.3 is the design of commit 31c2fdd.** One `make signoff` from a
+clean clone of that commit, with an empty `HOME`, a new build folder and the
+locked limits in place (run R26), rebuilt both levels of both revisions and
+the A1 top on the A0 slice, signed off the five configurations below with
+`--record`, and ran the project's own checks: all 31 steps passed, and its last line reads `signoff: 31 passed, 0 failed`. Every
+GDS that it built is byte for byte that of run R25, in which the top was
+laid out again. The release bars (`signoff run --release`, under which
+nothing may be open) were run on that build for every configuration, each
+with its own output folder and each to its end. Later commits add a unit
+testbench of the reorder buffer with its make targets and CI steps, and
+change documents and run records; none changes a file that sign-off reads.
+
+| Configuration | Level and revision | Whole sign-off run (`make signoff`) | Release bars | Run |
+|---|---|---|---|---|
+| `dlx_slice` | slice, A0 | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | R26 |
+| `dlx_top` | top, A0 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | R26 |
+| `dlx_slice_a1` | slice, A1 | **SIGNOFF PASS**, 29 checks, frozen check included | **SIGNOFF PASS**, 30 checks | R26 |
+| `dlx_top_a1` | top, A1 on the A1 slice | **SIGNOFF PASS**, 30 checks, frozen check included | **SIGNOFF PASS**, 31 checks | R26 |
+| `dlx_top_a1_on_a0` | top, A1 on the A0 slice | **SIGNOFF PASS**, 30 checks, frozen check included | **SIGNOFF PASS**, 31 checks | R26 |
+
+Every release run passed its lock comparison. Power and static drop are
+signed off at steady full rate at both levels: sign-off's power window is the
+`workload` run's steady stretch, frames 300 to 1,100 entering every four
+cycles (1,270.9 to 3,440.5 ns, 3,200 cycles), whose bounds the run prints as
+the figures `full_rate_from_ns` and `full_rate_to_ns` and both levels'
+configurations take by name.
+
+Release 1.3 mends four faults of the release 1.2 RTL. The RTL freeze of
+commit 6c8a979 is lifted for these four changes alone:
 
 | Fault in release 1.2 | Mend | Test that fails on release 1.2 |
 |---|---|---|
@@ -36,136 +63,79 @@ RTL. The RTL freeze of commit 6c8a979 is lifted for these four changes alone:
 | At W = 32, frames every eight cycles with spread beats are dropped | a slice takes a frame section by section, the open slice furthest into its feed first (commits b2832a1 and a460ddd) | bench `gapped` in `make width32` |
 | An RTL assertion stops every simulation of shift mode | the frame buffer's macro clock assertion holds only with `scan_en` at 0 (commit ebcc5a0) | bench `shift` (in the `idle` run) |
 
-Each new test fails on the release 1.2 RTL and passes on release 1.3. Sign-off's bench takes at most twelve runs, so
-`reset_access` runs as the second part of the `core_reset` run, `shift` of
-the `idle` run and `stall_step` of the `poison_race` run; all twelve runs
-pass at W = 80, and `workload`, `gapped` and `stall_step` at W = 32. The slice's synthesized netlist and layout are unchanged. The top was
-synthesized, laid out and given its A1 change again, in both forms (run R25).
-The A1 top's ECO now joins the flag's read term at the D input of
-`read_hold[1]`, since the rebuilt read multiplexer has no single net for the
-configuration terms; the release 1.2 script stays in `eco/release_1_2`,
-outside the build and CI, and runs from a checkout of commit ae0300f. The
-documents state the changed rules (Walleyen-DLX Interface, sections 3, 7, 10
-and 11; Specification, sections 4.6, 5.4 and 11), and the design review
-lists the four faults.
+Each new test fails on the release 1.2 RTL and passes on release 1.3.
+Sign-off's bench takes at most twelve runs, so `reset_access` runs as the
+second part of the `core_reset` run, `shift` of the `idle` run and
+`stall_step` of the `poison_race` run. All twelve runs pass at W = 80, and
+`workload`, `gapped` and `stall_step` at W = 32. The constraints, the power
+grid script and the slice's sign-off configuration state the reset
+synchronizer, the slice's 0.7% drop share and its 2.5 ns shift port budget
+truly. The documents state the changed rules (Walleyen-DLX Interface,
+sections 3, 7, 10 and 11; Specification, sections 4.6, 5.4 and 11), and the
+design review lists the four faults.
 
-Run R25 ran sign-off on `dlx_slice`, `dlx_top` and `dlx_top_a1`, on the working
-build of the layout of commit f197102, not a clean clone, while the bench
-still listed sixteen runs. Every check passed but three: sign-off's design
-check, which takes at most twelve runs (the new tests now run inside three
-of the twelve, commit 6bf7925, whose lock, design and bench checks pass at
-both levels), the levels check, since the slice's run had failed that design
-check, and the record check, whose figures the release's `--record` run
-renews. Its figures against release 1.2 are given below.
+The slice's synthesized netlist and layout are those of release 1.2. The top
+was synthesized, laid out and given its A1 change again, in both forms, with
+the layout scripts of release 1.2 (run R25). The A1 top's ECO now joins the
+flag's read term at the D input of `read_hold[1]`, since the rebuilt read
+multiplexer has no single net for the configuration terms. The release 1.2
+script stays in `eco/release_1_2`, outside the build and CI, and runs from a
+checkout of commit ae0300f.
 
-| Figure | Release 1.2 (R24) | Release 1.3 (R25) | Check |
+### Release 1.3 against release 1.2
+
+| Figure | Release 1.2 (R24) | Release 1.3 (R26) | Check |
 |---|---|---|---|
 | Setup / hold, top | +31.0 / +4.9 ps | +16.4 / +5.2 ps | sign-off slack check |
-| Setup / hold, A1 top | +32.8 / +6.7 ps (R22) | +16.3 / +5.2 ps | sign-off slack check |
+| Setup / hold, A1 top, both forms | +31.0 / +4.9 ps | +16.3 / +5.2 ps | sign-off slack check |
 | Setup / hold, slice | +25.1 / +9.0 ps | +25.1 / +9.0 ps | sign-off slack check |
+| Flat timing, setup at SS / hold at FF | +16.50 / +5.21 ps | +12.61 / +5.40 ps | flat-timing |
 | Top's synthesized cells | 37,782 | 38,015 | sign-off's `synth_cells` |
 | Top's standard-cell area | 8,638.6 um2 | 8,900.8 um2 | sign-off's `cell_area_um2` |
 | Top's power, full-rate window | 314.9 mW | 317.0 mW | sign-off power check |
-| Global-route overflow, first / after repair | 6 / 8 tracks | 2 / 1 tracks | route log (open) |
-| A1 top change | 8 gates, groups 75 and 33 | 11 gates, groups 75, 73 and 32 | ECO step |
-
-`make signoff` from a clean checkout and the release bars on the five
-configurations have not been run on release 1.3. Until they pass, release 1.2
-is the signed-off release, and the rest of this README gives its figures.
-
-### Release 1.2
-
-**Release 1.2 is the design of commit ae0300f**, whose layout scripts are
-those of commit acd547f. One `make signoff` from a clean clone of that
-commit, with an empty `HOME`, a new build folder and the locked limits in
-place (run R24), rebuilt both levels of both revisions and the A1 top on the
-A0 slice, signed off the five configurations below with `--record`, and ran
-the project's own checks: 30 of its 31 steps passed, and `signoff-dlx_top_a1` was killed by the kernel for want of memory while other sign-off runs ran beside it, so its last line reads `signoff: 30 passed, 1 failed`; that step, run again alone on the same build, passed. Every GDS that it built is byte for byte that
-of run R23, in which the top was rebuilt. The release bars (`signoff run
---release`, under which nothing may be open) were run on that build for every
-configuration, each with its own output folder and each to its end. Later
-commits add the records of R24 and change documents only. CI (`make ci`)
-passed on a clean clone of commit 0a23de4, which has the layout scripts of
-release 1.2: 8 of 8 steps in 61 minutes.
-
-| Configuration | Level and revision | Whole sign-off run (`make signoff`) | Release bars | Run |
-|---|---|---|---|---|
-| `dlx_slice` | slice, A0 | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | R24 |
-| `dlx_top` | top, A0 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks | R24 |
-| `dlx_slice_a1` | slice, A1 | **SIGNOFF PASS**, 29 checks, frozen check included | **SIGNOFF PASS**, 30 checks | R24 |
-| `dlx_top_a1` | top, A1 on the A1 slice | **SIGNOFF PASS**, 30 checks, frozen check included (step run again, above) | **SIGNOFF PASS**, 31 checks | R24 |
-| `dlx_top_a1_on_a0` | top, A1 on the A0 slice | **SIGNOFF PASS**, 30 checks, frozen check included | **SIGNOFF PASS**, 31 checks | R24 |
-
-Every sign-off run above passed its lock comparison. Power and static drop
-are signed off at steady full rate at both levels: sign-off's power window is
-the `workload` run's steady stretch, frames 300 to 1,100 entering every four
-cycles (1,270.9 to 3,440.5 ns, 3,200 cycles), whose bounds the run prints as
-the figures `full_rate_from_ns` and `full_rate_to_ns` and both levels'
-configurations take by name.
-
-### Release 1.2 against release 1.1
-
-Release 1.2 recovers the area and power that the top's hold buffers cost in
-release 1.1. They were traced to their causes on the R22 build (run R23):
-3,116 of the 4,877 stood on scan links between flops behind different clock
-gates, whose subtrees reached their registers up to 40 ps apart; 894 on port
-registers, whose `-min 0` budgets the locked limits fix; 766 before the
-reorder macros' write pins, which hold their data for 50 ps and were clocked
-after the registers that launch into them; and 1,071 came from the route
-stage's repair on global-route parasitics, whose clock estimate was up to
-19 ps pessimistic. The layout commit acd547f changes, at the top only:
-
-- scan chains ordered clock gate by clock gate before they are cut (links
-  across gates 8,513 to 80);
-- the reorder macros' clock gates one tree level higher;
-- hold repair after routing on extracted wires with a 5 ps margin, where the
-  route stage repaired it on global routes with 10 ps;
-- buffers that hold repair left driving nothing removed;
-- the reorder macros' grid without a halo on their abutting edges, so that
-  each of their 704 M4 rails has a via (36 had none).
-
-The slice's layout is unchanged byte for byte, the RTL and the testbench are
-unchanged, and sign-off's cell count is still that of the synthesized
-netlists (37,782 at the top). Stronger unit clock gates were tried and
-dropped, since they took the ungated registers beyond the port registers'
-33.9 ps window (run R23). Revision A1 is rebuilt on the new top with the same
-ECO scripts; its spares are the same groups, and the flag's flop now stands
-on top chain 3 (chain 5 in release 1.1).
-
-| Figure | Release 1.1 (R22) | Release 1.2 (R24) | Check |
-|---|---|---|---|
-| Hold buffers at the top | 4,877, 384.3 um2 | 1,190, 97.1 um2 (24%) | `make hold-buffers`, R23 on the same layout |
-| Top's standard-cell area | 9,064.9 um2 | 8,638.6 um2 | sign-off's `cell_area_um2` |
-| Clock-tree cells and gates at the top | 966, 260.3 um2 | 671, 178.4 um2 | routed netlist, R23 on the same layout |
-| Standard-cell power, full-rate window | 135.66 mW | 133.45 mW | idle-power |
-| Sign-off's power at the top | 317.1 mW | 314.9 mW | sign-off power check |
-| Insertion to the top's registers, SS / TT / FF | 282.4 / 224.1 / 194.4 ps | 262.0 / 204.6 / 175.7 ps | clock-skew |
-| Skew, SS / TT / FF (limit 120 ps) | 59.0 / 46.5 / 39.6 ps | 77.1 / 63.2 / 57.4 ps | clock-skew |
-| Port registers from the mean at SS (limit 33.9 ps) | -22.1 to +8.7 ps | -28.8 to +10.0 ps | clock-skew |
-| Setup / hold, top | +32.8 / +6.7 ps | +31.0 / +4.9 ps | sign-off slack check |
-| Setup / hold, slice | +25.1 / +9.0 ps | +25.1 / +9.0 ps | sign-off slack check |
-| Flat timing, setup at SS / hold at FF | +16.50 / +6.32 ps | +16.50 / +5.21 ps | flat-timing |
-| Idle power share (limit 15%) | 6.35% | 5.94% | idle-power |
-| SLVT share, top / overall (limit 25%) | 10.24% / 13.98% | 10.16% / 14.03% | vt-share |
-| Spares at the top (limits 25 um, 2%) | 20.1 um, 0.97% | 20.4 um, 1.01% | spares |
+| Insertion to the top's registers, SS / TT / FF | 262.0 / 204.6 / 175.7 ps | 342.5 / 272.0 / 236.0 ps | clock-skew |
+| Skew, SS / TT / FF (limit 120 ps) | 77.1 / 63.2 / 57.4 ps | 72.2 / 58.0 / 50.5 ps | clock-skew |
+| Port registers from the mean at SS (limit 33.9 ps) | -28.8 to +10.0 ps | -13.6 to +17.9 ps | clock-skew |
+| Idle power share (limit 15%) | 5.94% | 6.47% | idle-power |
+| SLVT share, top / overall (limit 25%) | 10.16% / 14.03% | 8.20% / 13.48% | vt-share |
+| Spares at the top (limits 25 um, 2%) | 20.4 um, 1.01% | 19.8 um, 0.98% | spares |
 | Sign-off's drop, VDD / VSS (share 2.3%) | 2.19% / 1.95% | 2.19% / 1.95% | sign-off ir check |
-| Spread drop, VDD / VSS (share 2.3%) | 2.368% / 2.264% (over) | 1.452% / 1.828% | ir-spread |
-| Reorder-macro rails without a via | 36 of 704 | 0 | macro-rail-vias |
-| Global-route overflow, first / after repair | 1 / 16 tracks | 6 / 8 tracks | route log (open) |
+| Spread drop, VDD / VSS (share 2.3%) | 1.452% / 1.828% | 1.456% / 1.839% | ir-spread |
+| Global-route overflow, first / after repair | 6 / 8 tracks | 2 / 1 tracks | route log, R25 (open) |
+| A1 top change | 8 gates, groups 75 and 33 | 11 gates, groups 75, 73 and 32 | ECO step, R25 |
 
-The figures of R24 come from its `make signoff` unless the row names R23:
-the hold-buffer and clock-cell counts are R23's reports on the layout that
-R24 rebuilt unchanged. The causes, the trials and the path excerpts are in
-`runs/r23_hold_recovery.rst`, and the release run in
-`runs/r24_release_1_2.rst`.
+The top's setup slack is 15 ps below release 1.2's. Its worst path runs
+from a slice's error count into the reorder buffer's status registers
+(`u_slice3/out_err_count[2]` to `u_reorder.status_errors[3][2]`). The clock
+tree of the rebuilt top reaches its registers 80 ps later at SS (67 at TT
+and 60 at FF), built by the same clock tree script; the chip balances its clock against
+the new figures, which the integration notes publish. Its cause has not been
+traced (open items). The build, the causes and the trials are in
+`runs/r25_release_1_3_build.rst`, and the release run in
+`runs/r26_release_1_3.rst`.
 
 ### Earlier releases
 
-Release 1.1 (commit 40eba7f, run R22) and release 1.0 (commit c841640, runs
-R17 to R20) stay buildable from their commits, and their records stand.
-Release 1.1 was signed off at every configuration in the same way (`make
-signoff` ended `29 passed, 1 failed`, the spread drop check over the top's
-share; every release run passed). Changes from 1.0 to 1.1:
+Release 1.2 (commit ae0300f, run R24, with the layout scripts of commit
+acd547f), release 1.1 (commit 40eba7f, run R22) and release 1.0 (commit
+c841640, runs R17 to R20) stay buildable from their commits, and their
+records stand. Each was signed off at every configuration in the same way.
+Release 1.2's `make signoff` ended `30 passed, 1 failed`, the failed step a
+top sign-off run that the kernel killed for want of memory, which passed
+when run again alone; release 1.1's ended `29 passed, 1 failed`, the spread
+drop check over the top's share. Every release run of both passed.
+
+Release 1.2 recovered the area and power that the top's hold buffers cost in
+release 1.1 (run R23, `runs/r23_hold_recovery.rst`): scan chains ordered
+clock gate by clock gate before they are cut, the reorder macros' clock
+gates one tree level higher, hold repair after routing on extracted wires
+with a 5 ps margin, unloaded hold buffers removed, and a via on every M4
+rail of the abutting reorder macros. The top's hold buffers fell from 4,877
+to 1,190, its cell area from 9,064.9 to 8,638.6 um2, and the spread drop
+from 2.37% to 1.45% on VDD. The slice, the RTL and the testbench were
+unchanged.
+
+Changes from 1.0 to 1.1:
 
 - Commit 4105107, after release 1.0, changed three power scripts (the
   idle-power, slice-power and spread drop scripts now share one session
@@ -203,7 +173,7 @@ The RTL was **frozen at commit 6c8a979** through release 1.2. Every RTL change
 since names the report that called for it: the assertions of commit fae8f61,
 called for by sign-off's mutant reports of run R12, which leave both
 synthesized netlists unchanged, and the four mends of release 1.3 above, each
-with the bench run that shows its fault. The records are in `runs/`, indexed in `runs/index.rst`, with
+with the bench test that shows its fault. The records are in `runs/`, indexed in `runs/index.rst`, with
 excerpts of the sign-off reports in `runs/excerpts/`. The tools that run each
 step are listed in `tools/README.rst`.
 
@@ -216,28 +186,28 @@ step are listed in `tools/README.rst`.
 
 ## Targets and measured results
 
-Figures are those of run R24 (release 1.2) unless another run is named.
+Figures are those of run R26 (release 1.3) unless another run is named.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +25.1 ps, hold +9.0 ps; top: setup +31.0 ps, hold +4.9 ps (sign-off, both modes, every corner); flat timing of the top with four slices: setup +16.50 ps at SS, hold +5.21 ps at FF | R24 | met |
-| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | met at every corner in sign-off's shift mode at both levels | R24 | met |
-| Port budgets and port skew | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns; scan ports no functional budget | met in sign-off's sdc, slack and clocks checks at both levels | R24 | met |
-| Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check, R24 | met |
+| Core clock at SS, 0.63 V, 100 C | 1.475 GHz (677.9 ps), 20 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +25.1 ps, hold +9.0 ps; top: setup +16.4 ps, hold +5.2 ps (sign-off, both modes, every corner); flat timing of the top with four slices: setup +12.61 ps at SS, hold +5.40 ps at FF | R26 | met |
+| Register clock, scan shift | 100 MHz asynchronous; shift 200 MHz | met at every corner in sign-off's shift mode at both levels | R26 | met |
+| Port budgets and port skew | PCS 270 ps in, memory ready 340 ps in, memory 305 ps out, link 370 ps out, register port 4 ns; scan ports no functional budget | met in sign-off's sdc, slack and clocks checks at both levels | R26 | met |
+| Throughput | a frame every 4 cycles at 64 bits and up | 4.000 cycles per frame (bench `workload`) | sign-off bench check, R26 | met |
 | Slice latency | 44 cycles at 64 bits, 60 at 32 (41 at the built 80) | 38 to 39 at 80, 41 to 42 at 64, 57 at 32 (slice unit harness); bounded end to end in the bench | RTL unit runs, `make width32` | met in simulation |
-| Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | floorplan-report, R24 | met |
-| Top outline | about 1.6:1, channels at most 12 um | 339.7 x 213.0 um, 1.59:1, channels 10.0 um | floorplan-report, R24 | met |
-| Pin sides | PCS west, memory east, link and register north | all pins on their edges; the slices' scan chains leave west beside the channel under each slice | floorplan-report, R24 | met |
-| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | slice wires on M2-M6, top on M2-M7, grid on M1-M9; no router violation at either level | R24 | met |
-| SLVT share | at most 25% of cells | 15.35% slice, 10.16% top, 14.03% overall | vt-share, R24 | met |
-| Skew across the hierarchy | 120 ps at every corner | 77.1 ps at SS, 63.2 at TT, 57.4 at FF (flat routed design) | clock-skew, R24 | met |
-| Clock limits derived from timing | port registers within 33.9 ps of the mean, four slices' leaves 52.2 ps, one slice 35 ps, slice pins 17.2 ps | port registers 28.8 ps before to 10.0 ps after the mean at SS; the four slices' leaves 34.3 ps apart from their pins, one slice at most 32.1 ps; slice pins 10.5 ps apart; insertion to the top's registers 262.0 ps mean at SS, 204.6 at TT, 175.7 at FF (published in the integration notes) | clock-skew, R24 | met |
-| Power at steady full rate | no limit; the idle budget is held against it | slice 50.96 mW (its own sign-off); top with its four slices 314.9 mW (sign-off, each slice charged 51 mW); the busiest slice at the top 50.51 mW (`u_slice1`, slice-power); the idle-power check's full-rate window: standard cells 133.45 mW and macros 109.86 mW of Liberty power, 243.3 mW, against sign-off's 314.9 mW, which adds 56 mW to the macros and counts every slice at 51 mW | R24 | recorded |
-| Idle standard-cell power | at most 15% of full-rate power | 7.92 of 133.45 mW, 5.94%, on the same window | idle-power, R24 | met |
-| Static IR drop at steady full rate | 3% per rail: slice 0.7%, top 2.3% | sign-off: slice 0.47% VDD, 0.50% VSS; top 2.19% VDD, 1.95% VSS, each slice drawing 51 mW; both levels 2.66% VDD, 2.44% VSS (ir-split). The project's spread drop check, with each slice's current spread along its pins: 1.45% VDD, 1.83% VSS, within the share (2.37% VDD over it in release 1.1, R22) | R24 | met |
-| Spares | a group within 25 um of any point, at most 2% of cell area | slice 19 groups, 23.2 um, 0.40%; top 76 groups, 20.4 um, 1.01% | spares, R24 | met |
-| Revision A1 | spares only, no cell added, moved or resized, each change within 30 gates | slice change 4 gates (spare group 18), top change 8 gates (groups 75 and 33); frozen check (base layers, placement, pins, outline, clock tree) passes at both levels and in both forms; A1 sign-off: slice setup +25.1 ps, hold +9.0 ps, 49.82 mW; top in both forms setup +32.8 ps, hold +6.7 ps, 317.1 mW | R22 | met |
-| Cells | planned 58,000 per slice, 35,000 top | 34,040 per slice at 80 bits (the planned size is corrected to about 34,000 in the specification); top 37,782 (sign-off's count of the synthesized netlists) | R24 | recorded |
+| Slice starting utilization | 57% | 57.0% of a 9,418 um2 core | floorplan-report, R26 | met |
+| Top outline | about 1.6:1, channels at most 12 um | 339.7 x 213.0 um, 1.59:1, channels 10.0 um | floorplan-report, R26 | met |
+| Pin sides | PCS west, memory east, link and register north | all pins on their edges; the slices' scan chains leave west beside the channel under each slice | floorplan-report, R26 | met |
+| Routing layers | slice M1-M6, top M1-M7, grid M8-M9 | slice wires on M2-M6, top on M2-M7, grid on M1-M9; no router violation at either level | R26 | met |
+| SLVT share | at most 25% of cells | 15.35% slice, 8.20% top, 13.48% overall | vt-share, R26 | met |
+| Skew across the hierarchy | 120 ps at every corner | 72.2 ps at SS, 58.0 at TT, 50.5 at FF (flat routed design) | clock-skew, R26 | met |
+| Clock limits derived from timing | port registers within 33.9 ps of the mean, four slices' leaves 52.2 ps, one slice 35 ps, slice pins 17.2 ps | port registers 13.6 ps before to 17.9 ps after the mean at SS; the four slices' leaves 33.7 ps apart from their pins, one slice at most 32.0 ps; slice pins 4.3 ps apart; insertion to the top's registers 342.5 ps mean at SS, 272.0 at TT, 236.0 at FF (published in the integration notes) | clock-skew, R26 | met |
+| Power at steady full rate | no limit; the idle budget is held against it | slice 50.96 mW (its own sign-off); top with its four slices 317.0 mW (sign-off, each slice charged 51 mW); the busiest slice at the top 50.83 mW (`u_slice0`, slice-power); the idle-power check's full-rate window: standard cells 134.98 mW and macros 109.90 mW of Liberty power, 244.9 mW, against sign-off's 317.0 mW, which adds 56 mW to the macros and counts every slice at 51 mW | R26 | recorded |
+| Idle standard-cell power | at most 15% of full-rate power | 8.74 of 134.98 mW, 6.47%, on the same window | idle-power, R26 | met |
+| Static IR drop at steady full rate | 3% per rail: slice 0.7%, top 2.3% | sign-off: slice 0.47% VDD, 0.50% VSS; top 2.19% VDD, 1.95% VSS, each slice drawing 51 mW; both levels 2.66% VDD, 2.44% VSS (ir-split). The project's spread drop check, with each slice's current spread along its pins: 1.46% VDD, 1.84% VSS, within the share (2.37% VDD over it in release 1.1, R22) | R26 | met |
+| Spares | a group within 25 um of any point, at most 2% of cell area | slice 19 groups, 23.2 um, 0.40%; top 76 groups, 19.8 um, 0.98% | spares, R26 | met |
+| Revision A1 | spares only, no cell added, moved or resized, each change within 30 gates | slice change 4 gates (spare group 18), top change 11 gates (groups 75, 73 and 32); frozen check (base layers, placement, pins, outline, clock tree) passes at both levels and in both forms; A1 sign-off: slice setup +25.1 ps, hold +9.0 ps, 49.82 mW; top in both forms setup +16.3 ps, hold +5.2 ps, 317.0 mW | R26 | met |
+| Cells | planned 58,000 per slice, 35,000 top | 34,040 per slice at 80 bits (the planned size is corrected to about 34,000 in the specification); top 38,015 (sign-off's count of the synthesized netlists) | R26 | recorded |
 
 Release 1.0 judged power and drop on the whole `workload` run (7,164
 cycles, about a third of them without frames), on which the top read
@@ -250,27 +220,34 @@ released 1.0 layouts read 317.0 mW and 2.34% VDD, 1.62% VSS at the top and
 
 | Check | Result | Where |
 |---|---|---|
-| Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, both levels, R24 and CI |
-| Coverage of the frozen RTL | lines 99.4% (978 of 984), branches 99.1% (323 of 326), over the twelve runs, no exclusion; the branch missed in replay control is unreachable (proof); slice 100% and 100% | sign-off coverage check at the top, R24 (the same figures as R18) and CI |
-| Mutants | slice: 30 of 30 overall, 17 of 20 in control logic; top: 28 of 30 and 18 of 20 (bars 26 of 30 and 14 of 20); every survivor has a test, below | sign-off mutant check, R17, R18; passes in R24 with the same figures; the top's also in CI |
-| Surviving mutants that change only power or idle state | each of the five, applied by hand to a copy of the RTL, fails the workload run on an assertion | `make survivors`, R24 |
-| Reachability proofs | a stall refusal of `head` always sees a later number; a start of frame always finds a free slice at the built width; each fails where its branch can be reached | `make proof`, R24, CI |
-| Gate-level simulation | routed netlists pass the bench from random and all-ones starts | sign-off gatesim, R24 |
-| Equivalence | routed netlists equal to the RTL at both levels; both forms of A1 equal to their patched RTL | sign-off equiv and rtl, R24; `make a1-equiv`, `make a1-on-a0-equiv`, R24; CI |
-| Four-state start | no control output unknown after reset; fails on a planted missing reset | `make xcheck`, R24, CI |
-| Scan shift | 8 slice chains of 330 and 331 flops; 40 chains through the top and slices, in A0 and both forms of A1; fails on a broken chain | `make scan-shift a1-scan-shift a1-on-a0-scan-shift`, R24 |
-| Revision A1 bench | twelve runs pass on the patched RTL and bench, in both forms; the three runs that hold the new checks fail on the A0 RTL (run by hand, R22) | `make a1-bench a1-on-a0-bench`, R24 |
-| Revision A1 bench checks of review rows 23 and 24 and of the resets | 8 of 8 planted faults caught, each by its named run and message, in both forms | `make a1-bench-faults a1-on-a0-bench-faults`, R24, CI |
-| DRC of the top | sign-off samples 150 of the die's 748 windows a run; the default draw passes on the layout of release 1.2 in every top configuration (R24), and the draws with seeds 1 to 5 on the same layout (R23) | R23, R24 |
-| Reference model self-test | 28 passed | `make model-test`, CI |
-| Protocol models | both find no error: messages 3.5 million states, write-back 1.4 million | `make model` (outside CI) |
+| Testbench, twelve runs in Verilator | all pass, 4.000 cycles per frame | sign-off bench check, both levels, R26 and CI |
+| Coverage of the RTL | lines 99.2% (1,000 of 1,008), branches 98.8% (331 of 335), over the twelve runs, no exclusion; the four missed branches are given below; slice 100% and 100% | sign-off coverage check at the top, R26 and CI |
+| Mutants | slice: 30 of 30 overall, 17 of 20 in control logic; top: 29 of 30 and 17 of 20 (bars 26 of 30 and 14 of 20); the survivors and their tests are listed below | sign-off mutant check, R26; the top's also in CI |
+| Surviving mutants that change only power or idle state | each of the five, applied by hand to a copy of the RTL, fails the workload run on an assertion | `make survivors`, R26 |
+| Reachability proofs | a stall refusal of `head` always sees a later number; at the built width a start of frame always finds a free slice and no beat finds its section unread; each fails where its branch can be reached | `make proof`, R26, CI |
+| Gate-level simulation | routed netlists pass the bench from random and all-ones starts | sign-off gatesim, R26 |
+| Equivalence | routed netlists equal to the RTL at both levels; both forms of A1 equal to their patched RTL | sign-off equiv and rtl, R26; `make a1-equiv`, `make a1-on-a0-equiv`, R26; CI |
+| Reorder buffer unit testbench | 256 records released in order with their frames' rows, the release held off 27 cycles by pending head rows; fails on survivor 109 | `make reorder-unit reorder-unit-fault`, CI |
+| Four-state start | no control output unknown after reset; fails on a planted missing reset | `make xcheck`, R26, CI |
+| Scan shift | 8 slice chains of 330 and 331 flops; 40 chains through the top and slices, in A0 and both forms of A1; fails on a broken chain | `make scan-shift a1-scan-shift a1-on-a0-scan-shift`, R26 |
+| Revision A1 bench | twelve runs pass on the patched RTL and bench, in both forms; the three runs that hold the A1 checks fail on the A0 RTL of release 1.1 (run by hand, R22) | `make a1-bench a1-on-a0-bench`, R26 |
+| Revision A1 bench checks of review rows 23 and 24 and of the resets | 8 of 8 planted faults caught, each by its named run and message, in both forms | `make a1-bench-faults a1-on-a0-bench-faults`, R26, CI |
+| DRC of the top | sign-off samples 150 of the die's 748 windows a run; the default draw passes on the layout of release 1.3 in every top configuration (R26); on release 1.2 the draws with seeds 1 to 5 passed as well (R23) | R26 |
+| Reference model self-test | 29 passed | `make model-test`, CI |
+| Protocol models | both find no error: messages 3.5 million states, write-back 1.7 million | `make model` (outside CI), R25 |
 
 Sign-off's mutant check builds its mutants from the RTL without its
-assertions, so its figures keep seven survivors. Each has a test, as the
-table shows. The five that change only power or idle state are caught by
-assertions in the RTL, and the workload run fails on each of them applied by
-hand to a copy of the RTL. The other two lie in logic that is never reached
-at the built width, which `make proof` proves.
+assertions. The draw follows the RTL, so release 1.3 draws another set of
+30 mutants at the top than release 1.2; the slice's RTL outside the frame
+buffer's assertion is unchanged, and so is its draw. R26 leaves seven
+survivors, listed below with their numbers in that draw. Six have a test.
+The five that change only power or idle state are caught by assertions in
+the RTL, and the workload run fails on each of them applied by hand to a
+copy of the RTL (`make survivors`; the patches keep the numbers of the
+draws of R17 and R18). Survivor 18 lies in logic that is never reached,
+which `make proof` proves. Survivor 109 is new in this draw. The twelve
+bench runs do not catch it, and the reorder buffer's unit testbench does
+(open items).
 
 | Level | Survivor | Change | Caught by |
 |---|---|---|---|
@@ -278,9 +255,19 @@ at the built width, which `make proof` proves.
 | slice | 99 | Chien terms updating while inactive (`dlx_chien`) | assertion: the terms hold between frames |
 | slice | 110 | receive flag held after a frame (`dlx_slice_ctrl`) | assertion: the flag falls with the last word |
 | top | 92 | frame-buffer macro clock enable held on (`dlx_frame_buf`) | assertion: no macro clock edge without an access outside reset |
-| top | 108 | reset term of the slice's root-gate enable stuck at 0 (`dlx_slice`) | assertion: the root gate is open after every cycle of reset |
-| top | 29 | door drops counted in every cycle with no free slice (`dlx_dispatch`) | never reached at W = 64 and 80 (proof); at W = 32 the `registers` run's burst of copies reads CNT_DROP and fails |
-| top | 18 | no NAK from a stall refusal of a head with three replays and no later number done (`dlx_replay`) | never reached (proof); it is the branch that coverage misses |
+| top | 107 | reset term of the slice's root-gate enable stuck at 0 (`dlx_slice`; 108 in R18) | assertion: the root gate is open after every cycle of reset |
+| top | 18 | no NAK from a stall refusal of a head with three replays and no later number done (`dlx_replay`) | never reached (proof); it is the branch that coverage misses in replay control |
+| top | 109 | a pending row of the head's slot no longer holds the release off (`dlx_reorder`, `write_conflict`) | the reorder buffer's unit testbench (`make reorder-unit`, in CI): a record released while a row of its slot waits for the write port differs from its frame; `make reorder-unit-fault` sees it fail on the mutant |
+
+Survivor 29 of R18 (door drops counted with no free slice) is not in the
+draw of R26.
+
+Coverage misses four branches at the top. The dispatcher's choice of an
+open slice when none is free is not taken by the bench at the built width,
+where `make proof` shows that a start of frame always finds a free slice,
+and `make width32` takes it. The register port's state machine has
+a default arm that no state reaches. No counter of the bench saturates at
+2^32 - 1. The branch of survivor 18 is unreachable (`make proof`).
 
 Each of the project's own checks has a bad input that it is seen to fail on
 (`make flat-timing-bad clock-skew-bad scan-shift-bad vt-share-bad spares-bad
@@ -295,38 +282,44 @@ on the floorplan of release 1.1 (36 rails, R23).
 `signoff/pending` lists one miss of the project's own, under a key that
 sign-off does not judge; no sign-off check is pending. What remains open:
 
-- Release 1.3 has not been signed off: `make signoff` from a clean checkout
-  and the release bars on the five configurations are still to run on it.
-  Run R25 gives the sign-off runs made on the working build.
-- At W = 32 the bench runs `errors`, `backpressure` and `window` fail on
-  release 1.2 and 1.3 alike; their checks assume the timing of the built
-  width, and `make width32` runs `workload`, `gapped` and `stall_step` only.
-
 - Global routing of the top does not end without overflow. In release 1.3
-  (R25) the first route ends 2 tracks over on 2 gcell edges and the second,
-  after the route stage's setup repair, 1 on 1, each edge over by one track
-  with free tracks beside it, at the east-edge memory pins and before the
-  reorder macros' west pins; release 1.2 read 6 and 8 (R23, R24) and
-  release 1.1 1 and 16 (R22). Detailed routing leaves no
-  violation and sign-off's routing check passes. Four changes in R21 and
-  three in R23 (a wider east strip, density caps, a longer congestion
-  search) did not remove it. The best first-route figure is R22's 1 track,
-  the best after repair R25's 1.
+  (R25, R26) the first route ends 2 tracks over on 2 gcell edges and the
+  second, after the route stage's setup repair, 1 on 1, each edge over by
+  one track with free tracks beside it, at the east-edge memory pins and
+  before the reorder macros' west pins. Release 1.2 read 6 and 8 (R23, R24)
+  and release 1.1 1 and 16 (R22). Detailed routing leaves no violation and
+  sign-off's routing check passes. Four changes in R21 and three in R23 (a
+  wider east strip, density caps, a longer congestion search) did not
+  remove it. The best first-route figure is R22's 1 track, the best after
+  repair R25's 1.
+- The top's clock tree of release 1.3 reaches its registers 60 to 80 ps
+  later than release 1.2's (342.5 against 262.0 ps at SS),
+  built by the same script on the resynthesized top. Skew and every clock
+  limit are met, and the integration notes publish the new insertion, but
+  the cause has not been traced.
+- At W = 32 the bench runs `errors`, `backpressure` and `window` fail on
+  release 1.2 and 1.3 alike. Their checks assume the timing of the built
+  width, and `make width32` runs `workload`, `gapped` and `stall_step` only.
 - Of the clock-tree changes that run R14 proposed, stronger unit clock gates
   were tried and dropped (R23), the macro gates went one tree level higher
   rather than beside their macros, and smaller leaves were not tried.
 - Sign-off's DRC of the top samples 150 of the die's 748 windows a run; no
-  full-die run was made. On the top of release 1.2 the default draw (R24,
-  every top configuration) and the draws with seeds 1 to 5 (R23) pass.
+  full-die run was made. On the top of release 1.3 the default draw passes
+  in every top configuration (R26), and on that of release 1.2 the draws
+  with seeds 1 to 5 passed as well (R23).
 - The register-file macros have typical-only timing views and the kit's
   power models, so figures through them are estimates.
 - The slice's A1 change waits on the host vendor's approval; both forms of
-  A1 are signed off in release 1.2 (R24).
-
-The spread drop check of release 1.1 read 2.37% on VDD at a reorder macro,
-over the top's 2.3% share (R22), where abutting macros left 36 M4 rails
-without a via; release 1.2 reads 1.45% and 1.83% with every rail on a via,
-and that pending row is removed.
+  A1 are signed off in release 1.3 (R26).
+- Survivor 109 of R26 (a pending row of the head's slot no longer holds the
+  release off) is caught by the reorder buffer's unit testbench, added
+  after the release runs, but not by the twelve runs of the top-level
+  bench, which sign-off's mutant check uses. The bench gains such a case
+  with the next change to its runs.
+- In replay control, the CLAIMED-head term of a stall refusal has a 64-way
+  selection of its own beside the one that reads the head's other state.
+  Folding the two changes the top's synthesized netlist, so it waits for
+  the next layout.
 
 ## Building
 
@@ -337,7 +330,7 @@ versions and the steps they run in `tools/README.rst`, and the machine's
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model self-test, sign-off's lock, design, bench and coverage checks at both levels, the four-state run, the width-32 bench (`workload`, `gapped` and `stall_step`), mutants, the reachability proofs, the A1 bench's planted faults, and the flow at full size through routing and the ECO stage with the floorplan and route checks, sign-off's early and layout checks, equivalence of the routed netlists, and the revision A1 change of both levels with its route checks and equivalence |
+| `make ci` | the test command: reference model self-test, sign-off's lock, design, bench and coverage checks at both levels, the four-state run, the width-32 bench (`workload`, `gapped` and `stall_step`), mutants, the reachability proofs, the reorder buffer's unit testbench and its planted fault, the A1 bench's planted faults, and the flow at full size through routing and the ECO stage with the floorplan and route checks, sign-off's early and layout checks, equivalence of the routed netlists, and the revision A1 change of both levels with its route checks and equivalence |
 | `make signoff` | both levels of both revisions and the A1 top on the A0 slice from a clean checkout to GDS, views and hand-off views, the sign-off command on the five configurations with `--record`, and the project's own checks (four-state run, survivors, proofs, scan shift, flat timing, clock skew and insertion, SLVT share, spares and the spare-coverage report, slice power, IR-drop split, the spread drop check and the macro rail-via check, floorplan report, idle power, base layers, and for both forms of A1 equivalence, bench, planted faults, scan shift and base layers), in three lanes side by side, each with one top-level sign-off run, which waits for its slice's own run, logged in `build/signoff/lane_*.log`; the last line counts the verdicts. It runs outside CI |
 | `make dlx_slice-place`, `make dlx_top-place` | synthesis, floorplan, power grid, scan flops, spares and placement of a level |
 | `make dlx_slice-gds`, `make dlx_top-gds` | scan chains, clock tree, routing, ECO stage and GDS of a level |
@@ -365,5 +358,5 @@ CI runs `.ci/run`, which calls `make ci`.
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `checks/` | the project's own checks |
-| `tests/` | bad inputs and planted faults of the own checks, and the survivors applied by hand |
+| `tests/` | bad inputs and planted faults of the own checks, the survivors applied by hand, and unit testbenches |
 | `runs/` | run table, run records, sign-off excerpts and pictures |
