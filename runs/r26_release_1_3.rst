@@ -81,8 +81,9 @@ a1-on-a0-base-layers           15 layers of the top match
 signoff-dlx_top_a1_on_a0       SIGNOFF PASS, 30 checks, frozen check included
 =============================  ====================================================
 
-The run took 3 hours 32 minutes (06:46 to 10:18 UTC) and ended ``signoff: 31 passed, 0 failed``. Excerpts of each sign-off run are in ``runs/excerpts``
-(``r26_*_signoff.txt`` and ``r26_*_release.txt``).
+The run took 3 hours 32 minutes (06:46 to 10:18 UTC) and ended ``signoff:
+31 passed, 0 failed``. Excerpts of each sign-off run are in
+``runs/excerpts`` (``r26_*_signoff.txt`` and ``r26_*_release.txt``).
 
 Sign-off figures
 ----------------
@@ -116,8 +117,9 @@ Revision A1
 
 The A1 databases are those of R25: the slice's change in spare group 18 (4
 gates), the top's in groups 75, 73 and 32 (11 gates), with the flag's flop
-on top chain 2. Both A1 tops read setup +16.27 ps and hold +5.20 ps, 317.0
-mW and 37,946 synthesized cells; the frozen check passed all ten items at
+on top chain 2. The A1 top reads setup +16.27 ps on the A1 slice and
++16.37 ps on the A0 slice, and in both forms hold +5.20 ps, 317.0 mW and
+37,946 synthesized cells; the frozen check passed all ten items at
 the top and all seven at the slice, and the A1 top reroutes 24 nets.
 
 Own checks
@@ -155,8 +157,8 @@ The mutant check draws its 30 mutants at the top from the changed RTL, so
 the draw differs from R24's. Survivor 109 is new: ``pending_slot[s][r] ==
 head`` stuck at 0 in the ``write_conflict`` term of ``dlx_reorder``, so that
 a complete row of the head's slot still waiting for the write port no longer
-holds the release off. None of the twelve bench runs catches it. Commit 674e6fa, after the release runs,
-adds a unit testbench of the reorder buffer that reaches the case: run on
+holds the release off. None of the twelve bench runs catches it. Commit
+674e6fa, after the release runs, adds a unit testbench of the reorder buffer that reaches the case: run on
 the RTL it releases 256 records in order with their frames' rows and holds
 the release off for 27 cycles over 19 frames; with the mutant applied it
 fails::

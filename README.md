@@ -30,7 +30,8 @@ approve the slice's change.
 clean clone of that commit, with an empty `HOME`, a new build folder and the
 locked limits in place (run R26), rebuilt both levels of both revisions and
 the A1 top on the A0 slice, signed off the five configurations below with
-`--record`, and ran the project's own checks: all 31 steps passed, and its last line reads `signoff: 31 passed, 0 failed`. Every
+`--record`, and ran the project's own checks: all 31 steps passed, and its
+last line reads `signoff: 31 passed, 0 failed`. Every
 GDS that it built is byte for byte that of run R25, in which the top was
 laid out again. The release bars (`signoff run --release`, under which
 nothing may be open) were run on that build for every configuration, each
@@ -87,7 +88,7 @@ checkout of commit ae0300f.
 | Figure | Release 1.2 (R24) | Release 1.3 (R26) | Check |
 |---|---|---|---|
 | Setup / hold, top | +31.0 / +4.9 ps | +16.4 / +5.2 ps | sign-off slack check |
-| Setup / hold, A1 top, both forms | +31.0 / +4.9 ps | +16.3 / +5.2 ps | sign-off slack check |
+| Setup / hold, A1 top on the A1 / A0 slice | +31.0 / +4.9 ps, both forms | +16.3 / +5.2 ps and +16.4 / +5.2 ps | sign-off slack check |
 | Setup / hold, slice | +25.1 / +9.0 ps | +25.1 / +9.0 ps | sign-off slack check |
 | Flat timing, setup at SS / hold at FF | +16.50 / +5.21 ps | +12.61 / +5.40 ps | flat-timing |
 | Top's synthesized cells | 37,782 | 38,015 | sign-off's `synth_cells` |
@@ -206,7 +207,7 @@ Figures are those of run R26 (release 1.3) unless another run is named.
 | Idle standard-cell power | at most 15% of full-rate power | 8.74 of 134.98 mW, 6.47%, on the same window | idle-power, R26 | met |
 | Static IR drop at steady full rate | 3% per rail: slice 0.7%, top 2.3% | sign-off: slice 0.47% VDD, 0.50% VSS; top 2.19% VDD, 1.95% VSS, each slice drawing 51 mW; both levels 2.66% VDD, 2.44% VSS (ir-split). The project's spread drop check, with each slice's current spread along its pins: 1.46% VDD, 1.84% VSS, within the share (2.37% VDD over it in release 1.1, R22) | R26 | met |
 | Spares | a group within 25 um of any point, at most 2% of cell area | slice 19 groups, 23.2 um, 0.40%; top 76 groups, 19.8 um, 0.98% | spares, R26 | met |
-| Revision A1 | spares only, no cell added, moved or resized, each change within 30 gates | slice change 4 gates (spare group 18), top change 11 gates (groups 75, 73 and 32); frozen check (base layers, placement, pins, outline, clock tree) passes at both levels and in both forms; A1 sign-off: slice setup +25.1 ps, hold +9.0 ps, 49.82 mW; top in both forms setup +16.3 ps, hold +5.2 ps, 317.0 mW | R26 | met |
+| Revision A1 | spares only, no cell added, moved or resized, each change within 30 gates | slice change 4 gates (spare group 18), top change 11 gates (groups 75, 73 and 32); frozen check (base layers, placement, pins, outline, clock tree) passes at both levels and in both forms; A1 sign-off: slice setup +25.1 ps, hold +9.0 ps, 49.82 mW; top setup +16.3 ps on the A1 slice and +16.4 ps on the A0 slice, hold +5.2 ps and 317.0 mW in both forms | R26 | met |
 | Cells | planned 58,000 per slice, 35,000 top | 34,040 per slice at 80 bits (the planned size is corrected to about 34,000 in the specification); top 38,015 (sign-off's count of the synthesized netlists) | R26 | recorded |
 
 Release 1.0 judged power and drop on the whole `workload` run (7,164
@@ -238,8 +239,8 @@ released 1.0 layouts read 317.0 mW and 2.34% VDD, 1.62% VSS at the top and
 
 Sign-off's mutant check builds its mutants from the RTL without its
 assertions. The draw follows the RTL, so release 1.3 draws another set of
-30 mutants at the top than release 1.2; the slice's RTL outside the frame
-buffer's assertion is unchanged, and so is its draw. R26 leaves seven
+30 mutants at the top than release 1.2. The slice's survivors are those of
+R24, and its figures (30 of 30, 17 of 20) are unchanged. R26 leaves seven
 survivors, listed below with their numbers in that draw. Six have a test.
 The five that change only power or idle state are caught by assertions in
 the RTL, and the workload run fails on each of them applied by hand to a
