@@ -325,8 +325,10 @@ The frame's tag is ``{check_ok, seq[7:0]}``, nine bits. When the check fails,
 ``seq`` holds the raw bits 0 to 7. The tag only names a failed frame for its
 NAK, and the slot of a frame is chosen by its BCH-corrected number. A failed
 frame claims by bits 0 to 7 of its word 0 with the bits flipped at the roots
-found there, and unflipped when L > 10 (L of 10 or more with the slice change
-of revision A1) or CORRECT_EN is 0.
+found there, unflipped when CORRECT_EN is 0 or, with the slice change of
+revision A1, when L is 10 or more. Without that change the number of a frame
+with L > 10 is not specified, because its roots are those of the locator cut
+to degree 10.
 
 
 3 PCS input
@@ -810,7 +812,8 @@ cycles after the last input word, for every frame. That is 41 at W = 80, 44 at
 W = 64, 50 at W = 48 and 60 at W = 32 (Walleyen-DLX Specification, section
 3.2). The words of a failed frame are sent in full. Their content is not
 specified, except for bits 0 to 7 of word 0, by which the frame claims
-(section 2.4).
+(section 2.4). Those bits too are not specified for a frame with L > 10 on a
+slice without the change of revision A1.
 
 
 9 Scan ports

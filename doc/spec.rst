@@ -300,7 +300,10 @@ with. A slice is free when it has no frame waiting and its feed is idle or has
 reached word FREE_WORD. Beat b of the new frame is written no earlier than b
 cycles after beat 0, so FREE_WORD is the largest, over the four sections b, of
 the last word that reads section b less b. That is 12 at W = 64, 9 at W = 80
-and 28 at W = 32. A frame that finds no free slice is dropped.
+and 28 at W = 32. Without a free slice the frame goes to the slice that has
+sent section 0 and is furthest into its feed, and is dropped at any later beat
+whose section that slice has not yet read out (Walleyen-DLX Interface, section
+3).
 
 The dispatcher stages are given below.
 
@@ -361,8 +364,9 @@ e(w+3)         ``out_*``         Word visible at the slice outputs
 
 Frames leave a slice in the order they entered it. The words of one frame
 leave in WORDS consecutive cycles. A failed frame still sends all its words.
-Those words carry flips at the roots found in them, and none when L > 10 (L of
-10 or more with the slice change of revision A1) or correction is off.
+Those words carry flips at the roots found in them, none when correction is
+off or, with the slice change of revision A1, when L is 10 or more. For L > 10
+without that change the roots are those of the locator cut to degree 10.
 
 4.3 Reorder buffer
 ------------------
@@ -510,7 +514,9 @@ time-out.
 
 A frame claims its slot at its first output word, by the number n in bits 0
 to 7 of word 0 as the slice sends it. For a failed frame these bits carry the
-flips at the roots found in word 0 (section 4.2). If n is in the window and slot n is FREE,
+flips at the roots found in word 0 (section 4.2), so without the slice change
+of revision A1 the number of a frame with L > 10 is not specified. If n is in
+the window and slot n is FREE,
 the slot becomes CLAIMED by that frame, and the frame's words are written into
 the slot's rows. Otherwise the frame writes nothing and is counted in
 CNT_DISCARD, and if n is in the window and slot n was CLAIMED by another
@@ -1461,10 +1467,11 @@ fails on its nonzero degree, reports no corrected bits and leaves the slice
 with no bit flipped. Nine errors are still corrected.
 
 A ten-error frame then fails like any other failed frame. Its first word
-claims a slot by its uncorrected number (section 5.2), the claim is released
-at its last word, and the failure is charged to its tagged number (section
-5.3). Its fourth failure poisons the line once a later number proves that it
-was sent.
+claims a slot by its uncorrected number (section 5.2), as does the first word
+of every frame with L > 10, whose number the A0 slice leaves unspecified
+(section 4.2). The claim is released at its last word, and the failure is
+charged to its tagged number (section 5.3). Its fourth failure poisons the
+line once a later number proves that it was sent.
 
 The root count itself is the slice's tight path. From the group counts
 through the adder, the comparison with the degree and the output registers
