@@ -303,7 +303,7 @@ the last word that reads section b less b. That is 12 at W = 64, 9 at W = 80
 and 28 at W = 32. Without a free slice the frame goes to the slice that has
 sent section 0 and is furthest into its feed, and is dropped at any later beat
 whose section that slice has not yet read out (Walleyen-DLX Interface, section
-3).
+3). With no such slice either, it is dropped at beat 0.
 
 The dispatcher stages are given below.
 
