@@ -194,6 +194,8 @@ What was not run
 
 - A full-die DRC run. Sign-off's DRC samples 150 of the top's 748 windows
   in each run, in the default draw.
-- ``make ci`` on this commit; CI runs it at this stop.
+- ``make ci`` on this commit. It passed later on clean clones of commits
+  70cbd05 (72 minutes) and bd11b51 (74 minutes, 10 of 10 steps), which
+  change no file that sign-off reads.
 - The tracing of the top's later clock insertion (80 ps at SS against
   release 1.2), which the README lists as open.

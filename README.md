@@ -38,6 +38,8 @@ nothing may be open) were run on that build for every configuration, each
 with its own output folder and each to its end. Later commits add a unit
 testbench of the reorder buffer with its make targets and CI steps, and
 change documents and run records; none changes a file that sign-off reads.
+CI (`make ci`) passed on a clean clone of commit bd11b51, which has the
+design of release 1.3: 10 of 10 steps in 74 minutes.
 
 | Configuration | Level and revision | Whole sign-off run (`make signoff`) | Release bars | Run |
 |---|---|---|---|---|
